@@ -1,0 +1,83 @@
+# Road finder, scan shift at 25 MHz on both clock ports
+
+# Clocks
+create_clock -name clk -period 40.0 [get_ports clk]
+create_clock -name axi_clk -period 40.0 [get_ports axi_clk]
+set_clock_uncertainty -setup 0.3 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# Mode
+# Every flop shifts from its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# The reset ports drive the resets past the synchronizers, which sit on chains.
+set_case_analysis 1 [get_ports test_mode]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+set sram [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
+set_timing_derate -early -cell_delay 0.90 $sram
+set_timing_derate -late -cell_delay 1.10 $sram
+
+# Drivers and loads
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+set_load 0.020 [all_inputs]
+set_load 0.020 [all_outputs]
+
+# Transition limit
+# The SRAM view asks for 0.04 ns on its address and mask pins, which no cell
+# can drive. Those pins are held to this limit instead, the view's own limit on
+# its other inputs. The timer takes it for the whole design, not per pin.
+set_max_transition 0.5 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set bus [at_mean_arrival axi_clk]
+
+# Every port has 10 ns of the 40 ns period
+set core_inputs {hit_data* hit_valid* road_ready}
+set core_outputs {hit_ready* road_data* road_valid}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_inputs scan_in\[$chain\]
+    lappend core_outputs scan_out\[$chain\]
+}
+set core_inputs [get_ports $core_inputs]
+set core_outputs [get_ports $core_outputs]
+set bus_inputs [get_ports {s_axi_awaddr* s_axi_awvalid s_axi_wdata* s_axi_wstrb* s_axi_wvalid
+    s_axi_bready s_axi_araddr* s_axi_arvalid s_axi_rready scan_in[15]}]
+set bus_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
+    s_axi_arready s_axi_rdata* s_axi_rresp* s_axi_rvalid scan_out[15]}]
+
+# clk domain and chains 0 to 14
+set_input_delay {*}$core -max 10.0 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 10.0 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# axi_clk domain and chain 15
+set_input_delay {*}$bus -max 10.0 $bus_inputs
+set_input_delay {*}$bus -min 0.0 $bus_inputs
+set_output_delay {*}$bus -max 10.0 $bus_outputs
+set_output_delay {*}$bus -min 0.0 $bus_outputs
+
+# Asynchronous resets
+# The tester holds rst_n and axi_rst_n inactive while it shifts. They reach the
+# flops past the synchronizers here, so we bound them to a quarter period and
+# drop the hold check, as in functional mode.
+set reset_ports [get_ports {rst_n axi_rst_n}]
+set_max_delay 10.0 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# Crossings between clk and axi_clk
+# Chains never mix the clocks, so the only paths between them are the
+# functional crossings. They keep the bound of functional mode.
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks axi_clk]
+set_max_delay 10.0 -ignore_clock_latency -from [get_clocks axi_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks axi_clk]
+set_false_path -hold -from [get_clocks axi_clk] -to [get_clocks clk]
