@@ -1,0 +1,931 @@
+Road finder specification
+=========================
+
+The road finder is a Level-1 track-trigger block. It takes fine-tile hit
+addresses from eight pixel planes, bins each event into a four-level quad-tree
+occupancy map per plane, and searches the maps from coarse to fine for roads.
+A road is a set of tiles, one per plane, that a straight track of one slope
+bin crosses. Roads that keep a majority of planes down to the finest level go
+to the fitter as 32-bit words, followed by one end-of-event word per event.
+
+The block is one flat level in sky130 with sky130_fd_sc_hd cells, clocked at
+100 MHz, with twelve sky130_sram_2kbyte_1rw1r_32x512_8 macros: one map SRAM
+per plane, three refinement queues and the output FIFO. Thresholds, slope-bin
+enables and counters sit behind an AXI4-Lite slave on its own 50 MHz clock.
+It is sized by the parameter ``LANES`` (2, 4, 8 or 16 seed lanes, default
+16), which is set from trial synthesis to the value whose cell count comes
+nearest 85,000.
+
+The ports and registers are specified in the Road finder interface document.
+
+Function
+--------
+
+Every plane sends 16-bit hit words on its own valid/ready port. A hit sets one
+bit at each of four levels of its plane's map: an 8 x 8 grid of level-0
+(seed) tiles, 16 x 16 at level 1, 32 x 32 at level 2 and the 64 x 64 fine
+grid at level 3. Levels 0 and 1 are flops, and levels 2 and 3 share one word
+of the plane's map SRAM per level-1 tile. A plane's event ends with an
+end-of-event word.
+
+When all eight planes have closed an event, the seed lanes test every seed
+tile in every enabled slope bin against the seed threshold. Each surviving
+seed goes into the level-1 queue. Three refinement engines (levels 1, 2 and 3)
+then each pop a road, fetch the occupancy of the four sub-tiles under its tile
+in every plane, and push the children that keep enough planes into the next
+queue. The level-3 engine writes its children to the output FIFO, and the end
+of each event's search is marked by an end token that follows the roads
+through every queue.
+
+Maps are double-buffered, so one event bins while the previous one is
+searched. A buffer is free again when the level-3 engine pops its event's end
+token.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Unit
+     - Function
+     - Storage
+   * - ``hit_ingress`` (x8)
+     - Takes hit words, holds the first word after reset for alignment
+     - Skid buffer
+   * - ``event_sync``
+     - Alignment after reset and the tag checks of every plane
+     - Expected tag per plane
+   * - ``binner`` (x8)
+     - One port-0 write per hit through a write-through merge cache
+     - 16-entry cache
+   * - ``level0_map`` (x8)
+     - Level-0 occupancy of both buffers, read by every seed lane
+     - 2 x 64 flops
+   * - ``level1_map`` (x8)
+     - Level-1 occupancy of both buffers, which is also the valid vector of
+       the SRAM words, with the read slice of the level-1 engine
+     - 2 x 256 flops
+   * - ``buffer_ctrl``
+     - Buffer toggle, start of search, release and clearing of a buffer
+     -
+   * - ``seed_lanes``
+     - ``LANES`` lanes, each testing all 64 seed tiles of one slope bin per
+       cycle
+     - Survivor vector
+   * - ``seed_serializer``
+     - Pushes survivors one per cycle, then the end token, into the level-1
+       queue
+     -
+   * - ``refine_engine`` (x3)
+     - Pops a road, fetches its four children in every plane, pushes the
+       passing children
+     - Child-mask FIFO, credits
+   * - ``map_read_slice`` (x8)
+     - Captures the four bits of a fetch at port 1 of a map SRAM
+     - 4-bit register
+   * - ``map_read_arbiter``
+     - Grants the eight map read ports to level 2 or level 3 each cycle
+     -
+   * - ``road_queue`` (x4)
+     - Level-1, level-2 and level-3 queues and the output FIFO, each one SRAM
+       with a bypass register
+     - SRAM
+   * - ``road_output``
+     - Drives ``road_data`` and ``road_valid`` from flops
+     - Output register
+   * - ``axi_slave``, ``csr_crossing``, ``csr``
+     - AXI4-Lite protocol, request and acknowledge crossing, registers and
+       counters
+     -
+
+Data moves from west to east. Hits enter on the west edge and are binned at
+the port-0 face of each map SRAM. The search reads port 1 at the east end of
+the same macros, and only four bits per plane and fetch cross to the engines
+in the spine. Queue traffic stays between the spine and the queue column, and
+the output leaves on the east edge.
+
+Formats
+-------
+
+Hit word
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 5:0
+     - x on the 64 x 64 fine grid
+   * - 11:6
+     - y on the fine grid
+   * - 14:12
+     - Event tag
+   * - 15
+     - End of event. The word closes the plane's event and carries no hit, and
+       its bits 11:0 are ignored.
+
+A plane with no hits in an event sends the end-of-event word alone.
+
+Map
+~~~
+
+A fine tile (x, y) lies in level-0 tile (x >> 3, y >> 3), level-1 tile
+(x >> 2, y >> 2) and level-2 tile (x >> 1, y >> 1). The level-0 bit index is
+{y[5:3], x[5:3]} and the level-1 index is {y[5:2], x[5:2]}. A tile at level
+k+1 is child c = {dy, dx} of its parent at level k, where dx and dy are the
+low bits of its own x and y at level k+1 (child 0 is dx = 0, dy = 0, child 1
+is dx = 1, dy = 0, child 2 is dx = 0, dy = 1, child 3 is dx = 1, dy = 1).
+
+The map SRAM holds one word per level-1 tile and buffer, at address
+{buffer, level-1 index}, which fills the 512 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Meaning
+   * - 3:0
+     - Bit c2 is set when level-2 child c2 = {y[1], x[1]} is occupied
+   * - 19:4
+     - Bit 4 + 4 c2 + c3 is set when level-3 tile c3 = {y[0], x[0]} under
+       level-2 child c2 is occupied
+   * - 31:20
+     - Written 0
+
+A hit sets its level-0 bit, its level-1 bit and two bits of its word (c2 and
+4 + 4 c2 + c3). Because every hit in a level-1 tile also sets that tile's
+level-1 bit, the level-1 map tells which SRAM words belong to the current
+event. Clearing a buffer's level-0 and level-1 flops therefore invalidates its
+whole SRAM half, and old words are never read as data (see Roads below).
+
+Queue entry
+~~~~~~~~~~~
+
+The level-1, level-2 and level-3 queues hold the same 32-bit entry.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31
+     - 1 for an end token, 0 for a road
+   * - 30
+     - Map buffer
+   * - 29:27
+     - Event tag
+   * - 26:23
+     - Slope bin
+   * - 22:17
+     - Seed tile {sy, sx}
+   * - 16:15
+     - c1
+   * - 14:13
+     - c2
+   * - 12:11
+     - c3, always 0 in a queue
+   * - 10:3
+     - Plane mask
+   * - 2:0
+     - 0
+
+An end token carries its buffer and tag, and every other field is 0.
+
+Output word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 42 43
+
+   * - Bits
+     - Road (bit 31 = 0)
+     - End of event (bit 31 = 1)
+   * - 30:28
+     - Event tag
+     - Event tag
+   * - 27:24
+     - Slope bin
+     - 0
+   * - 23:18
+     - Seed tile {sy, sx}
+     - 0
+   * - 17:16
+     - c1
+     - 0
+   * - 15:14
+     - c2
+     - Number of level-3 roads of the event in bits 15:0, saturating at
+       65535
+   * - 13:12
+     - c3
+     -
+   * - 11:4
+     - Plane mask at level 3
+     -
+   * - 3:0
+     - 0
+     -
+
+Roads
+-----
+
+Slope offsets
+~~~~~~~~~~~~~
+
+A road of slope bin b moves in x by a whole number of level-0 tiles from plane
+to plane. Its offset in plane p is
+
+.. math::
+
+   \mathrm{offset}(b, p) = \left\lfloor \frac{(b - 8)\, p}{8} \right\rfloor,
+   \qquad b = 0 \ldots 15,\; p = 0 \ldots 7
+
+so bin 8 is a straight track. The full table, in level-0 tiles:
+
+.. list-table::
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - Bin
+     - p0
+     - p1
+     - p2
+     - p3
+     - p4
+     - p5
+     - p6
+     - p7
+   * - 0
+     - 0
+     - -1
+     - -2
+     - -3
+     - -4
+     - -5
+     - -6
+     - -7
+   * - 1
+     - 0
+     - -1
+     - -2
+     - -3
+     - -4
+     - -5
+     - -6
+     - -7
+   * - 2
+     - 0
+     - -1
+     - -2
+     - -3
+     - -3
+     - -4
+     - -5
+     - -6
+   * - 3
+     - 0
+     - -1
+     - -2
+     - -2
+     - -3
+     - -4
+     - -4
+     - -5
+   * - 4
+     - 0
+     - -1
+     - -1
+     - -2
+     - -2
+     - -3
+     - -3
+     - -4
+   * - 5
+     - 0
+     - -1
+     - -1
+     - -2
+     - -2
+     - -2
+     - -3
+     - -3
+   * - 6
+     - 0
+     - -1
+     - -1
+     - -1
+     - -1
+     - -2
+     - -2
+     - -2
+   * - 7
+     - 0
+     - -1
+     - -1
+     - -1
+     - -1
+     - -1
+     - -1
+     - -1
+   * - 8
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 9
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 10
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+   * - 11
+     - 0
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 2
+     - 2
+   * - 12
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - 2
+     - 3
+     - 3
+   * - 13
+     - 0
+     - 0
+     - 1
+     - 1
+     - 2
+     - 3
+     - 3
+     - 4
+   * - 14
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 3
+     - 4
+     - 5
+   * - 15
+     - 0
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+
+Note that the floor makes bins 0 and 1 equal, and bins 8 and 9 equal, so a
+track that fits one of them is reported in both.
+
+Road tiles
+~~~~~~~~~~
+
+A road is a seed tile (sx, sy), a slope bin b and a path of child indices c1,
+c2, c3 (those below its level are 0). In plane p its level-0 tile is
+(sx + offset(b, p), sy). When that x is outside 0 to 7 the plane is off the
+map for this road and counts as empty at every level. The tile must never
+wrap (a 3-bit sum would put tile 8 on tile 0). At level k the tile is
+
+* x_k = ((sx + offset(b, p)) << k) + the x bits of the path,
+* y_k = (sy << k) + the y bits of the path,
+
+where the x bits are c1[0], c2[0], c3[0] and the y bits c1[1], c2[1], c3[1],
+the first k of them, c1 most significant. The same path applies in every
+plane, so a road is a template with one tile per plane at every level.
+
+Seed test
+~~~~~~~~~
+
+For every enabled bin (``BIN_ENABLE``) and every seed tile, the planes whose
+level-0 tile of the road is occupied are counted. The seed passes when the
+count is at least the seed threshold. A seed road carries plane mask 0xFF,
+since the level-1 fetch returns 0 for empty and off-map planes anyway.
+
+Refinement
+~~~~~~~~~~
+
+At level k+1 (k = 0, 1, 2) the engine takes a parent with plane mask M and
+reads, for each plane p, the four child bits bits_p[c] under the parent's
+tile (0 off the map). Level-1 bits come from the level-1 flops, level-2 bits
+from SRAM word bits 3:0 at the parent's level-1 tile, and level-3 bits from
+bits 4 + 4 c2 to 7 + 4 c2 of the same word. For each child c the plane vector
+planes_c = M AND bits[c] is formed, and the child passes when its population
+count is at least the threshold of level k+1. A passing child carries
+planes_c as its mask, and children are pushed in ascending c.
+
+The mask is what keeps old SRAM words harmless. A plane whose level-1 tile is
+empty in this event drops out of the mask at level 1, so the stale word at
+that tile is never counted at level 2 or 3.
+
+A threshold of 0 passes every child, empty ones too, and a threshold above 8
+passes nothing. Software normally uses 4 to 8.
+
+Output order
+~~~~~~~~~~~~
+
+Seeds enter the level-1 queue in ascending bin and, within a bin, ascending
+seed index {sy, sx}. Every engine handles roads in queue order and pushes
+children in ascending c, so the roads of an event come out sorted by bin,
+seed index, c1, c2 and c3. The end-of-event word follows the event's last
+road, and events come out in the order they were accepted. The order does not
+depend on timing, back-pressure or the revision, so the reference model gives
+the exact word sequence.
+
+Which tracks are kept
+---------------------
+
+Because a road applies the same child index in every plane, it finds a track
+when the track sits at the same position inside its level-0 tile in enough
+planes. Level k adds bit 3 - k of the position inside the level-0 tile
+(x mod 8 and y mod 8), so a track survives level k when at least the level-k
+threshold of its planes agree on the top k bits of that position. A track
+whose position drifts from plane to plane splits between children at the
+first level where the differing bit is tested, and it is lost there if no
+child keeps a majority.
+
+For example, a straight track at x = 27, y = 45 in every plane lies in seed
+tile (3, 5) at fine position (3, 5), so c1 = 2, c2 = 1 and c3 = 3. At the
+reset thresholds of 6 it is found three times: in bins 8 and 9 with mask 0xFF
+(output words 0x08AE7FF0 and 0x09AE7FF0 for tag 0), and in bin 7 from seed
+tile (4, 5) with mask 0xFE, since bin 7 has offset -1 in planes 1 to 7
+(0x07B27FE0). The end-of-event word is 0x80000003.
+
+The drifting track of the design review, at y = 20 and x = 2 + p in plane p,
+shows how a track is lost. Its level-0 tiles are (0, 2) in planes 0 to 5 and
+(1, 2) in planes 6 and 7, so seeds pass at a majority of 6 in bins 8 and 9
+(planes 0 to 5) and in bin 10 (planes 0 to 3, 6 and 7). With y = 20 every
+child index has dy = 1. The x bit of the child index is x[2] inside the
+level-0 tile, which is 0 in planes 0, 1, 6 and 7 (x = 2, 3, 8, 9) and 1 in
+planes 2 to 5 (x = 4 to 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Planes at the seed
+     - Child 2 (dx = 0)
+     - Child 3 (dx = 1)
+   * - Bins 8 and 9, tile (0, 2)
+     - 0 to 5
+     - 0, 1
+     - 2, 3, 4, 5
+   * - Bin 10, tile (0, 2)
+     - 0 to 3, 6, 7
+     - 0, 1, 6, 7
+     - 2, 3
+
+No child holds more than four planes, so at any level-1 threshold above 4 the
+track is lost at level 1, after three seeds and no map fetch. At thresholds of
+4 it passes level 1 and is lost at level 2, where x[1] splits its planes two
+and two. In the same way a track whose x[1] differs between planes 0 to 3 and
+4 to 7 is lost at level 2, and one whose x[0] alternates from plane to plane
+is lost at level 3. The tracks case of the testbench carries each of these.
+
+Event flow and binning
+----------------------
+
+Events are numbered in the order they are accepted, and event n uses map
+buffer n mod 2 (a toggle in the buffer control, independent of the tag). A
+plane may bin an event only while that event's buffer is free or binning, so
+a plane can run at most one event ahead of the slowest plane. When the
+level-3 engine pops an event's end token, every fetch of that event has been
+issued, and the buffer is released. At release its level-0 and level-1 flops
+are cleared in every plane, which invalidates the SRAM half.
+
+Each binner keeps a write-through merge cache of 16 entries, each a level-1
+index and its 20-bit word, for the current event. A hit is exactly one write
+on port 0, with no read, when its level-1 bit is still clear (the word is new
+and is written with the hit's bits alone) or when its word is in the cache
+(the word is written as the cached word OR the hit's bits, and the cache entry
+is updated in the same cycle, so back-to-back hits to one word merge). Only a
+hit to a word whose level-1 bit is set but which has left the cache, after
+more than 16 distinct words in one event with first-in first-out replacement,
+takes a read-modify-write on port 0 over two cycles. The cache is emptied when
+the plane closes the event. Binning therefore takes one cycle per hit for up
+to 16 distinct words, whatever order the hits come in.
+
+When every plane has closed the event (its end-of-event word binned, or a
+forced close), the buffer enters search. The seed lanes run ``16 / LANES``
+cycles, and the serializer pushes the survivors and the end token into the
+level-1 queue.
+
+Each engine requests a fetch only when it can reserve four free entries of
+its downstream queue and one entry of its child-mask FIFO. Credits that the
+children do not use return when the mask is registered. A granted fetch
+therefore never waits on a full queue, no captured read data is overwritten,
+and the chain of queues cannot deadlock. Children are pushed one per cycle,
+so a parent with several children holds its engine's next pop.
+
+Port 0 of a map SRAM writes only the binning buffer and port 1 reads only the
+buffer under search, so the two ports never meet on one address.
+
+Throughput and latency
+----------------------
+
+The target is a mean interval of at most 32 cycles between end-of-event
+words, with 16 hits per plane per event offered every cycle. Event n+2 bins
+into event n's buffer, so the binning time B plus the search latency L must
+stay within 64 cycles.
+
+With the merge cache, B is 17 cycles for 16 hits and the end-of-event word,
+for any hit order. A refinement step takes at most five cycles from queue pop
+to first child push without contention. The SRAMs' own input latches serve as
+pipeline registers, so the engines drive the map read ports and the queue
+write ports directly. Counted in clock edges for level 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Edge
+     - Step
+   * - 1
+     - The queue SRAM samples the head address, and its data is registered at
+       the macro at edge 2.
+   * - 3
+     - The engine has formed the eight plane addresses and won the read ports,
+       and the map SRAMs sample them (level 1 sends them to the level-1 maps).
+   * - 4
+     - Each read slice has selected its four child bits and registers them.
+   * - 5
+     - The engine has counted planes per child, picked the first passing
+       child, and the next queue samples it. The child mask is registered for
+       the later children.
+   * - 6
+     - The child is in the queue and can be popped.
+
+Each queue has a bypass register used while its SRAM is empty, so an empty
+queue adds one cycle rather than three. The first level-2 fetch issues about
+7 cycles after binning ends (seed search, serializer and the level-1 step),
+levels 2 and 3 then share one fetch per cycle, and the last level-3 fetch
+comes about 3 cycles after the last level-2 fetch. At 32 fetches per event L
+is about 42 and B + L about 59, which leaves 5 cycles of margin. The latency
+case (one event with exactly 32 fetches) measures it. Heavier events hold
+``hit_ready`` low until a buffer is free. If the measured latency does not
+close, the fallback is to release the flop levels of a buffer when the
+level-1 engine pops its end token, and to hold the next event's hits until the
+SRAM half is free.
+
+Event tags and alignment
+------------------------
+
+After a core reset the block is in alignment. Each plane's ingress holds its
+first word without consuming it until all eight planes hold one. With r the
+tag of plane 0 and d_p = (tag_p - r) mod 8 read as a signed number from -4 to
+3, the newest tag is r + max(d_p) mod 8, and the common start tag is
+S = newest + 1 mod 8. Every plane then discards words until it sees tag S,
+and event S is the first event accepted. So after every reset, power-up
+included, the event with the newest tag seen is dropped, and a hit source
+must not rely on its first event being used. Words discarded during
+alignment are not tag errors. A plane discards every word whose tag is not
+S, including one ahead of S.
+
+In operation each plane has an expected tag E, starting at S. For a word with
+tag t and d = (t - E) mod 8:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - d
+     - Action
+   * - 0
+     - Normal. A hit is binned, and an end-of-event word closes event E and
+       increments E.
+   * - 1 to 3
+     - The expected event's end marker was lost. The plane closes event E as
+       if the marker had arrived, keeps the word, and increments E. This
+       repeats until d is 0.
+   * - 4 to 7
+     - The word is behind and is discarded.
+
+Every discarded word and every forced close adds one to ``TAG_ERRORS`` and
+sets ``STATUS.tag_error``. Because every plane closes each tag exactly once,
+every accepted event gets exactly one end-of-event word.
+
+For example, if plane 7 loses the end marker of tag 4 and all of event 5, its
+next word has tag 6 while E is 4. It closes event 4 and then event 5 by force
+(two tag errors), and event 5 goes out with no hits from plane 7.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
+released through a two-flop synchronizer in their own domain. In test mode a
+multiplexer after each synchronizer takes the reset straight from its port,
+so that shifting a chain never resets the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - What is reset
+     - What the ports do
+   * - ``rst_n`` alone
+     - Every core flop: maps, queues (empty), engines (idle), register
+       values (to their defaults), counters (0), sticky bits (0). The block
+       aligns again after release.
+     - ``hit_ready`` and ``road_valid`` are 0 from assertion until the
+       synchronizer releases. The AXI side sees the synchronized core reset
+       and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
+       low. An access already in flight completes with SLVERR once the
+       synchronized reset is seen, and no new request starts until the
+       acknowledge is low.
+   * - ``axi_rst_n`` alone
+     - The AXI protocol logic and its synchronizers only. Thresholds,
+       counters and the search are untouched.
+     - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
+       ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 while in reset. A request
+       that the core has already seen still completes in the core (a write
+       takes effect) but its response is lost.
+
+The held request fields in the AXI domain (address, write data, strobes,
+direction) and the read-data register in the core domain have no reset. Only
+the request, acknowledge and synchronizer flops are reset, so a reset of one
+domain never changes data that the other domain is sampling. No port accepts
+a transfer while the logic behind it is in reset.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in ``func``
+     - Period in ``shift``
+     - Domain
+   * - ``clk``
+     - 10 ns
+     - 40 ns
+     - Everything but the AXI4-Lite protocol logic
+   * - ``axi_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 40 ns
+     - ``axi_slave`` and its synchronizers
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0, and in ``shift`` both
+are 1. Every flop is a scan flop, and chains never mix clock domains: chains
+0 to 14 are in ``clk`` and chain 15 in ``axi_clk``, on ``scan_in[15:0]`` and
+``scan_out[15:0]``. The chains are stitched in the layout flow, so the RTL
+ties ``scan_out`` to 0. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind
+a wrapper, with the test enable on ``scan_en``. The map buffers and survivor
+registers are gated by plane and buffer.
+
+A register access crosses as a four-phase request and acknowledge on two-flop
+synchronizers, with qualified data held stable on either side.
+
+Timing at the SRAMs
+-------------------
+
+The SRAM macro has a typical-only Liberty model, so every SRAM figure below
+is an estimate. Sign-off applies a 10% derate to it. Read data appears about
+0.53 ns after the falling edge, about 5.6 ns into the cycle after derating,
+which leaves the read slice about 3.9 ns to select four bits before its
+register. The binner drives port 0 from flops beside the pins, and its merge
+from ``dout0`` to ``din0`` fits in the same half cycle, so a read-modify-write
+takes two port cycles. The engines drive the map read ports and the queue
+write ports from the spine, up to about 1.5 mm away, in one cycle. Captured
+bits are counted, and the first passing child reaches the next queue's write
+port in the following cycle, in about 6 ns at the slow corner. No cell meets
+the macro's 0.04 ns transition limit on its address and mask pins, so those
+pins are listed as macro-pin exceptions for that reason.
+
+Every unit is pipelined for 10 ns at ss, 1.60 V, 100 C, which is about 12 to
+15 gate levels between flops, fewer on long wires. The seed lanes register
+the selected level-0 bits before the population count, and fan-outs to all
+lanes come from registered copies.
+
+Floorplan
+---------
+
+The macros stand in three columns of four. Column A holds the map SRAMs of
+planes 0 to 3 and column B those of planes 4 to 7, from south to north.
+Column C holds the level-1, level-2 and level-3 queues and then the output
+FIFO, from south to north. Every macro is placed R0 or MX, never MY or R180,
+so port 0 (binning) is at its west end and port 1 (search) at its east end,
+matching the west-to-east flow. Rows alternate R0 and MX, so the horizontal
+corridors alternate between pairs of port-1 faces (search corridors, between
+rows 1 and 2 and between rows 3 and 4) and port-0 faces (binning corridors at
+the south edge, between rows 2 and 3, and at the north edge). The corridors
+line up across the columns.
+
+The outline follows from the cell area, 58% utilization of the area that the
+macros leave, and a width of 1.3 times the height.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Planning figure
+   * - Macro, sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54 um, twelve take 3.41 mm2
+   * - Standard cells (estimate)
+     - 0.94 mm2
+   * - Core at 58% utilization
+     - 0.94 / 0.58 + 3.41 = 5.03 mm2
+   * - Core outline
+     - about 2557 x 1967 um
+   * - Die
+     - about 2580 x 1985 um (5.1 mm2, under 7 mm2)
+   * - Macro share of the die
+     - about 66%
+   * - Spare across (three columns take 2049 um)
+     - about 510 um: west zone 100, A-B channel 120, spine 260, east of
+       column C 30
+   * - Spare up (four rows take 1666 um)
+     - about 300 um: middle binning corridor 100, four other corridors 50
+       each
+
+These are planning figures. The outline is fixed at RTL freeze from the
+measured cell area, and extra width at 16 lanes goes to the spine.
+Utilization is measured as standard-cell area at the floorplan stage (scan
+flops in, tap cells out) over core area less macro area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Region
+     - Contents
+   * - West zone
+     - Hit ingress of all planes, binner control of planes 0 to 3
+   * - Binning corridors and west ends
+     - Level-1 maps with their read selects, binner slices, next to each
+       macro's port 0
+   * - A-B channel
+     - Read-data capture of column A, binner control of planes 4 to 7
+   * - Spine, between B and C
+     - Level-0 maps, seed lanes, serializer, engines, arbiter, and CSR and
+       AXI at its north end
+   * - Column C corridor segments
+     - Queue control, bypass registers, output register
+   * - Search corridors
+     - Read-data capture of column B, pipeline registers
+   * - East of column C
+     - Pin access to the queues, road output
+
+Hit ports are on the west edge in plane order from south to north, the road
+output on the east edge beside the output FIFO, AXI4-Lite on the north edge,
+and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports on the
+south edge, where the clock enters under the spine. Signals route on met1 to
+met4. met4 vertical straps cover the logic regions and stop short of the
+macro faces between pin columns, so every met3 and met4 macro pin keeps its
+access. met5 horizontal straps cross the whole block, macros included, drop
+onto each SRAM's met4 supply stripes, and are the block's supply pins. met5
+carries no block signals, leaving it to chip-level routes. The static drop
+must stay within 3% per rail (54 mV at 1.8 V) with 8 mW in each SRAM.
+
+Sustained workload
+------------------
+
+The sustained workload defines what the throughput target is measured on. It
+has 64 events after the dropped first one, with exactly 16 hits in every plane
+of every event, offered every cycle. In each event:
+
+* two template tracks, each in a random slope bin, with a random seed tile
+  whose road stays on the map in all eight planes and a fine position inside
+  the level-0 tile that is the same in every plane,
+* one drifting track, whose x steps by one fine tile from plane to plane (up
+  or down) at a fixed y, so it is lost at level 1,
+* two correlated noise clusters, each one hit per plane along a template road
+  of a random bin but at a random position inside one level-1 tile, which
+  mostly pass level 1 and die at level 2,
+* uniform noise for the remaining hits. In three random planes four of the
+  noise hits come back to back as A, B, A, B, alternating between two map
+  words, the pattern that made a two-buffer binner miss cycles.
+
+Hits of a plane are shuffled, with the alternating block kept together.
+Events whose level-2 plus level-3 fetches would exceed 24 are drawn again,
+and with the generator's fixed seed none were. The reference model gives
+these figures for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure per event
+     - Mean
+     - Maximum
+   * - Seeds
+     - 14.95
+     - 24
+   * - Level-2 plus level-3 map fetches
+     - 11.12
+     - 16
+   * - Level-3 roads
+     - 3.34
+     - 6
+
+The testbench reports ``cycles_per_event`` as the mean interval between
+end-of-event words over its steady-state window, which must be at most 32,
+and ``fetches_per_event`` beside it.
+
+Revision B
+----------
+
+Revision B is a planned functional ECO after netlist freeze. In the base
+revision level 3 always wins each map read port over level 2. In revision B
+level 2 wins whenever the level-2 queue holds more than 384 roads, so the rule
+fires at 385 roads and not at 384. End tokens are not roads, and the base
+keeps a 10-bit road-only count (``L2_QUEUE_ROADS``), so a full queue of 512
+never reads as 0. A sticky status bit (``STATUS.level2_priority``) is set in
+every cycle in which the rule overrode a level-3 request, and the revision
+field of ``VERSION`` reads 1. The bit is cleared by a core reset or by
+writing 1. The base reserves both fields (read as 0), so the ECO adds a
+comparator on the count, changes the grant decision, adds one flop that joins
+an existing clock leaf and scan chain, and feeds the read multiplexer. Output
+order does not change with the revision.
+
+Reference model and cases
+-------------------------
+
+The reference model (``model/road_model.py``) implements this specification
+without timing: given the eight planes' word streams and the register
+settings, it returns the exact ``road_data`` sequence and per-event figures.
+A map fetch is counted once per road popped by the level-2 or level-3 engine
+(all eight read ports at once), and end tokens fetch nothing, so an event's
+level-2 fetches equal its level-1 roads and its level-3 fetches its level-2
+roads. ``python3 model/road_model.py`` runs its self-test, and
+``python3 model/road_model.py check CASE [OUTPUT]`` compares a case or a
+captured output with it. ``model/make_cases.py`` writes the cases in
+``tests/cases`` with fixed seeds. Every case starts with an event of tag 7
+end-of-event words alone, which alignment drops, and continues with tags 0,
+1, 2 and so on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 14 12 46
+
+   * - Case
+     - Events
+     - Fetches mean
+     - Fetches max
+     - Content
+   * - workload
+     - 64
+     - 11.12
+     - 16
+     - Sustained workload above
+   * - tracks
+     - 27
+     - 3.85
+     - 18
+     - Template and drifting tracks, off-map planes, every bin
+   * - buffer_reuse
+     - 9
+     - 6.33
+     - 12
+     - Old SRAM words in both buffers, evicted cache words
+   * - heavy
+     - 6
+     - 632.50
+     - 1193
+     - Thresholds 4, 3, 3, 3, bins 1 and 14 off, dense clusters
+   * - tags
+     - 14
+     - 3.29
+     - 6
+     - Lost, stale, repeated and early tags (16 tag errors)
+   * - latency
+     - 1
+     - 32
+     - 32
+     - 16 hits a plane, exactly 32 fetches
+
+The heavy case fills every queue from a single event: its events reach 575
+seeds, 771 level-1 roads, 651 level-2 roads and 1077 output roads.
