@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by
+working concrete cases through it. Each row below is a fault shown with its
+failing case, followed by the fix now in the design, or the reason for none,
+and the testbench run or layout run that covers it. Rows DR-1 to DR-10 come
+from the first review. Rows SR-1 and SR-2 come from the second review, of
+the binner and the alignment after they changed. Results are filled in as the
+runs complete.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-1
+     - With 16 hits in distinct words B = 17, and with 32 fetches L = 54, so
+       B + L = 71 exceeds the 64 cycles of two buffers and events come every
+       35.5 cycles.
+     - high
+     - SRAM input latches serve as pipeline registers, queues bypass through
+       a register while empty, and a buffer is released when level 3 pops its
+       end token. L is about 42 and B + L about 59.
+     - latency, workload
+     - pending
+   * - DR-2
+     - With the level-3 queue at 508 entries, four level-2 parents granted on
+       consecutive cycles each see room for four children and push up to 16,
+       and a two-child parent lets the next fetch overwrite the capture
+       register.
+     - high
+     - A child-mask FIFO per engine as deep as its fetches in flight, and a
+       credit counter that reserves four downstream entries per fetch.
+     - heavy_queues, random_backpressure
+     - pending
+   * - DR-3
+     - With a flop beside every SRAM input, pop to first push takes seven
+       cycles at levels 2 and 3.
+     - high
+     - Engines drive the map read and queue write ports directly, and count,
+       pick and queue write share one cycle. An RTL assertion bounds the step
+       at five cycles.
+     - latency, first placement
+     - pending
+   * - DR-4
+     - Every hit in level-1 tile T sets the valid bit of word T and level-1
+       bit T, which clear together, so 4096 flops (about 0.11 mm2) hold a
+       copy.
+     - medium
+     - The level-1 map is the valid vector of the SRAM words.
+     - buffer_reuse
+     - pending
+   * - DR-5
+     - A track at y = 20 and x = 2 + p passes the seed, then splits four and
+       four between children at level 1 and is lost at any majority above 4.
+     - high
+     - None to the rule, because the requirements define the children as
+       the same four sub-tiles in every plane. Offsets are whole level-0
+       tiles, and the specification states which tracks are kept and where a
+       drifting track is lost.
+     - tracks
+     - pending
+   * - DR-6
+     - An AXI write of 5 to the seed threshold with ``axi_rst_n`` asserted
+       15 ns after the request rises clears the held address and data first,
+       so the core writes 0 to address 0. A core reset likewise clears the
+       read data while the acknowledge is in flight.
+     - high
+     - Held request fields and the read-data register have no reset, a
+       request the core has seen completes, and a core reset ends an access
+       with SLVERR.
+     - reset_axi, reset_core
+     - pending
+   * - DR-7
+     - A level-2 queue with 384 roads and one end token holds 385 entries, so
+       an entry count fires the revision-B rule falsely, and a 9-bit pointer
+       difference reads a full queue as 0.
+     - medium
+     - A 10-bit road-only count, readable as ``L2_QUEUE_ROADS``.
+     - heavy_queues, csr
+     - pending
+   * - DR-8
+     - With every flop scanned, shifting a 0 through the last stage of a reset
+       synchronizer resets its whole domain for a cycle.
+     - medium
+     - In test mode a multiplexer after each synchronizer takes the reset
+       from its port.
+     - first routed run
+     - pending
+   * - DR-9
+     - The 683 x 60 um middle binning corridor (0.041 mm2) must hold two
+       planes' level-1 maps and binner slices, about 0.054 mm2.
+     - high
+     - 100 um for the middle binning corridor and 50 um for the other four,
+       per-plane storage allowed into its macro's west zone, and the separate
+       valid vector removed (DR-4).
+     - first placement
+     - pending
+   * - DR-10
+     - At 16 lanes the spine holds 0.56 mm2 of cells in 0.63 mm2.
+     - medium
+     - Queue control moves to column C's corridor segments, and the extra
+       core width at 16 lanes goes to the spine.
+     - first placement
+     - pending
+   * - SR-1
+     - Two map buffers miss 32 cycles per event when hits return to earlier
+       words. With hits A, B, A, B, every return misses the merge register
+       and costs a read-modify-write, so 16 hits take up to 32 port cycles.
+     - high
+     - A write-through merge cache of 16 words per plane, so every hit is
+       one port-0 write for up to 16 distinct words in any order.
+     - workload (alternating hits)
+     - pending
+   * - SR-2
+     - After a core reset in mid-event, planes can stay one event apart:
+       some planes resume with the rest of the interrupted event and others
+       with the next one, and every later event mixes two events' hits.
+     - high
+     - Alignment after reset on the newest tag plus one. Every plane
+       discards words until that tag, and the newest event is dropped.
+     - reset_core, tags
+     - pending
