@@ -13,3 +13,6 @@ LINT_RUN = $(SYNTH) lint --top $(TOP) --no-latches --no-three-state --rising-onl
 
 # One testbench run: $(call BENCH_RUN,plusargs)
 BENCH_RUN = $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) $(1)
+
+# One layout stage: $(PNR_RUN) SCRIPT, with OpenROAD's Tcl
+PNR_RUN = $(PNR) -no_splash -exit
