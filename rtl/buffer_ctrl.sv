@@ -1,0 +1,110 @@
+// Map buffer ownership and search hand-off.
+// Event n uses buffer n mod 2, and each plane moves to the other buffer when
+// it closes an event. A plane may bin only while it has not yet closed an event
+// in its current buffer. When all planes have closed the oldest open event, its
+// level-0 bits are selected for the seed lanes and search_start is raised; the
+// release from the level-3 engine frees the buffer and clears its map flops.
+module buffer_ctrl (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            start_valid,
+  input  logic [2:0]      start_tag,
+  input  logic [7:0]      event_close,
+  output logic [7:0]      plane_buffer,
+  output logic [7:0]      bin_allowed,
+  output logic [1:0][7:0] closed,
+  output logic [1:0]      map_clear,
+  output logic            level0_select_next,
+  input  logic            search_ready,
+  output logic            search_start,
+  output logic            search_buffer,
+  output logic [2:0]      search_tag,
+  input  logic            release_valid,
+  input  logic            release_buffer
+);
+
+  logic [1:0] closed_all;
+  logic [1:0] searching;
+  logic       next_buffer;
+  logic       armed;
+  logic       next_ready;
+  logic       select_move;
+  logic       arm;
+  logic       level0_select;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      closed_all[b] = &closed[b];
+    end
+    for (int p = 0; p < 8; p++) begin
+      bin_allowed[p] = ~closed[plane_buffer[p]][p];
+    end
+  end
+
+  // The level-0 copy keeps the buffer of the last search until that buffer is
+  // released or the next event is ready to start, so the seed lanes can read it.
+  // The copy register loads from the next select, so it turns with the select.
+  assign next_ready = closed_all[next_buffer] & ~searching[next_buffer];
+  assign select_move = ~armed & (level0_select != next_buffer)
+                     & ((next_ready & search_ready) | ~searching[level0_select]);
+  assign level0_select_next = select_move ? next_buffer : level0_select;
+  assign arm = ~armed & next_ready & (level0_select_next == next_buffer);
+
+  assign search_start = armed & search_ready;
+  assign search_buffer = next_buffer;
+
+  // plane buffers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plane_buffer <= '0;
+      closed <= '0;
+    end else begin
+      if (release_valid) begin
+        closed[release_buffer] <= '0;
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (event_close[p]) begin
+          closed[plane_buffer[p]][p] <= 1'b1;
+          plane_buffer[p] <= ~plane_buffer[p];
+        end
+      end
+    end
+  end
+
+  // search hand-off and release
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      searching <= '0;
+      next_buffer <= 1'b0;
+      level0_select <= 1'b0;
+      armed <= 1'b0;
+      search_tag <= '0;
+      map_clear <= '0;
+    end else begin
+      map_clear[0] <= release_valid & ~release_buffer;
+      map_clear[1] <= release_valid & release_buffer;
+      if (release_valid) begin
+        searching[release_buffer] <= 1'b0;
+      end
+      level0_select <= level0_select_next;
+      if (arm) begin
+        armed <= 1'b1;
+      end
+      if (search_start) begin
+        armed <= 1'b0;
+        searching[next_buffer] <= 1'b1;
+        next_buffer <= ~next_buffer;
+        search_tag <= search_tag + 3'd1;
+      end
+      if (start_valid) begin
+        search_tag <= start_tag;
+      end
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) (event_close & ~bin_allowed) == 8'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) release_valid |-> searching[release_buffer]);
+  assert property (@(posedge clk) disable iff (!rst_n) armed |-> level0_select == next_buffer);
+  assert property (@(posedge clk) disable iff (!rst_n) searching[next_buffer] |-> !armed);
+
+endmodule
