@@ -1,0 +1,46 @@
+# Loading and saving between layout stages
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $thread_count
+
+proc read_corners {} {
+  global corners corner_lib sram_lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    read_liberty -corner $corner $corner_lib($corner)
+    read_liberty -corner $corner $sram_lib
+  }
+}
+
+# The SDC reads ::clock_tree_built to time ports against the built tree.
+# The flow frees scan_en and test_mode, which the functional constraints
+# hold at 0, so that the shift paths are timed and get hold repair too.
+proc read_constraints {tree_built} {
+  set ::clock_tree_built $tree_built
+  read_sdc $::env(SDC)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  if {$tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+}
+
+proc set_wire_values {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+}
+
+proc load_stage {db_name tree_built} {
+  global build_dir dont_use
+  read_corners
+  read_db $build_dir/$db_name.odb
+  read_constraints $tree_built
+  set_wire_values
+  set_dont_use $dont_use
+}
+
+proc save_stage {db_name} {
+  global build_dir
+  write_db $build_dir/$db_name.odb
+  write_def $build_dir/$db_name.def
+}

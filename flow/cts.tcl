@@ -1,0 +1,35 @@
+# Clock tree and timing repair at both corners
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_place 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# The SRAM clock pins are sinks of the same tree as the flops.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Constraints again, so that the port budgets follow the built tree
+read_constraints 1
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
+report_checks -path_delay min -corner ff -group_path_count 10 -format end
+report_checks -path_delay max -corner ss
+
+save_stage 3_cts

@@ -1,0 +1,31 @@
+# Global routing and antenna repair
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 3_cts 1
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
+
+# Signals stay on met1 to met4, so met5 carries only the grid
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Without -allow_congestion an overflow stops the run here
+global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
+
+repair_antennas -ratio_margin $antenna_margin
+detailed_placement
+check_placement
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_after_antennas.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
+report_checks -path_delay min -corner ff -group_path_count 10 -format end
+
+save_stage 4_groute

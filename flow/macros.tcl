@@ -1,0 +1,84 @@
+# Macro placement: three columns of four SRAMs
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the SRAMs by master and instance name
+set columns {
+  {map_ram_0 map_ram_1 map_ram_2 map_ram_3}
+  {map_ram_4 map_ram_5 map_ram_6 map_ram_7}
+  {queue_ram_1 queue_ram_2 queue_ram_3 queue_ram_out}
+}
+set sram_insts [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp {u_((map|queue)_ram_[0-9a-z]+)} [$inst getName] -> role]} {
+    error "SRAM [$inst getName] has no known role"
+  }
+  dict set sram_insts $role $inst
+}
+if {[dict size $sram_insts] != 12} {
+  error "expected 12 SRAMs, found [dict size $sram_insts]"
+}
+
+set sram_master_db [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
+set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
+
+# Zone widths from the spare width of the core
+set spare_x [expr {$core_width - 3 * $sram_width}]
+set fixed_x [expr {$west_zone + $ab_channel + $east_strip}]
+if {$spare_x >= $fixed_x + $spine_min} {
+  set zone_west $west_zone
+  set zone_ab $ab_channel
+  set zone_spine [expr {$spare_x - $fixed_x}]
+} else {
+  set shrink [expr {$spare_x / ($fixed_x + $spine_min)}]
+  puts "WARNING: core too narrow for the zones, all scaled by [format %.3f $shrink]"
+  set zone_west [expr {$west_zone * $shrink}]
+  set zone_ab [expr {$ab_channel * $shrink}]
+  set zone_spine [expr {$spine_min * $shrink}]
+}
+set column_x [list \
+  [expr {$core_x0 + $zone_west}] \
+  [expr {$core_x0 + $zone_west + $sram_width + $zone_ab}] \
+  [expr {$core_x0 + $zone_west + 2 * $sram_width + $zone_ab + $zone_spine}]]
+
+# Corridor heights share the spare height 1:1:2:1:1
+set spare_y [expr {$core_height - 4 * $sram_height}]
+set unit_y [expr {$spare_y / double([tcl::mathop::+ {*}$corridor_units])}]
+set row_y {}
+set y [expr {$core_y0}]
+foreach row {0 1 2 3} {
+  set y [expr {$y + [lindex $corridor_units $row] * $unit_y}]
+  lappend row_y $y
+  set y [expr {$y + $sram_height}]
+}
+
+# Each macro moves to the nearest height whose top edge lies 1.15 um above
+# a multiple of 6.9 um, because columns of this SRAM with the top edge 0.8
+# to 1.5 um above that grid routed without overflow where others did not.
+proc snap_macro_y {nominal} {
+  global sram_height sram_grid_step sram_top_offset
+  set top [expr {$nominal + $sram_height - $sram_top_offset}]
+  set top [expr {$sram_grid_step * round($top / $sram_grid_step) + $sram_top_offset}]
+  return [expr {round(($top - $sram_height) * 200) / 200.0}]
+}
+
+# Place: rows alternate R0 and MX
+foreach column {0 1 2} {
+  set x [expr {$site_width * round([lindex $column_x $column] / $site_width)}]
+  set x [expr {round($x * 1000) / 1000.0}]
+  foreach row {0 1 2 3} {
+    set role [lindex $columns $column $row]
+    set inst [dict get $sram_insts $role]
+    set y [snap_macro_y [lindex $row_y $row]]
+    set orient [expr {$row % 2 ? "MX" : "R0"}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "macro %-16s %s at %.3f %.3f" $role $orient [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}

@@ -1,0 +1,80 @@
+# Layout settings of the road finder, by stage
+
+# Design and kit
+set design road_finder
+set build_dir $::env(FLOW_BUILD)
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set tech_lef $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef $build_dir/views/$sram_master.lef
+set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
+set corners {ss ff}
+set corner_lib(ss) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+set corner_lib(ff) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set thread_count 8
+
+# Floorplan
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set utilization 0.58
+set aspect_ratio 1.3
+set core_margin_x 10.12
+set core_margin_y 10.88
+set west_zone 100.0
+set ab_channel 120.0
+set spine_min 260.0
+set east_strip 30.0
+set corridor_units {1 1 2 1 1}
+set sram_grid_step 6.9
+set sram_top_offset 1.15
+set macro_halo 6.0
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# Pins
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+set pin_pitch_horizontal 2.72
+set pin_pitch_vertical 1.84
+
+# Power grid
+set power_net vccd1
+set ground_net vssd1
+set rail_width 0.48
+set met4_strap_width 1.6
+set met4_strap_pitch 54.4
+set met5_strap_width 3.2
+set met5_strap_pitch 27.2
+
+# Scan
+set scan_clk_chains 15
+set scan_axi_chains 1
+set scan_bin 40.0
+
+# Placement
+set place_density 0.62
+set dont_use {
+  sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
+  sky130_fd_sc_hd__dfxtp_* sky130_fd_sc_hd__dfrtp_* sky130_fd_sc_hd__dfstp_*
+  sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfsbp_*
+}
+set conb_padding 1
+
+# Clock tree
+set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
+set cts_max_skew 0.15
+set hold_margin 0.1
+set setup_margin 0.0
+
+# Routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set groute_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+set antenna_margin 30
+set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
