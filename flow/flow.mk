@@ -22,9 +22,9 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
     $(FLOW_ENV) $(PNR_RUN) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
     || (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
-.PHONY: flow floorplan place cts groute route finish gds picture check-floorplan ci-flow
+.PHONY: flow floorplan place cts groute route finish gds picture check-floorplan check-route ci-flow
 
-flow: gds picture check-floorplan
+flow: gds picture check-floorplan check-route
 
 # Run-time SRAM views: antenna gate area on every input pin, and no 0.04 ns
 # transition limit, which no cell of the library can meet
@@ -78,13 +78,22 @@ finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/road_finder.png
 
-# Floorplan and scan targets, on the floorplan and on the latest stage
-check-floorplan: $(FLOW_BUILD)/2_place.odb
-	$(FLOW_ENV) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
-	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1; status=$$?; \
-	    cat $(FLOW_BUILD)/logs/check_floorplan.log | grep -E '^(PASS|FAIL|check)'; exit $$status
+# Floorplan and scan targets: utilization on the floorplan, the rest on the
+# placed and the routed design
+check_layout = $(FLOW_ENV) DEF=$(1) CHECK_UTILIZATION=$(2) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+    > $(FLOW_BUILD)/logs/$(3).log 2>&1; status=$$?; grep -E '^(check|note|PASS|FAIL)' $(FLOW_BUILD)/logs/$(3).log; exit $$status
 
-ci-flow: route check-floorplan
+check-floorplan: $(FLOW_BUILD)/2_place.def
+	$(call check_layout,$(FLOW_BUILD)/1_floorplan.def,1,check_floorplan)
+	$(call check_layout,$(FLOW_BUILD)/2_place.def,0,check_place)
+
+check-route: $(FLOW_BUILD)/5_route.def
+	$(call check_layout,$(FLOW_BUILD)/5_route.def,0,check_route)
+
+$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
+	@test -f $@
+
+ci-flow: route check-floorplan check-route
 
 CI_FLOW_STEPS += ci-flow
 EARLY_INPUT := $(FLOW_BUILD)/2_place.def
