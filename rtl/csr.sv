@@ -1,0 +1,201 @@
+// Control and status registers in the core clock domain
+module csr #(
+  parameter int LANES = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // register access, one cycle per request
+  input  logic        access_valid,
+  input  logic        access_write,
+  input  logic [9:0]  access_addr,
+  input  logic [31:0] access_wdata,
+  input  logic [3:0]  access_wstrb,
+  output logic [31:0] access_rdata,
+
+  // settings
+  output logic [3:0]  seed_threshold,
+  output logic [3:0]  level1_threshold,
+  output logic [3:0]  level2_threshold,
+  output logic [3:0]  level3_threshold,
+  output logic [15:0] bin_enable,
+
+  // status and events
+  input  logic [9:0]  l2_queue_roads,
+  input  logic        hit_binned,
+  input  logic        tag_error,
+  input  logic        seed_pushed,
+  input  logic        fetch_granted,
+  input  logic        road_written,
+  input  logic        event_written
+);
+
+  // word addresses
+  localparam logic [9:0] ADDR_VERSION = 10'h000;
+  localparam logic [9:0] ADDR_CONFIG = 10'h001;
+  localparam logic [9:0] ADDR_THRESHOLDS = 10'h004;
+  localparam logic [9:0] ADDR_BIN_ENABLE = 10'h005;
+  localparam logic [9:0] ADDR_STATUS = 10'h008;
+  localparam logic [9:0] ADDR_EVENTS = 10'h00C;
+  localparam logic [9:0] ADDR_ROADS = 10'h00D;
+  localparam logic [9:0] ADDR_HITS = 10'h00E;
+  localparam logic [9:0] ADDR_SEEDS = 10'h00F;
+  localparam logic [9:0] ADDR_FETCHES = 10'h010;
+  localparam logic [9:0] ADDR_TAG_ERRORS = 10'h011;
+  localparam logic [9:0] ADDR_L2_QUEUE_ROADS = 10'h012;
+
+  localparam logic [31:0] VERSION = 32'h5246_0100;
+  localparam logic [4:0] LANES_FIELD = 5'(LANES);
+
+  logic        write;
+  logic        any_strobe;
+  logic        hit_pulse;
+  logic        tag_error_pulse;
+  logic        seed_pulse;
+  logic        fetch_pulse;
+  logic        road_pulse;
+  logic        event_pulse;
+  logic        status_tag_error;
+  logic [31:0] events;
+  logic [31:0] roads;
+  logic [31:0] hits;
+  logic [31:0] seeds;
+  logic [31:0] fetches;
+  logic [15:0] tag_errors;
+
+  assign write = access_valid & access_write;
+  assign any_strobe = |access_wstrb;
+
+  // Increment pulses are registered once because they come from units at
+  // the far end of the block.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_pulse <= 1'b0;
+      tag_error_pulse <= 1'b0;
+      seed_pulse <= 1'b0;
+      fetch_pulse <= 1'b0;
+      road_pulse <= 1'b0;
+      event_pulse <= 1'b0;
+    end else begin
+      hit_pulse <= hit_binned;
+      tag_error_pulse <= tag_error;
+      seed_pulse <= seed_pushed;
+      fetch_pulse <= fetch_granted;
+      road_pulse <= road_written;
+      event_pulse <= event_written;
+    end
+  end
+
+  // settings, written per byte
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_threshold <= 4'd6;
+      level1_threshold <= 4'd6;
+      level2_threshold <= 4'd6;
+      level3_threshold <= 4'd6;
+      bin_enable <= 16'hFFFF;
+    end else if (write) begin
+      if (access_addr == ADDR_THRESHOLDS) begin
+        if (access_wstrb[0]) begin
+          seed_threshold <= access_wdata[3:0];
+        end
+        if (access_wstrb[1]) begin
+          level1_threshold <= access_wdata[11:8];
+        end
+        if (access_wstrb[2]) begin
+          level2_threshold <= access_wdata[19:16];
+        end
+        if (access_wstrb[3]) begin
+          level3_threshold <= access_wdata[27:24];
+        end
+      end
+      if (access_addr == ADDR_BIN_ENABLE) begin
+        if (access_wstrb[0]) begin
+          bin_enable[7:0] <= access_wdata[7:0];
+        end
+        if (access_wstrb[1]) begin
+          bin_enable[15:8] <= access_wdata[15:8];
+        end
+      end
+    end
+  end
+
+  // status, a new error wins over a clearing write
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_tag_error <= 1'b0;
+    end else if (tag_error_pulse) begin
+      status_tag_error <= 1'b1;
+    end else if (write && access_addr == ADDR_STATUS && access_wstrb[0] && access_wdata[0]) begin
+      status_tag_error <= 1'b0;
+    end
+  end
+
+  // counters, a clearing write wins over an increment
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events <= '0;
+      roads <= '0;
+      hits <= '0;
+      seeds <= '0;
+      fetches <= '0;
+      tag_errors <= '0;
+    end else begin
+      if (write && any_strobe && access_addr == ADDR_EVENTS) begin
+        events <= '0;
+      end else if (event_pulse) begin
+        events <= events + 32'd1;
+      end
+
+      if (write && any_strobe && access_addr == ADDR_ROADS) begin
+        roads <= '0;
+      end else if (road_pulse) begin
+        roads <= roads + 32'd1;
+      end
+
+      if (write && any_strobe && access_addr == ADDR_HITS) begin
+        hits <= '0;
+      end else if (hit_pulse) begin
+        hits <= hits + 32'd1;
+      end
+
+      if (write && any_strobe && access_addr == ADDR_SEEDS) begin
+        seeds <= '0;
+      end else if (seed_pulse) begin
+        seeds <= seeds + 32'd1;
+      end
+
+      if (write && any_strobe && access_addr == ADDR_FETCHES) begin
+        fetches <= '0;
+      end else if (fetch_pulse) begin
+        fetches <= fetches + 32'd1;
+      end
+
+      if (write && any_strobe && access_addr == ADDR_TAG_ERRORS) begin
+        tag_errors <= '0;
+      end else if (tag_error_pulse && tag_errors != 16'hFFFF) begin
+        tag_errors <= tag_errors + 16'd1;
+      end
+    end
+  end
+
+  // read mux, unmapped addresses read 0
+  always_comb begin
+    case (access_addr)
+      ADDR_VERSION: access_rdata = VERSION;
+      ADDR_CONFIG: access_rdata = {27'd0, LANES_FIELD};
+      ADDR_THRESHOLDS: access_rdata = {4'd0, level3_threshold, 4'd0, level2_threshold, 4'd0, level1_threshold, 4'd0, seed_threshold};
+      ADDR_BIN_ENABLE: access_rdata = {16'd0, bin_enable};
+      ADDR_STATUS: access_rdata = {31'd0, status_tag_error};
+      ADDR_EVENTS: access_rdata = events;
+      ADDR_ROADS: access_rdata = roads;
+      ADDR_HITS: access_rdata = hits;
+      ADDR_SEEDS: access_rdata = seeds;
+      ADDR_FETCHES: access_rdata = fetches;
+      ADDR_TAG_ERRORS: access_rdata = {16'd0, tag_errors};
+      ADDR_L2_QUEUE_ROADS: access_rdata = {22'd0, l2_queue_roads};
+      default: access_rdata = '0;
+    endcase
+  end
+
+endmodule

@@ -1,0 +1,64 @@
+// Core side of the register request/acknowledge handshake
+module csr_crossing (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // from the AXI domain
+  input  logic        request,
+  input  logic        request_write,
+  input  logic [9:0]  request_addr,
+  input  logic [31:0] request_wdata,
+  input  logic [3:0]  request_wstrb,
+  output logic        acknowledge,
+  output logic        core_ready,
+  output logic [31:0] read_data,
+
+  // register access
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [9:0]  access_addr,
+  output logic [31:0] access_wdata,
+  output logic [3:0]  access_wstrb,
+  input  logic [31:0] access_rdata
+);
+
+  logic request_sync;
+  logic start;
+
+  sync_2ff #(.WIDTH(1)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request),
+    .q     (request_sync)
+  );
+
+  assign start = request_sync & ~acknowledge & ~access_valid;
+
+  // handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+      acknowledge <= 1'b0;
+      core_ready <= 1'b0;
+    end else begin
+      access_valid <= start;
+      acknowledge <= access_valid | (acknowledge & request_sync);
+      core_ready <= 1'b1;
+    end
+  end
+
+  // The captured fields and the read data have no reset, so a core reset
+  // never changes what the AXI side may be sampling.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      access_write <= request_write;
+      access_addr <= request_addr;
+      access_wdata <= request_wdata;
+      access_wstrb <= request_wstrb;
+    end
+    if (access_valid) begin
+      read_data <= access_rdata;
+    end
+  end
+
+endmodule
