@@ -44,3 +44,21 @@ proc save_stage {db_name} {
   write_db $build_dir/$db_name.odb
   write_def $build_dir/$db_name.def
 }
+
+# Worst setup slack at the slow corner by unit, two levels of instance names
+proc report_unit_slack {{count 5000}} {
+  set worst [dict create]
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+    set pin [get_full_name [get_property $path_end endpoint]]
+    set parts [split $pin ./]
+    set unit [expr {[llength $parts] > 2 ? [join [lrange $parts 0 1] .] : ([llength $parts] > 1 ? [lindex $parts 0] : "ports")}]
+    set slack [get_property $path_end slack]
+    if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
+      dict set worst $unit $slack
+    }
+  }
+  puts "unit slack at ss (ns):"
+  foreach {unit slack} [lsort -stride 2 -index 1 -real $worst] {
+    puts [format "  %-40s %8.3f" $unit $slack]
+  }
+}

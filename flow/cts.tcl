@@ -28,6 +28,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_unit_slack
 report_checks -path_delay max -corner ss -group_path_count 10 -format end
 report_checks -path_delay min -corner ff -group_path_count 10 -format end
 report_checks -path_delay max -corner ss

@@ -77,8 +77,32 @@ foreach column {0 1 2} {
     set y [snap_macro_y [lindex $row_y $row]]
     set orient [expr {$row % 2 ? "MX" : "R0"}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    set placed_y($row) $y
+    set placed_x($column) $x
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "macro %-16s %s at %.3f %.3f" $role $orient [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+  }
+}
+
+# Corridor mouths
+# The 50 um corridors open into the vertical zones at both ends of each
+# column. Soft blockages keep the placer from packing those mouths, so that
+# the wires between corridor and zone find room there.
+set corridor_bottom [list $core_y0]
+set corridor_top {}
+foreach row {0 1 2 3} {
+  lappend corridor_top $placed_y($row)
+  lappend corridor_bottom [expr {$placed_y($row) + $sram_height}]
+}
+lappend corridor_top $core_y1
+foreach corridor {0 1 3 4} {
+  set y0 [lindex $corridor_bottom $corridor]
+  set y1 [lindex $corridor_top $corridor]
+  foreach column {0 1 2} {
+    set x0 $placed_x($column)
+    set x1 [expr {$x0 + $sram_width}]
+    create_blockage -soft -region [list $x0 $y0 [expr {$x0 + $mouth_depth}] $y1]
+    create_blockage -soft -region [list [expr {$x1 - $mouth_depth}] $y0 $x1 $y1]
   }
 }

@@ -31,6 +31,7 @@ set corridor_units {1 1 2 1 1}
 set sram_grid_step 6.9
 set sram_top_offset 1.15
 set macro_halo 6.0
+set mouth_depth 20.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 

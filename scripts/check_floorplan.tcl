@@ -146,6 +146,55 @@ foreach inst [concat $cells $taps] {
 }
 result keep_outs [expr {$intruders == 0}] "$intruders cells within $macro_halo um of a macro $example"
 
+# Density by region: vertical zones and corridor segments, cell area with
+# buffers and the clock tree, over the region
+if {[dict size $found] == 12} {
+  set column_edges {}
+  foreach role {map_ram_0 map_ram_4 queue_ram_1} {
+    set box [[dict get $found $role] getBBox]
+    lappend column_edges [$box xMin] [$box xMax]
+  }
+  set row_edges {}
+  foreach role {map_ram_0 map_ram_1 map_ram_2 map_ram_3} {
+    set box [[dict get $found $role] getBBox]
+    lappend row_edges [$box yMin] [$box yMax]
+  }
+  lassign $column_edges a0 a1 b0 b1 c0 c1
+  set regions [list \
+    west_zone [list [$core xMin] [$core yMin] $a0 [$core yMax]] \
+    ab_channel [list $a1 [$core yMin] $b0 [$core yMax]] \
+    spine [list $b1 [$core yMin] $c0 [$core yMax]] \
+    east_strip [list $c1 [$core yMin] [$core xMax] [$core yMax]]]
+  set corridor_names {south_binning search_1_2 middle_binning search_3_4 north_binning}
+  set y_edges [concat [$core yMin] $row_edges [$core yMax]]
+  foreach corridor {0 1 2 3 4} {
+    set y0 [lindex $y_edges [expr {2 * $corridor}]]
+    set y1 [lindex $y_edges [expr {2 * $corridor + 1}]]
+    foreach {column x0 x1} [list A $a0 $a1 B $b0 $b1 C $c0 $c1] {
+      lappend regions [lindex $corridor_names $corridor]_$column [list $x0 $y0 $x1 $y1]
+    }
+  }
+  set used [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach {region area} $regions {
+      lassign $area x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        dict incr used $region [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+        break
+      }
+    }
+  }
+  foreach {region area} $regions {
+    lassign $area x0 y0 x1 y1
+    set size [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    set cell [expr {[dict exists $used $region] ? [dict get $used $region] : 0}]
+    puts [format "note density %-18s %7.1f x %6.1f um  %5.1f %%" $region [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]] [expr {100.0 * $cell / $size}]]
+  }
+}
+
 # Pins: side by interface, hit planes from south to north, signal layers met2 and met3
 set side_of {
   {^hit_} west {^road_} east {^s_axi_} north {^axi_(clk|rst_n)$} north
