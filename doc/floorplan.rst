@@ -1,0 +1,220 @@
+Floorplan and layout flow
+=========================
+
+The road finder is laid out flat: twelve SRAMs in three columns of four, the
+standard cells in the zones and corridors between them, a two-layer power
+grid on met4 and met5, and signals on met1 to met4. The stages live in
+``flow/`` and are run by ``make floorplan``, ``place``, ``cts``, ``groute``,
+``route``, ``finish``, ``gds`` and ``picture``. Every number that the stages
+use is set in ``flow/settings.tcl``, grouped by stage, and every stage
+leaves a database and a DEF in ``build/flow/``. The tool that runs each stage
+is named in ``tools/README.rst``.
+
+Outline
+-------
+
+The floorplan stage measures the standard-cell area of the netlist, with
+every flop counted at the size of its scan version, and sizes the core so
+that these cells fill 58% of the area that the macros leave, at a width of
+1.3 times the height::
+
+    core area = macro area + cell area / 0.58
+    height    = sqrt(core area / 1.3), rounded to whole rows (2.72 um)
+    width     = 1.3 x height, rounded to whole sites (0.46 um)
+
+With the planning estimate of 0.94 mm2 of cells this gives a core of
+2559.9 x 1969.3 um. The die adds 10.12 um on the east and west sides and
+10.88 um on the north and south sides (22 sites and 4 rows), which leaves
+room for the pins and keeps the rows and tracks on the die's own grid.
+
+Macros
+------
+
+The SRAMs are found by master name and by the role in their instance name
+(``u_map_ram_0`` to ``u_map_ram_7``, ``u_queue_ram_1`` to ``_3`` and
+``u_queue_ram_out``), and their positions are computed from the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Region
+     - Rule
+     - Planning outline
+   * - West zone
+     - 100 um
+     - 99.8 um
+   * - Columns A, B, C
+     - 683.1 um each
+     -
+   * - A-B channel
+     - 120 um
+     - 120.1 um
+   * - Spine, between B and C
+     - the rest of the width, at least 260 um
+     - 260.8 um
+   * - East strip
+     - 30 um
+     - 29.9 um
+   * - Corridors, south to north
+     - spare height shared 1 : 1 : 2 : 1 : 1
+     - 49.8, 52.7, 101.0, 45.8, 53.9 um
+
+If the core were too narrow for the four zones at their sizes, all four
+would shrink in proportion and the run would say so. Columns start on the
+site grid. Each macro is then moved to the nearest height at which its top
+edge lies 1.15 um above a multiple of 6.9 um, because columns of this SRAM
+with the top edge 0.8 to 1.5 um above that grid have routed without
+overflow where other offsets did not. The move is at most 3.45 um, which is
+why the corridors above differ a little from the shares. Rows alternate R0
+and MX from the south, so the binning corridors (south edge, middle, north
+edge) face the port-0 data pins and the search corridors face the port-1
+data pins.
+
+Rows are cut 6 um around every macro, and the power straps stop at the same
+halo. The four 50 um corridors get soft placement blockages, 20 um deep, at
+both ends of every column, where their wires turn into the vertical zones.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Ports
+     - Edge
+     - Placement
+   * - ``hit_*``
+     - west, met3
+     - one band of 1/8 of the core height per plane, plane 0 at the
+       south, 2.72 um apart
+   * - ``road_*``
+     - east, met3
+     - centred on the bottom edge of the output FIFO, next to its read
+       corridor, 2.72 um apart
+   * - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
+     - north, met2
+     - centred over the spine, 1.84 um apart
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - south, met2
+     - under the middle of the spine, 7.36 um apart
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - south, met2
+     - below the first and last flop of their chain once it is stitched
+
+The supply pins are the met5 straps.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Layer
+     - Width
+     - Pitch per net
+     - Extent
+   * - met1
+     - 0.48 um
+     - every row
+     - rails along the rows
+   * - met4
+     - 1.6 um
+     - 54.4 um
+     - vertical, over the rows, stopping 6 um short of every macro
+   * - met5
+     - 3.2 um
+     - 27.2 um
+     - horizontal, across the whole core, macros included
+
+The SRAM's supply pins are a ring whose vertical sides are on met4 at both
+ends of the macro, and each met5 strap that crosses a macro is joined to
+those sides. A macro of 416.54 um is crossed by 15 straps of each net, which
+gives about 30 via stacks per net and macro.
+
+The drop is small at these pitches. Take 60 mW for the logic over its
+1.62 mm2 and 8 mW for each SRAM, about 160 mW in all. A row then draws about
+5.6e-5 mA per um of rail. A met1 rail (0.125 ohm per square, 0.26 ohm/um at
+0.48 um) fed from both ends every 54.4 um drops i R L^2 / 8, about 0.005 mV.
+A met4 strap (0.047 ohm per square, 0.029 ohm/um) carries a column of 54.4 um,
+1.1e-3 mA/um, between met5 crossings 27.2 um apart, and drops about 0.003 mV.
+An SRAM draws 4.4 mA through 30 via stacks per net. Even at ten times the
+average density the grid stays far below the 54 mV of the specification, so
+the pitches are set by the corridors instead: every 50 um corridor row must
+reach a met5 strap through a met4 strap that stops 6 um short of both faces,
+which needs a met5 pitch under 38 um.
+
+Scan
+----
+
+After the taps every flop is swapped for its scan version of the same drive
+(``dfrtp`` to ``sdfrtp``, ``dfxtp`` to ``sdfxtp``, ``dfstp`` to ``sdfstp``
+and so on). The scan version keeps the name of the flop, and its SCE pin goes
+to ``scan_en``. A first placement without timing then gives every flop a
+location. The flops are sorted by their clock port, traced back through
+buffers and clock gates, and walked in columns 40 um wide, up one column and
+down the next. The walk of the ``clk`` flops is cut into 15 chains of equal
+length and that of the ``axi_clk`` flops forms chain 15. A chain never ends
+on the first stage of a synchronizer: such a flop is moved further up its
+chain, and ``scan_out`` is driven by a buffer beside the last flop. The
+placement for timing then starts again with the chains in place.
+
+Clock tree and routing
+----------------------
+
+The clock tree is built for ``clk`` and ``axi_clk`` with the SRAM clock
+pins as sinks of the same tree as the flops, at a skew limit of 150 ps. The
+constraints are read again once the tree is built, so that the port budgets
+count from the built tree, and setup and then hold are repaired with both
+corners loaded (ss 1.60 V 100 C and ff 1.95 V -40 C), hold with a margin of
+0.1 ns. The SRAM has a typical view only, which both corners use with the
+derate of the constraints, so every SRAM figure is an estimate.
+
+Signals route on met1 to met4 and clocks on met3 and met4. Global routing
+keeps 45%, 35%, 10% and 10% of met1 to met4 in reserve for detailed routing,
+and stops the flow if any overflow is left. Antennas are repaired after
+global routing with a 30% margin below the ratio, against a run-time copy of
+the SRAM's abstract that gives each input pin an antenna gate area of
+0.06 um2. Detailed routing is started only from a global route without
+overflow.
+
+Checks
+------
+
+``make check-floorplan`` and ``make check-route`` run
+``scripts/check_floorplan.tcl`` on the floorplan, placed and routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Check
+     - Passes when
+   * - utilization
+     - on the floorplan, cell area without taps over core less macros is
+       58% within one point
+   * - outline
+     - the core is 1.3 times as wide as high, within 1%
+   * - macros
+     - twelve SRAMs in columns A, B, C, rows R0, MX, R0, MX, aligned, on the
+       manufacturing grid, inside the core
+   * - keep_outs
+     - no cell or tap lies within 6 um of a macro
+   * - pins
+     - every port on its edge and on met2 or met3, hit planes from south to
+       north, supply pins on met5 only
+   * - routing_layers
+     - the settings route signals on met1 to met4 and no signal net has
+       met5 wire
+   * - scan_flops
+     - no flop without scan remains
+   * - scan_chains
+     - 16 chains from ``scan_in`` to ``scan_out``, every scan flop on one,
+       chains 0 to 14 on ``clk`` and 15 on ``axi_clk``, none ending on a
+       synchronizer's first stage
+   * - scan_enable_tree
+     - the ``scan_en`` port drives at most 64 pins
+
+The check also prints the cell density of every zone and corridor segment.
