@@ -1,0 +1,1465 @@
+// Self-checking top-level testbench of road_finder
+`timescale 1ns / 1ps
+
+module road_finder_tb;
+  import road_finder_tb_pkg::*;
+
+  // clocks and resets
+  real period_ns = 10.0;
+  localparam real AXI_PERIOD_NS = 20.0;
+
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 10.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The AXI clock starts 7.3 ns late, so its edges never line up with the core clock.
+  initial begin
+    #7.3;
+    forever #(AXI_PERIOD_NS / 2.0) axi_clk = ~axi_clk;
+  end
+
+  longint cycle = 0;
+  longint axi_cycle = 0;
+  realtime last_axi_rise = 0.0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge axi_clk) begin
+    axi_cycle <= axi_cycle + 1;
+    last_axi_rise = $realtime;
+  end
+
+  // design under test
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [15:0]  scan_in = '0;
+  wire  [15:0]  scan_out;
+  logic [127:0] hit_data = '0;
+  logic [7:0]   hit_valid = '0;
+  wire  [7:0]   hit_ready;
+  wire  [31:0]  road_data;
+  wire          road_valid;
+  logic         road_ready = 1'b0;
+  logic [11:0]  s_axi_awaddr = '0;
+  logic         s_axi_awvalid = 1'b0;
+  wire          s_axi_awready;
+  logic [31:0]  s_axi_wdata = '0;
+  logic [3:0]   s_axi_wstrb = '0;
+  logic         s_axi_wvalid = 1'b0;
+  wire          s_axi_wready;
+  wire  [1:0]   s_axi_bresp;
+  wire          s_axi_bvalid;
+  logic         s_axi_bready = 1'b0;
+  logic [11:0]  s_axi_araddr = '0;
+  logic         s_axi_arvalid = 1'b0;
+  wire          s_axi_arready;
+  wire  [31:0]  s_axi_rdata;
+  wire  [1:0]   s_axi_rresp;
+  wire          s_axi_rvalid;
+  logic         s_axi_rready = 1'b0;
+
+  road_finder dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .hit_data      (hit_data),
+    .hit_valid     (hit_valid),
+    .hit_ready     (hit_ready),
+    .road_data     (road_data),
+    .road_valid    (road_valid),
+    .road_ready    (road_ready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready)
+  );
+
+  // error reporting
+  int errors = 0;
+  string test_name = "";
+
+  function automatic void error(string message);
+    errors++;
+    $display("ERROR %0t ps, cycle %0d: %s", $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL: %s, stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  // scan inputs are unused in functional mode, so they carry noise
+  always @(negedge clk)
+    scan_in <= 16'($urandom());
+
+  // hit sources
+  bit [15:0] stream[8][$];
+  int        accepted[8] = '{default: 0};
+  int        offer_limit[8] = '{default: 1 << 30};
+  bit        ready_seen[8] = '{default: 1'b0};
+  longint    last_accept_cycle[8] = '{default: 0};
+  int        gap_percent = 0;
+  bit        feeding = 1'b0;
+
+  always @(negedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      if (hit_valid[p] && ready_seen[p]) begin
+        accepted[p]++;
+        last_accept_cycle[p] = cycle;
+        hit_valid[p] = 1'b0;
+      end
+      if (!hit_valid[p]) begin
+        if (feeding && accepted[p] < stream[p].size() && accepted[p] < offer_limit[p] &&
+            $urandom_range(99, 0) >= gap_percent) begin
+          hit_valid[p] = 1'b1;
+          hit_data[16*p +: 16] = stream[p][accepted[p]];
+        end
+        else begin
+          hit_data[16*p +: 16] = 16'($urandom());
+        end
+      end
+      ready_seen[p] = hit_ready[p];
+    end
+  end
+
+  function automatic bit all_accepted();
+    for (int p = 0; p < 8; p++)
+      if (accepted[p] < stream[p].size() && accepted[p] < offer_limit[p])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // fitter side
+  bit verbose = $test$plusargs("verbose");
+  bit [31:0] got_words[$];
+  longint    got_cycle[$];
+  int        ready_percent = 100;
+  bit        ready_hold_low = 1'b0;
+  bit        road_valid_seen = 1'b0;
+  bit        road_ready_seen = 1'b0;
+  bit [31:0] road_data_seen = '0;
+
+  always @(negedge clk) begin
+    if (road_valid_seen && road_ready_seen) begin
+      got_words.push_back(road_data_seen);
+      got_cycle.push_back(cycle);
+      if (verbose)
+        $display("cycle %0d: out %s", cycle, describe_word(road_data_seen));
+    end
+
+    if (!rst_n) begin
+      if (hit_ready !== 8'h00)
+        error($sformatf("hit_ready %02h during core reset", hit_ready));
+      if (road_valid !== 1'b0)
+        error("road_valid high during core reset");
+    end
+    else if (road_valid_seen && !road_ready_seen) begin
+      if (road_valid !== 1'b1)
+        error("road_valid dropped before road_ready");
+      else if (road_data !== road_data_seen)
+        error($sformatf("road_data changed from %08h to %08h while stalled", road_data_seen,
+                        road_data));
+    end
+
+    road_ready = !ready_hold_low && ($urandom_range(99, 0) < ready_percent);
+    road_valid_seen = road_valid;
+    road_ready_seen = road_ready;
+    road_data_seen = road_data;
+  end
+
+  // AXI4-Lite master
+  typedef enum {AXI_IDLE, AXI_START, AXI_ADDRESS, AXI_RESPONSE, AXI_DONE} axi_state_t;
+
+  axi_state_t write_state = AXI_IDLE;
+  bit [11:0]  write_address;
+  bit [31:0]  write_data;
+  bit [3:0]   write_strobe;
+  int         write_aw_delay;
+  int         write_w_delay;
+  int         write_b_delay;
+  int         write_count;
+  bit         write_aw_done;
+  bit         write_w_done;
+  bit [1:0]   write_resp;
+  bit         write_lost;
+  longint     write_handshake_cycle;
+  longint     write_latency;
+
+  axi_state_t read_state = AXI_IDLE;
+  bit [11:0]  read_address;
+  int         read_ar_delay;
+  int         read_r_delay;
+  int         read_count;
+  bit [31:0]  read_data;
+  bit [1:0]   read_resp;
+  bit         read_lost;
+  longint     read_handshake_cycle;
+  longint     read_latency;
+
+  bit         awvalid_seen = 1'b0;
+  bit         awready_seen = 1'b0;
+  bit         wvalid_seen = 1'b0;
+  bit         wready_seen = 1'b0;
+  bit         bvalid_seen = 1'b0;
+  bit         bready_seen = 1'b0;
+  bit [1:0]   bresp_seen = '0;
+  bit         arvalid_seen = 1'b0;
+  bit         arready_seen = 1'b0;
+  bit         rvalid_seen = 1'b0;
+  bit         rready_seen = 1'b0;
+  bit [31:0]  rdata_seen = '0;
+  bit [1:0]   rresp_seen = '0;
+  int         core_reset_axi_cycles = 0;
+
+  always @(negedge axi_clk) begin
+    bit aw_fire;
+    bit w_fire;
+    bit b_fire;
+    bit ar_fire;
+    bit r_fire;
+    aw_fire = awvalid_seen && awready_seen;
+    w_fire = wvalid_seen && wready_seen;
+    b_fire = bvalid_seen && bready_seen;
+    ar_fire = arvalid_seen && arready_seen;
+    r_fire = rvalid_seen && rready_seen;
+
+    // port checks
+    if (!axi_rst_n) begin
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
+        error("AXI ready high during AXI reset");
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        error("AXI response valid during AXI reset");
+    end
+    else begin
+      if (bvalid_seen && !bready_seen && (s_axi_bvalid !== 1'b1 || s_axi_bresp !== bresp_seen))
+        error("write response dropped or changed before bready");
+      if (rvalid_seen && !rready_seen &&
+          (s_axi_rvalid !== 1'b1 || s_axi_rresp !== rresp_seen || s_axi_rdata !== rdata_seen))
+        error("read response dropped or changed before rready");
+    end
+
+    if (!rst_n)
+      core_reset_axi_cycles++;
+    else
+      core_reset_axi_cycles = 0;
+    if (core_reset_axi_cycles >= 3 &&
+        (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      error("AXI ready high during core reset");
+
+    // write channel
+    if (!axi_rst_n) begin
+      if (write_state == AXI_START || write_state == AXI_ADDRESS || write_state == AXI_RESPONSE) begin
+        write_lost = 1'b1;
+        write_state = AXI_DONE;
+      end
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b0;
+    end
+    else begin
+      if (write_state == AXI_START) begin
+        write_count = 0;
+        write_aw_done = 1'b0;
+        write_w_done = 1'b0;
+        write_lost = 1'b0;
+        write_state = AXI_ADDRESS;
+      end
+      if (write_state == AXI_ADDRESS) begin
+        if (aw_fire) begin
+          write_aw_done = 1'b1;
+          s_axi_awvalid = 1'b0;
+        end
+        if (w_fire) begin
+          write_w_done = 1'b1;
+          s_axi_wvalid = 1'b0;
+        end
+        if (write_aw_done && write_w_done) begin
+          write_state = AXI_RESPONSE;
+          write_count = 0;
+          write_handshake_cycle = axi_cycle;
+        end
+        else begin
+          if (!write_aw_done && write_count >= write_aw_delay) begin
+            s_axi_awvalid = 1'b1;
+            s_axi_awaddr = write_address;
+          end
+          if (!write_w_done && write_count >= write_w_delay) begin
+            s_axi_wvalid = 1'b1;
+            s_axi_wdata = write_data;
+            s_axi_wstrb = write_strobe;
+          end
+          write_count++;
+          if (write_count > 4000) begin
+            error($sformatf("write to %03h not accepted", write_address));
+            s_axi_awvalid = 1'b0;
+            s_axi_wvalid = 1'b0;
+            write_lost = 1'b1;
+            write_state = AXI_DONE;
+          end
+        end
+      end
+      if (write_state == AXI_RESPONSE) begin
+        if (b_fire) begin
+          write_resp = bresp_seen;
+          write_latency = axi_cycle - write_handshake_cycle;
+          s_axi_bready = 1'b0;
+          write_state = AXI_DONE;
+        end
+        else begin
+          if (write_count >= write_b_delay)
+            s_axi_bready = 1'b1;
+          write_count++;
+          if (write_count > 4000) begin
+            error($sformatf("no write response from %03h", write_address));
+            s_axi_bready = 1'b0;
+            write_lost = 1'b1;
+            write_state = AXI_DONE;
+          end
+        end
+      end
+      if (!s_axi_awvalid)
+        s_axi_awaddr = 12'($urandom());
+      if (!s_axi_wvalid) begin
+        s_axi_wdata = $urandom();
+        s_axi_wstrb = 4'($urandom());
+      end
+    end
+    if (s_axi_bvalid === 1'b1 && write_state != AXI_RESPONSE)
+      error("bvalid without a write in flight");
+
+    // read channel
+    if (!axi_rst_n) begin
+      if (read_state == AXI_START || read_state == AXI_ADDRESS || read_state == AXI_RESPONSE) begin
+        read_lost = 1'b1;
+        read_state = AXI_DONE;
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b0;
+    end
+    else begin
+      if (read_state == AXI_START) begin
+        read_count = 0;
+        read_lost = 1'b0;
+        read_state = AXI_ADDRESS;
+      end
+      if (read_state == AXI_ADDRESS) begin
+        if (ar_fire) begin
+          s_axi_arvalid = 1'b0;
+          read_state = AXI_RESPONSE;
+          read_count = 0;
+          read_handshake_cycle = axi_cycle;
+        end
+        else begin
+          if (read_count >= read_ar_delay) begin
+            s_axi_arvalid = 1'b1;
+            s_axi_araddr = read_address;
+          end
+          read_count++;
+          if (read_count > 4000) begin
+            error($sformatf("read of %03h not accepted", read_address));
+            s_axi_arvalid = 1'b0;
+            read_lost = 1'b1;
+            read_state = AXI_DONE;
+          end
+        end
+      end
+      if (read_state == AXI_RESPONSE) begin
+        if (r_fire) begin
+          read_data = rdata_seen;
+          read_resp = rresp_seen;
+          read_latency = axi_cycle - read_handshake_cycle;
+          s_axi_rready = 1'b0;
+          read_state = AXI_DONE;
+        end
+        else begin
+          if (read_count >= read_r_delay)
+            s_axi_rready = 1'b1;
+          read_count++;
+          if (read_count > 4000) begin
+            error($sformatf("no read response from %03h", read_address));
+            s_axi_rready = 1'b0;
+            read_lost = 1'b1;
+            read_state = AXI_DONE;
+          end
+        end
+      end
+      if (!s_axi_arvalid)
+        s_axi_araddr = 12'($urandom());
+    end
+    if (s_axi_rvalid === 1'b1 && read_state != AXI_RESPONSE)
+      error("rvalid without a read in flight");
+
+    awvalid_seen = s_axi_awvalid;
+    awready_seen = s_axi_awready;
+    wvalid_seen = s_axi_wvalid;
+    wready_seen = s_axi_wready;
+    bvalid_seen = s_axi_bvalid;
+    bready_seen = s_axi_bready;
+    bresp_seen = s_axi_bresp;
+    arvalid_seen = s_axi_arvalid;
+    arready_seen = s_axi_arready;
+    rvalid_seen = s_axi_rvalid;
+    rready_seen = s_axi_rready;
+    rdata_seen = s_axi_rdata;
+    rresp_seen = s_axi_rresp;
+  end
+
+  // Requests are handed to the master only while axi_clk is high, so that the master,
+  // which acts on the falling edge, never races with the caller.
+  task automatic axi_align();
+    if (axi_clk !== 1'b1)
+      @(posedge axi_clk);
+  endtask
+
+  task automatic axi_write_start(bit [11:0] address, bit [31:0] data, bit [3:0] strobe,
+                                 int aw_delay = 0, int w_delay = 0, int b_delay = 0);
+    wait (write_state == AXI_IDLE);
+    axi_align();
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_aw_delay = aw_delay;
+    write_w_delay = w_delay;
+    write_b_delay = b_delay;
+    write_state = AXI_START;
+  endtask
+
+  task automatic axi_write_finish();
+    wait (write_state == AXI_DONE);
+    write_state = AXI_IDLE;
+  endtask
+
+  task automatic axi_read_start(bit [11:0] address, int ar_delay = 0, int r_delay = 0);
+    wait (read_state == AXI_IDLE);
+    axi_align();
+    read_address = address;
+    read_ar_delay = ar_delay;
+    read_r_delay = r_delay;
+    read_state = AXI_START;
+  endtask
+
+  task automatic axi_read_finish();
+    wait (read_state == AXI_DONE);
+    read_state = AXI_IDLE;
+  endtask
+
+  task automatic write_register(bit [11:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    axi_write_start(address, data, strobe, $urandom_range(1, 0), $urandom_range(1, 0),
+                    $urandom_range(2, 0));
+    axi_write_finish();
+    if (write_lost)
+      error($sformatf("write of %08h to %03h lost", data, address));
+    else if (write_resp != RESP_OKAY)
+      error($sformatf("write of %08h to %03h answered %0d", data, address, write_resp));
+  endtask
+
+  task automatic read_register(bit [11:0] address, output bit [31:0] data);
+    axi_read_start(address, $urandom_range(1, 0), $urandom_range(2, 0));
+    axi_read_finish();
+    data = read_data;
+    if (read_lost)
+      error($sformatf("read of %03h lost", address));
+    else if (read_resp != RESP_OKAY)
+      error($sformatf("read of %03h answered %0d", address, read_resp));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string what);
+    bit [31:0] value;
+    read_register(address, value);
+    if (value !== expected)
+      error($sformatf("%s: %03h reads %08h, expected %08h", what, address, value, expected));
+  endtask
+
+  // reset control
+  task automatic core_reset_assert();
+    realtime since_axi_rise;
+    // Assert in the first half of both clock periods, where the bench never samples.
+    for (int tries = 0; tries < 200; tries++) begin
+      @(posedge clk);
+      since_axi_rise = $realtime - last_axi_rise;
+      if (axi_clk === 1'b1 && since_axi_rise < 8.0)
+        break;
+    end
+    #0.5;
+    rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge clk);
+    #(period_ns / 4.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic axi_reset_assert();
+    @(posedge axi_clk);
+    #1.0;
+    axi_rst_n = 1'b0;
+  endtask
+
+  task automatic axi_reset_release();
+    @(posedge axi_clk);
+    #1.0;
+    axi_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    axi_reset_release();
+    repeat (6) @(posedge axi_clk);
+  endtask
+
+  // reference and traffic
+  road_model        model = new();
+  traffic_generator generator = new();
+
+  bit [31:0] expected_words[$];
+  bit [31:0] csr_writes[$];
+
+  function automatic void clear_streams();
+    for (int p = 0; p < 8; p++) begin
+      stream[p].delete();
+      accepted[p] = 0;
+    end
+  endfunction
+
+  function automatic void add_sacrificial_event();
+    for (int p = 0; p < 8; p++)
+      stream[p].push_back({1'b1, 3'd7, 12'($urandom())});
+  endfunction
+
+  function automatic void add_generated_events(int count, int first_tag);
+    for (int n = 0; n < count; n++) begin
+      generator.make_event(3'(first_tag + n));
+      for (int p = 0; p < 8; p++)
+        foreach (generator.plane_words[p][i])
+          stream[p].push_back(generator.plane_words[p][i]);
+    end
+  endfunction
+
+  // Model run on stream words [first, last) of every plane
+  function automatic void run_model(int first[8], int last[8], bit [31:0] thresholds,
+                                    bit [31:0] bin_enable);
+    model.clear_streams();
+    for (int p = 0; p < 8; p++)
+      for (int i = first[p]; i < last[p]; i++)
+        model.stream[p].push_back(stream[p][i]);
+    model.thresholds = thresholds;
+    model.bin_enable = bin_enable;
+    model.run();
+  endfunction
+
+  function automatic void run_model_all(bit [31:0] thresholds, bit [31:0] bin_enable);
+    int first[8];
+    int last[8];
+    for (int p = 0; p < 8; p++) begin
+      first[p] = 0;
+      last[p] = stream[p].size();
+    end
+    run_model(first, last, thresholds, bin_enable);
+  endfunction
+
+  // case files
+  bit [16:0] file_words[65536];
+  bit [32:0] file_expected[262144];
+
+  function automatic bit file_exists(string name);
+    int handle;
+    handle = $fopen(name, "r");
+    if (handle == 0)
+      return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(string name);
+    string folder;
+    string file;
+    folder = {"tests/cases/", name, "/"};
+    clear_streams();
+    for (int p = 0; p < 8; p++) begin
+      file = $sformatf("%splane%0d.hex", folder, p);
+      if (!file_exists(file)) begin
+        error({"missing case file ", file});
+        continue;
+      end
+      for (int i = 0; i < 65536; i++)
+        file_words[i] = 17'h1_0000;
+      $readmemh(file, file_words);
+      for (int i = 0; i < 65536 && !file_words[i][16]; i++)
+        stream[p].push_back(file_words[i][15:0]);
+    end
+
+    expected_words.delete();
+    file = {folder, "expected.hex"};
+    if (!file_exists(file)) begin
+      error({"missing case file ", file});
+    end
+    else begin
+      for (int i = 0; i < 262144; i++)
+        file_expected[i] = 33'h1_0000_0000;
+      $readmemh(file, file_expected);
+      for (int i = 0; i < 262144 && !file_expected[i][32]; i++)
+        expected_words.push_back(file_expected[i][31:0]);
+    end
+
+    csr_writes.delete();
+    file = {folder, "csr.hex"};
+    if (file_exists(file)) begin
+      for (int i = 0; i < 256; i++)
+        file_expected[i] = 33'h1_0000_0000;
+      $readmemh(file, file_expected);
+      for (int i = 0; i + 1 < 256 && !file_expected[i][32] && !file_expected[i + 1][32]; i += 2) begin
+        csr_writes.push_back(file_expected[i][31:0]);
+        csr_writes.push_back(file_expected[i + 1][31:0]);
+      end
+    end
+    $display("case %s: %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d words, %0d expected, %0d register writes",
+             name, stream[0].size(), stream[1].size(), stream[2].size(), stream[3].size(),
+             stream[4].size(), stream[5].size(), stream[6].size(), stream[7].size(),
+             expected_words.size(), csr_writes.size() / 2);
+  endtask
+
+  // register writes of a case, returning the settings that the model needs
+  task automatic apply_case_registers(output bit [31:0] thresholds, output bit [31:0] bin_enable);
+    thresholds = THRESHOLDS_RESET;
+    bin_enable = BIN_ENABLE_RESET;
+    for (int i = 0; i < csr_writes.size(); i += 2) begin
+      write_register(12'(csr_writes[i]), csr_writes[i + 1]);
+      if (12'(csr_writes[i]) == ADDR_THRESHOLDS)
+        thresholds = csr_writes[i + 1] & THRESHOLDS_MASK;
+      if (12'(csr_writes[i]) == ADDR_BIN_ENABLE)
+        bin_enable = csr_writes[i + 1] & BIN_ENABLE_MASK;
+    end
+  endtask
+
+  // checks
+  function automatic void compare_words(string what, int first_got, int got_count,
+                                       bit [31:0] expected[$], bit prefix_only);
+    int shown;
+    shown = 0;
+    for (int i = 0; i < got_count && i < expected.size(); i++) begin
+      if (got_words[first_got + i] !== expected[i]) begin
+        if (shown < 8)
+          error($sformatf("%s word %0d at cycle %0d: got %s, expected %s", what, i,
+                          got_cycle[first_got + i], describe_word(got_words[first_got + i]),
+                          describe_word(expected[i])));
+        shown++;
+      end
+    end
+    if (got_count > expected.size())
+      error($sformatf("%s: %0d words out, %0d expected; first extra %s", what, got_count,
+                      expected.size(), describe_word(got_words[first_got + expected.size()])));
+    else if (!prefix_only && got_count < expected.size())
+      error($sformatf("%s: %0d words out, %0d expected; first missing %s", what, got_count,
+                      expected.size(), describe_word(expected[got_count])));
+    if (shown > 0)
+      error($sformatf("%s: %0d words differ", what, shown));
+  endfunction
+
+  function automatic void compare_model_with_case();
+    int shown;
+    shown = 0;
+    if (model.words.size() != expected_words.size())
+      error($sformatf("bench model gives %0d words, expected.hex has %0d", model.words.size(),
+                      expected_words.size()));
+    for (int i = 0; i < model.words.size() && i < expected_words.size(); i++) begin
+      if (model.words[i] !== expected_words[i]) begin
+        if (shown < 4)
+          error($sformatf("bench model word %0d is %s, expected.hex has %s", i,
+                          describe_word(model.words[i]), describe_word(expected_words[i])));
+        shown++;
+      end
+    end
+  endfunction
+
+  // Waits until every stream word is in and every expected word is out, then a quiet spell
+  // in which nothing more may come out.
+  task automatic wait_drain(int first_got, int expected_count, int quiet_cycles = 300);
+    longint start;
+    start = cycle;
+    while (!(all_accepted() && got_words.size() - first_got >= expected_count)) begin
+      @(posedge clk);
+      if (cycle - start > 150000) begin
+        error($sformatf("drain stalled: %0d of %0d words out, streams %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d accepted",
+                        got_words.size() - first_got, expected_count, accepted[0], accepted[1],
+                        accepted[2], accepted[3], accepted[4], accepted[5], accepted[6],
+                        accepted[7]));
+        return;
+      end
+    end
+    repeat (quiet_cycles) @(posedge clk);
+  endtask
+
+  task automatic check_counters(string what, longint events, longint roads, longint hits,
+                                longint seeds, longint fetches, int tag_errors);
+    expect_register(ADDR_EVENTS, 32'(events), {what, " EVENTS"});
+    expect_register(ADDR_ROADS, 32'(roads), {what, " ROADS"});
+    expect_register(ADDR_HITS, 32'(hits), {what, " HITS"});
+    expect_register(ADDR_SEEDS, 32'(seeds), {what, " SEEDS"});
+    expect_register(ADDR_FETCHES, 32'(fetches), {what, " FETCHES"});
+    expect_register(ADDR_TAG_ERRORS, 32'(tag_errors), {what, " TAG_ERRORS"});
+    expect_register(ADDR_L2_QUEUE_ROADS, 32'h0, {what, " L2_QUEUE_ROADS when idle"});
+    expect_register(ADDR_STATUS, {31'h0, tag_errors != 0}, {what, " STATUS"});
+  endtask
+
+  task automatic check_model_counters(string what);
+    check_counters(what, model.events, model.roads, model.hits, model.seeds, model.fetches,
+                   model.tag_errors);
+  endtask
+
+  function automatic int end_words_out(int first_got);
+    int count;
+    count = 0;
+    for (int i = first_got; i < got_words.size(); i++)
+      count += int'(got_words[i][31]);
+    return count;
+  endfunction
+
+  // case run with the given fitter behaviour
+  task automatic run_case(string name);
+    bit [31:0] thresholds;
+    bit [31:0] bin_enable;
+    load_case(name);
+    power_up();
+    apply_case_registers(thresholds, bin_enable);
+    run_model_all(thresholds, bin_enable);
+    compare_model_with_case();
+    feeding = 1'b1;
+  endtask
+
+  task automatic finish_case(string name);
+    wait_drain(0, expected_words.size());
+    compare_words(name, 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters(name);
+  endtask
+
+  // runs
+  task automatic test_workload();
+    int ends[$];
+    int first;
+    int last;
+    real cycles_per_event;
+    bit [31:0] fetch_count;
+    bit [31:0] event_count;
+    watchdog_cycles = 40000;
+    run_case("workload");
+    finish_case("workload");
+
+    for (int i = 0; i < got_words.size(); i++)
+      if (got_words[i][31])
+        ends.push_back(i);
+    if (ends.size() < 8) begin
+      error($sformatf("workload gave only %0d events", ends.size()));
+      return;
+    end
+    first = ends.size() / 4;
+    last = (3 * ends.size()) / 4;
+    cycles_per_event = real'(got_cycle[ends[last]] - got_cycle[ends[first]]) / real'(last - first);
+    read_register(ADDR_FETCHES, fetch_count);
+    read_register(ADDR_EVENTS, event_count);
+    $display("FIGURE cycles_per_event %0.2f", cycles_per_event);
+    if (event_count != 0)
+      $display("FIGURE fetches_per_event %0.2f", real'(fetch_count) / real'(event_count));
+    if (cycles_per_event > 32.0)
+      error($sformatf("%0.2f cycles per event, more than 32", cycles_per_event));
+  endtask
+
+  task automatic test_latency();
+    longint last_in;
+    int end_index;
+    watchdog_cycles = 20000;
+    run_case("latency");
+    finish_case("latency");
+    last_in = 0;
+    for (int p = 0; p < 8; p++)
+      if (last_accept_cycle[p] > last_in)
+        last_in = last_accept_cycle[p];
+    end_index = -1;
+    foreach (got_words[i])
+      if (got_words[i][31] && end_index < 0)
+        end_index = i;
+    if (end_index < 0) begin
+      error("latency event gave no end-of-event word");
+      return;
+    end
+    $display("FIGURE latency_cycles %0d", got_cycle[end_index] - last_in);
+  endtask
+
+  task automatic test_plain_case(string name);
+    watchdog_cycles = 60000;
+    run_case(name);
+    finish_case(name);
+  endtask
+
+  // The fitter stops until the hit ports have been held off for a while, so that every
+  // queue behind the output fills, then takes roads at random.
+  int queue_roads_max = 0;
+  bit poll_queue = 1'b0;
+  bit poll_finished = 1'b0;
+
+  task automatic test_heavy_queues();
+    int stalled;
+    int previous_accepted[8];
+    bit moved;
+    bit [31:0] value;
+    watchdog_cycles = 150000;
+    ready_hold_low = 1'b1;
+    run_case("heavy");
+
+    poll_queue = 1'b1;
+    fork
+      while (poll_queue) begin
+        read_register(ADDR_L2_QUEUE_ROADS, value);
+        if (value > 512)
+          error($sformatf("L2_QUEUE_ROADS reads %0d", value));
+        if (int'(value) > queue_roads_max)
+          queue_roads_max = int'(value);
+      end
+      poll_finished = 1'b1;
+    join_none
+
+    stalled = 0;
+    while (stalled < 400 && !all_accepted() && cycle < 60000) begin
+      for (int p = 0; p < 8; p++)
+        previous_accepted[p] = accepted[p];
+      @(posedge clk);
+      @(negedge clk);
+      moved = 1'b0;
+      for (int p = 0; p < 8; p++)
+        moved |= (accepted[p] != previous_accepted[p]);
+      stalled = moved ? 0 : stalled + 1;
+    end
+    $display("fitter stopped for %0d cycles, hit ports held off for %0d", cycle, stalled);
+    ready_hold_low = 1'b0;
+    ready_percent = 30;
+    wait_drain(0, expected_words.size());
+    poll_queue = 1'b0;
+    wait (poll_finished);
+    $display("FIGURE l2_queue_roads_max %0d", queue_roads_max);
+    compare_words("heavy", 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters("heavy");
+  endtask
+
+  task automatic test_random_backpressure();
+    bit [31:0] thresholds;
+    bit [31:0] bin_enable;
+    bit [31:0] roads_now;
+    bit [31:0] roads_before;
+    watchdog_cycles = 120000;
+    power_up();
+    thresholds = {4'h0, 4'($urandom_range(7, 3)), 4'h0, 4'($urandom_range(7, 3)),
+                  4'h0, 4'($urandom_range(7, 4)), 4'h0, 4'($urandom_range(6, 4))};
+    bin_enable = {16'h0, 16'($urandom()) | 16'h8421};
+    write_register(ADDR_THRESHOLDS, thresholds);
+    write_register(ADDR_BIN_ENABLE, bin_enable);
+    $display("thresholds %08h bins %08h", thresholds, bin_enable);
+
+    clear_streams();
+    generator.noise_max = 14;
+    generator.tracks_max = 4;
+    add_sacrificial_event();
+    add_generated_events(48, 0);
+    run_model_all(thresholds, bin_enable);
+    expected_words = model.words;
+    $display("%0d events, %0d roads, %0d seeds, %0d fetches expected", model.events, model.roads,
+             model.seeds, model.fetches);
+
+    gap_percent = 35;
+    ready_percent = 45;
+    feeding = 1'b1;
+
+    // stalls of single planes and of the fitter, and counter reads on the way
+    roads_before = 0;
+    while (!all_accepted()) begin
+      repeat ($urandom_range(300, 50)) @(posedge clk);
+      case ($urandom_range(2, 0))
+        0: begin
+          int plane;
+          plane = $urandom_range(7, 0);
+          offer_limit[plane] = accepted[plane];
+          repeat ($urandom_range(120, 20)) @(posedge clk);
+          offer_limit[plane] = 1 << 30;
+        end
+        1: begin
+          ready_hold_low = 1'b1;
+          repeat ($urandom_range(200, 20)) @(posedge clk);
+          ready_hold_low = 1'b0;
+        end
+        default: begin
+          read_register(ADDR_ROADS, roads_now);
+          if (roads_now < roads_before)
+            error($sformatf("ROADS went back from %0d to %0d", roads_before, roads_now));
+          roads_before = roads_now;
+        end
+      endcase
+    end
+    wait_drain(0, expected_words.size());
+    compare_words("random_backpressure", 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters("random_backpressure");
+  endtask
+
+  // Core reset in mid-traffic, cutting an AXI write, then an AXI read. Each segment of
+  // traffic between resets is checked against the model of the words that went in.
+  task automatic test_reset_core();
+    int split[8];
+    int start[8];
+    int got_start;
+    int got_split;
+    bit [31:0] thresholds;
+    bit [31:0] value;
+    watchdog_cycles = 150000;
+    power_up();
+    thresholds = 32'h0504_0505;
+    write_register(ADDR_THRESHOLDS, thresholds);
+
+    clear_streams();
+    generator.noise_max = 12;
+    generator.tracks_max = 3;
+    add_sacrificial_event();
+    add_generated_events(60, 0);
+    gap_percent = 20;
+    ready_percent = 60;
+    feeding = 1'b1;
+    for (int p = 0; p < 8; p++)
+      start[p] = 0;
+    got_start = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      // traffic, with the planes pulled apart by short stalls
+      while (end_words_out(got_start) < 6) begin
+        int plane;
+        repeat (40) @(posedge clk);
+        plane = $urandom_range(7, 0);
+        offer_limit[plane] = accepted[plane];
+        repeat ($urandom_range(40, 5)) @(posedge clk);
+        offer_limit[plane] = 1 << 30;
+      end
+
+      // cut an access
+      if (round == 0) begin
+        axi_write_start(ADDR_THRESHOLDS, thresholds, 4'hF);
+        wait (write_state == AXI_RESPONSE || write_state == AXI_DONE);
+      end
+      else begin
+        axi_read_start(ADDR_HITS);
+        wait (read_state == AXI_RESPONSE || read_state == AXI_DONE);
+      end
+      core_reset_assert();
+      repeat (3) @(negedge clk);
+      for (int p = 0; p < 8; p++)
+        split[p] = accepted[p];
+      got_split = got_words.size();
+
+      // the access ends with SLVERR
+      if (round == 0) begin
+        axi_write_finish();
+        if (write_lost || write_resp != RESP_SLVERR)
+          error($sformatf("write cut by core reset: lost %0d response %0d", write_lost, write_resp));
+      end
+      else begin
+        axi_read_finish();
+        if (read_lost || read_resp != RESP_SLVERR || read_data != 32'h0)
+          error($sformatf("read cut by core reset: lost %0d response %0d data %08h", read_lost,
+                          read_resp, read_data));
+      end
+      repeat (20) @(posedge clk);
+      for (int p = 0; p < 8; p++)
+        if (accepted[p] != split[p])
+          error($sformatf("plane %0d took a word during core reset", p));
+
+      // the segment before the reset is a prefix of its model
+      run_model(start, split, thresholds, BIN_ENABLE_RESET);
+      $display("segment %0d: %0d words out, model %0d words", round, got_split - got_start,
+               model.words.size());
+      compare_words($sformatf("before core reset %0d", round), got_start, got_split - got_start,
+                    model.words, 1'b1);
+
+      // hold the sources, then access the registers in the first cycle after the reset
+      for (int p = 0; p < 8; p++)
+        offer_limit[p] = accepted[p] + 1;
+      core_reset_release();
+      if (round == 0) begin
+        axi_write_start(ADDR_THRESHOLDS, 32'h0604_0505, 4'hF);
+        axi_write_finish();
+        if (write_lost || write_resp != RESP_OKAY)
+          error("write after core reset failed");
+        thresholds = 32'h0604_0505;
+        expect_register(ADDR_BIN_ENABLE, BIN_ENABLE_RESET, "BIN_ENABLE after core reset");
+      end
+      else begin
+        axi_read_start(ADDR_THRESHOLDS);
+        axi_read_finish();
+        if (read_lost || read_resp != RESP_OKAY || read_data != THRESHOLDS_RESET)
+          error($sformatf("read after core reset: response %0d data %08h", read_resp, read_data));
+        thresholds = THRESHOLDS_RESET;
+        expect_register(ADDR_EVENTS, 32'h0, "EVENTS after core reset");
+        expect_register(ADDR_HITS, 32'h0, "HITS after core reset");
+      end
+      expect_register(ADDR_THRESHOLDS, thresholds, "THRESHOLDS after core reset");
+      for (int p = 0; p < 8; p++) begin
+        offer_limit[p] = 1 << 30;
+        start[p] = split[p];
+      end
+      got_start = got_split;
+    end
+
+    // last segment runs to the end
+    for (int p = 0; p < 8; p++)
+      split[p] = stream[p].size();
+    run_model(start, split, thresholds, BIN_ENABLE_RESET);
+    wait_drain(got_start, model.words.size());
+    compare_words("after core reset", got_start, got_words.size() - got_start, model.words, 1'b0);
+    check_model_counters("after core reset");
+  endtask
+
+  // AXI reset in the middle of a read and of a write while the search runs on
+  task automatic test_reset_axi();
+    bit [31:0] value;
+    bit [31:0] thresholds;
+    bit [31:0] new_thresholds;
+    int boundary[8];
+    int whole[8];
+    int zero[8];
+    int first_events;
+    longint roads_first;
+    longint latency_min;
+    watchdog_cycles = 150000;
+    power_up();
+
+    clear_streams();
+    generator.noise_max = 12;
+    generator.tracks_max = 3;
+    add_sacrificial_event();
+    add_generated_events(16, 0);
+    for (int p = 0; p < 8; p++)
+      boundary[p] = stream[p].size();
+    add_generated_events(16, 16);
+    for (int p = 0; p < 8; p++) begin
+      zero[p] = 0;
+      whole[p] = stream[p].size();
+      offer_limit[p] = boundary[p];
+    end
+    thresholds = THRESHOLDS_RESET;
+    new_thresholds = 32'h0605_0405;
+
+    gap_percent = 15;
+    ready_percent = 70;
+    feeding = 1'b1;
+
+    // usual write latency, from harmless writes
+    latency_min = 1000;
+    for (int i = 0; i < 4; i++) begin
+      write_register(ADDR_STATUS, 32'h0);
+      if (write_latency < latency_min)
+        latency_min = write_latency;
+    end
+    $display("write response %0d AXI cycles after the handshake", latency_min);
+
+    // read cut by the AXI reset while roads flow
+    while (end_words_out(0) < 3)
+      @(posedge clk);
+    axi_read_start(ADDR_ROADS);
+    wait (read_state == AXI_RESPONSE || read_state == AXI_DONE);
+    axi_reset_assert();
+    axi_read_finish();
+    if (!read_lost)
+      error("read cut by AXI reset still answered");
+    repeat (12) @(posedge axi_clk);
+    axi_reset_release();
+    axi_read_start(ADDR_VERSION);
+    axi_read_finish();
+    if (read_lost || read_resp != RESP_OKAY || read_data != VERSION_VALUE)
+      error($sformatf("read in the first cycle after AXI reset: response %0d data %08h",
+                      read_resp, read_data));
+
+    // AXI reset with no access, in mid-traffic
+    repeat (200) @(posedge clk);
+    axi_reset_assert();
+    repeat (30) @(posedge axi_clk);
+    axi_reset_release();
+
+    // the first half drains with default thresholds and nothing lost
+    run_model(zero, boundary, thresholds, BIN_ENABLE_RESET);
+    first_events = model.events;
+    roads_first = model.roads;
+    wait_drain(0, model.words.size());
+    compare_words("before the write", 0, got_words.size(), model.words, 1'b0);
+    check_model_counters("AXI resets in mid-traffic");
+
+    // An AXI reset shortly after the handshake may come before or after the core sees the
+    // request, so either value is right, but nothing else may change.
+    axi_write_start(ADDR_THRESHOLDS, 32'h0102_0304, 4'hF);
+    wait (write_state == AXI_RESPONSE || write_state == AXI_DONE);
+    axi_reset_assert();
+    axi_write_finish();
+    if (!write_lost)
+      error("write cut early by AXI reset still answered");
+    repeat (4) @(posedge axi_clk);
+    axi_reset_release();
+    read_register(ADDR_THRESHOLDS, value);
+    if (value != thresholds && value != 32'h0102_0304)
+      error($sformatf("THRESHOLDS %08h after a write cut by AXI reset", value));
+    expect_register(ADDR_BIN_ENABLE, BIN_ENABLE_RESET, "BIN_ENABLE after a write cut by AXI reset");
+    expect_register(ADDR_EVENTS, 32'(model.events), "EVENTS after a write cut by AXI reset");
+    expect_register(ADDR_VERSION, VERSION_VALUE, "VERSION after a write cut by AXI reset");
+
+    // An AXI reset one cycle before the response is due: the core has taken the write.
+    axi_write_start(ADDR_THRESHOLDS, new_thresholds, 4'hF);
+    wait (write_state == AXI_RESPONSE || write_state == AXI_DONE);
+    repeat (latency_min - 1) @(posedge axi_clk);
+    if (write_state != AXI_RESPONSE)
+      error("write answered before the AXI reset could cut it");
+    axi_reset_assert();
+    axi_write_finish();
+    if (!write_lost)
+      error("write cut late by AXI reset still answered");
+    repeat (6) @(posedge axi_clk);
+    axi_reset_release();
+
+    // write in the first cycle after the reset, to a register that the search ignores
+    axi_write_start(ADDR_STATUS, 32'h0000_0001, 4'hF);
+    axi_write_finish();
+    if (write_lost || write_resp != RESP_OKAY)
+      error("write in the first cycle after AXI reset failed");
+    expect_register(ADDR_THRESHOLDS, new_thresholds, "THRESHOLDS written before the AXI reset");
+
+    // second half runs with the new thresholds, with an AXI reset cutting a harmless write
+    for (int p = 0; p < 8; p++)
+      offer_limit[p] = 1 << 30;
+    repeat (300) @(posedge clk);
+    axi_write_start(ADDR_BIN_ENABLE, BIN_ENABLE_RESET, 4'hF);
+    wait (write_state == AXI_RESPONSE || write_state == AXI_DONE);
+    axi_reset_assert();
+    axi_write_finish();
+    repeat (8) @(posedge axi_clk);
+    axi_reset_release();
+
+    begin
+      int got_first;
+      int events_first;
+      got_first = model.words.size();
+      events_first = model.events;
+      model.continue_tag = 16 % 8;
+      run_model(boundary, whole, new_thresholds, BIN_ENABLE_RESET);
+      wait_drain(got_first, model.words.size());
+      compare_words("after the write", got_first, got_words.size() - got_first, model.words, 1'b0);
+    end
+    // counters cover both halves
+    begin
+      longint events;
+      longint roads;
+      longint hits;
+      longint seeds;
+      longint fetches;
+      events = model.events;
+      roads = model.roads;
+      hits = model.hits;
+      seeds = model.seeds;
+      fetches = model.fetches;
+      model.continue_tag = -1;
+      run_model(zero, boundary, thresholds, BIN_ENABLE_RESET);
+      check_counters("after AXI resets", events + model.events, roads + model.roads,
+                     hits + model.hits, seeds + model.seeds, fetches + model.fetches, 0);
+    end
+  endtask
+
+  // registers
+  bit [31:0] shadow_thresholds;
+  bit [31:0] shadow_bin_enable;
+  bit [31:0] shadow_config;
+  bit [31:0] shadow_counter[int];
+
+  function automatic bit [31:0] register_value(bit [11:0] address);
+    case ({address[11:2], 2'b00})
+      ADDR_VERSION:        return VERSION_VALUE;
+      ADDR_CONFIG:         return shadow_config;
+      ADDR_THRESHOLDS:     return shadow_thresholds;
+      ADDR_BIN_ENABLE:     return shadow_bin_enable;
+      ADDR_STATUS:         return shadow_counter[ADDR_STATUS];
+      ADDR_EVENTS, ADDR_ROADS, ADDR_HITS, ADDR_SEEDS, ADDR_FETCHES, ADDR_TAG_ERRORS:
+        return shadow_counter[{address[11:2], 2'b00}];
+      ADDR_L2_QUEUE_ROADS: return 32'h0;
+      default:             return 32'h0;
+    endcase
+  endfunction
+
+  function automatic bit [31:0] strobe_merge(bit [31:0] old_value, bit [31:0] data,
+                                             bit [3:0] strobe, bit [31:0] mask);
+    bit [31:0] merged;
+    merged = old_value;
+    for (int b = 0; b < 4; b++)
+      if (strobe[b])
+        merged[8*b +: 8] = data[8*b +: 8];
+    return merged & mask;
+  endfunction
+
+  task automatic check_all_registers(string what);
+    bit [11:0] addresses[12] = '{ADDR_VERSION, ADDR_CONFIG, ADDR_THRESHOLDS, ADDR_BIN_ENABLE,
+                                 ADDR_STATUS, ADDR_EVENTS, ADDR_ROADS, ADDR_HITS, ADDR_SEEDS,
+                                 ADDR_FETCHES, ADDR_TAG_ERRORS, ADDR_L2_QUEUE_ROADS};
+    foreach (addresses[i])
+      expect_register(addresses[i], register_value(addresses[i]), what);
+  endtask
+
+  function automatic void shadow_from_model();
+    shadow_counter[ADDR_EVENTS] = 32'(model.events);
+    shadow_counter[ADDR_ROADS] = 32'(model.roads);
+    shadow_counter[ADDR_HITS] = 32'(model.hits);
+    shadow_counter[ADDR_SEEDS] = 32'(model.seeds);
+    shadow_counter[ADDR_FETCHES] = 32'(model.fetches);
+    shadow_counter[ADDR_TAG_ERRORS] = 32'(model.tag_errors);
+    shadow_counter[ADDR_STATUS] = {31'h0, model.tag_errors != 0};
+  endfunction
+
+  task automatic test_csr();
+    bit [31:0] value;
+    bit [31:0] data;
+    bit [11:0] mapped[12] = '{ADDR_VERSION, ADDR_CONFIG, ADDR_THRESHOLDS, ADDR_BIN_ENABLE,
+                              ADDR_STATUS, ADDR_EVENTS, ADDR_ROADS, ADDR_HITS, ADDR_SEEDS,
+                              ADDR_FETCHES, ADDR_TAG_ERRORS, ADDR_L2_QUEUE_ROADS};
+    bit [11:0] unmapped[12] = '{12'h008, 12'h00C, 12'h018, 12'h01C, 12'h024, 12'h028,
+                                12'h02C, 12'h04C, 12'h050, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0] counters[6] = '{ADDR_EVENTS, ADDR_ROADS, ADDR_HITS, ADDR_SEEDS, ADDR_FETCHES,
+                               ADDR_TAG_ERRORS};
+    bit [3:0] clear_strobes[6] = '{4'b0001, 4'b0010, 4'b0100, 4'b1000, 4'b1111, 4'b0011};
+    int first_got;
+    watchdog_cycles = 120000;
+    power_up();
+
+    // reset values
+    shadow_thresholds = THRESHOLDS_RESET;
+    shadow_bin_enable = BIN_ENABLE_RESET;
+    foreach (counters[i])
+      shadow_counter[counters[i]] = 0;
+    shadow_counter[ADDR_STATUS] = 0;
+    read_register(ADDR_CONFIG, shadow_config);
+    if (shadow_config != 32'(LANES_DEFAULT))
+      error($sformatf("CONFIG reads %08h, LANES %0d expected", shadow_config, LANES_DEFAULT));
+    check_all_registers("reset value");
+
+    // read-write bits, whole words
+    for (int i = 0; i < 12; i++) begin
+      data = (i < 2) ? {32{i[0]}} : (i < 10) ? (32'h0101_0101 << (i - 2)) : $urandom();
+      write_register(ADDR_THRESHOLDS, data);
+      shadow_thresholds = data & THRESHOLDS_MASK;
+      write_register(ADDR_BIN_ENABLE, ~data);
+      shadow_bin_enable = ~data & BIN_ENABLE_MASK;
+      expect_register(ADDR_THRESHOLDS, shadow_thresholds, "THRESHOLDS bits");
+      expect_register(ADDR_BIN_ENABLE, shadow_bin_enable, "BIN_ENABLE bits");
+    end
+
+    // byte strobes
+    for (int strobe = 0; strobe < 16; strobe++) begin
+      data = $urandom();
+      write_register(ADDR_THRESHOLDS, data, 4'(strobe));
+      shadow_thresholds = strobe_merge(shadow_thresholds, data, 4'(strobe), THRESHOLDS_MASK);
+      expect_register(ADDR_THRESHOLDS, shadow_thresholds, $sformatf("THRESHOLDS strobe %04b", strobe));
+      data = $urandom();
+      write_register(ADDR_BIN_ENABLE, data, 4'(strobe));
+      shadow_bin_enable = strobe_merge(shadow_bin_enable, data, 4'(strobe), BIN_ENABLE_MASK);
+      expect_register(ADDR_BIN_ENABLE, shadow_bin_enable, $sformatf("BIN_ENABLE strobe %04b", strobe));
+    end
+
+    // address bits 1:0 are ignored
+    write_register(ADDR_THRESHOLDS | 12'h3, 32'h0307_0502);
+    shadow_thresholds = 32'h0307_0502;
+    for (int low = 0; low < 4; low++)
+      expect_register(ADDR_THRESHOLDS | 12'(low), shadow_thresholds, "THRESHOLDS at an unaligned address");
+
+    // read-only registers ignore writes
+    write_register(ADDR_VERSION, 32'hFFFF_FFFF);
+    write_register(ADDR_CONFIG, 32'hFFFF_FFFF);
+    write_register(ADDR_L2_QUEUE_ROADS, 32'hFFFF_FFFF);
+    check_all_registers("after writes to read-only registers");
+
+    // unmapped addresses read 0 and ignore writes
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0, "unmapped address");
+      write_register(unmapped[i], 32'hFFFF_FFFF);
+    end
+    check_all_registers("after writes to unmapped addresses");
+
+    // every mapped address with one address bit flipped
+    foreach (mapped[i])
+      for (int b = 2; b < 12; b++)
+        expect_register(mapped[i] ^ (12'h1 << b), register_value(mapped[i] ^ (12'h1 << b)),
+                        "decode");
+
+    // AW and W in either order, and a write and a read offered together
+    axi_write_start(ADDR_BIN_ENABLE, 32'h0000_1357, 4'hF, 0, 3, 0);
+    axi_write_finish();
+    shadow_bin_enable = 32'h0000_1357;
+    expect_register(ADDR_BIN_ENABLE, shadow_bin_enable, "write with W after AW");
+    axi_write_start(ADDR_BIN_ENABLE, 32'h0000_2468, 4'hF, 4, 0, 3);
+    axi_write_finish();
+    shadow_bin_enable = 32'h0000_2468;
+    expect_register(ADDR_BIN_ENABLE, shadow_bin_enable, "write with AW after W");
+    for (int i = 0; i < 4; i++) begin
+      data = $urandom() & THRESHOLDS_MASK;
+      fork
+        axi_write_start(ADDR_THRESHOLDS, data, 4'hF, 0, 0, i);
+        axi_read_start(ADDR_THRESHOLDS, 0, 3 - i);
+      join
+      axi_write_finish();
+      axi_read_finish();
+      shadow_thresholds = data;
+      if (write_resp != RESP_OKAY || read_resp != RESP_OKAY)
+        error("write and read together: error response");
+      if (read_data != data)
+        error($sformatf("read offered with a write reads %08h, not the written %08h", read_data, data));
+    end
+
+    // traffic for the counters, one discarded word and one forced close
+    write_register(ADDR_THRESHOLDS, 32'h0404_0405);
+    shadow_thresholds = 32'h0404_0405;
+    write_register(ADDR_BIN_ENABLE, BIN_ENABLE_RESET);
+    shadow_bin_enable = BIN_ENABLE_RESET;
+    clear_streams();
+    generator.noise_max = 10;
+    generator.tracks_max = 3;
+    add_sacrificial_event();
+    add_generated_events(4, 0);
+    stream[3].push_back({1'b0, 3'd2, 12'h041});
+    add_generated_events(2, 4);
+    run_model_all(shadow_thresholds, shadow_bin_enable);
+    if (model.tag_errors != 1)
+      error($sformatf("bench traffic gives %0d tag errors, not 1", model.tag_errors));
+    expected_words = model.words;
+    feeding = 1'b1;
+    wait_drain(0, expected_words.size());
+    compare_words("csr traffic", 0, got_words.size(), expected_words, 1'b0);
+    shadow_from_model();
+    check_all_registers("counters after traffic");
+
+    // counter clear, whatever the data, with any strobe
+    foreach (counters[i]) begin
+      write_register(counters[i], 32'hFFFF_FFFF, 4'b0000);
+      check_all_registers("counter after a write without strobes");
+      write_register(counters[i], (i % 2) ? 32'h0 : 32'hFFFF_FFFF, clear_strobes[i]);
+      shadow_counter[counters[i]] = 0;
+      check_all_registers("counter clear");
+    end
+
+    // STATUS write-1-to-clear
+    write_register(ADDR_STATUS, 32'hFFFF_FFFE);
+    write_register(ADDR_STATUS, 32'h0000_0001, 4'b1110);
+    expect_register(ADDR_STATUS, 32'h1, "STATUS after writes that clear nothing");
+    write_register(ADDR_STATUS, 32'h0000_0001, 4'b0001);
+    shadow_counter[ADDR_STATUS] = 0;
+    check_all_registers("STATUS cleared");
+
+    // a second batch counts from zero again, tag error included
+    first_got = got_words.size();
+    begin
+      longint events;
+      longint roads;
+      longint hits;
+      longint seeds;
+      longint fetches;
+      events = model.events;
+      roads = model.roads;
+      hits = model.hits;
+      seeds = model.seeds;
+      fetches = model.fetches;
+      add_generated_events(2, 6);
+      stream[5].push_back({1'b0, 3'd1, 12'h7C3});
+      add_generated_events(2, 0);
+      run_model_all(shadow_thresholds, shadow_bin_enable);
+      expected_words = model.words;
+      wait_drain(0, expected_words.size());
+      compare_words("csr second batch", 0, got_words.size(), expected_words, 1'b0);
+      shadow_counter[ADDR_EVENTS] = 32'(model.events - events);
+      shadow_counter[ADDR_ROADS] = 32'(model.roads - roads);
+      shadow_counter[ADDR_HITS] = 32'(model.hits - hits);
+      shadow_counter[ADDR_SEEDS] = 32'(model.seeds - seeds);
+      shadow_counter[ADDR_FETCHES] = 32'(model.fetches - fetches);
+      shadow_counter[ADDR_TAG_ERRORS] = 32'(model.tag_errors - 1);
+      shadow_counter[ADDR_STATUS] = {31'h0, shadow_counter[ADDR_TAG_ERRORS] != 0};
+      check_all_registers("counters after the second batch");
+    end
+  endtask
+
+  longint watchdog_cycles = 200000;
+
+  always @(posedge clk)
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired, words in %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d, %0d words out",
+               cycle, accepted[0], accepted[1], accepted[2], accepted[3], accepted[4],
+               accepted[5], accepted[6], accepted[7], got_words.size());
+      compare_words("words out before the watchdog", 0, got_words.size(), expected_words, 1'b1);
+      $display("BENCH FAIL: %s, watchdog", test_name);
+      $finish;
+    end
+
+  // The straight track at x = 27, y = 45 of the specification's example
+  function automatic void check_bench_model();
+    bit [31:0] example[$] = '{32'h07B2_7FE0, 32'h08AE_7FF0, 32'h09AE_7FF0, 32'h8000_0003};
+    model.clear_streams();
+    for (int p = 0; p < 8; p++) begin
+      model.stream[p].push_back({1'b1, 3'd7, 12'h000});
+      model.stream[p].push_back({1'b0, 3'd0, 6'd45, 6'd27});
+      model.stream[p].push_back({1'b1, 3'd0, 12'h000});
+    end
+    model.thresholds = THRESHOLDS_RESET;
+    model.bin_enable = BIN_ENABLE_RESET;
+    model.run();
+    if (model.words != example)
+      error("bench model fails the straight-track example");
+  endfunction
+
+  // main
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    $display("run %s, core clock %0.2f ns", test_name, period_ns);
+    check_bench_model();
+    case (test_name)
+      "workload":            test_workload();
+      "latency":             test_latency();
+      "tracks":              test_plain_case("tracks");
+      "buffer_reuse":        test_plain_case("buffer_reuse");
+      "tags":                test_plain_case("tags");
+      "heavy_queues":        test_heavy_queues();
+      "random_backpressure": test_random_backpressure();
+      "reset_core":          test_reset_core();
+      "reset_axi":           test_reset_axi();
+      "csr":                 test_csr();
+      default:               error({"unknown run ", test_name});
+    endcase
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %s, %0d errors", test_name, errors);
+    $finish;
+  end
+
+endmodule
