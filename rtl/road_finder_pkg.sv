@@ -35,4 +35,55 @@ package road_finder_pkg;
     return bits;
   endfunction
 
+  // Search: queue entries, output words and slope offsets
+
+  typedef struct packed {
+    logic       end_token;
+    logic       buffer;
+    logic [2:0] tag;
+    logic [3:0] bin;
+    logic [5:0] seed;
+    logic [1:0] c1;
+    logic [1:0] c2;
+    logic [1:0] c3;
+    logic [7:0] planes;
+    logic [2:0] zero;
+  } queue_entry_t;
+
+  typedef struct packed {
+    logic       end_of_event;
+    logic [2:0] tag;
+    logic [3:0] bin;
+    logic [5:0] seed;
+    logic [1:0] c1;
+    logic [1:0] c2;
+    logic [1:0] c3;
+    logic [7:0] planes;
+    logic [3:0] zero;
+  } road_word_t;
+
+  localparam int QUEUE_DEPTH = 512;
+  localparam int ROAD_COUNT_BITS = 16;
+
+  // End-of-event output word: tag, then the event's road count in bits 15:0
+  function automatic logic [31:0] end_of_event_word(input logic [2:0] tag,
+                                                    input logic [ROAD_COUNT_BITS-1:0] roads);
+    return {1'b1, tag, 12'd0, roads};
+  endfunction
+
+  // Slope offset in whole level-0 tiles, floor(((bin - 8) * plane + 4) / 8)
+  function automatic logic signed [3:0] slope_offset(input logic [3:0] bin, input logic [2:0] plane);
+    logic signed [7:0] product;
+    product = (8'(signed'({1'b0, bin})) - 8'sd8) * 8'(signed'({1'b0, plane})) + 8'sd4;
+    return 4'(product >>> 3);
+  endfunction
+
+  // Level-0 column of a road in one plane, and whether it falls off the map
+  function automatic logic [3:0] plane_column(input logic [2:0] seed_x, input logic [3:0] bin,
+                                              input logic [2:0] plane);
+    logic signed [4:0] column;
+    column = $signed({2'b00, seed_x}) + 5'(slope_offset(bin, plane));
+    return {column[4] | column[3], column[2:0]};
+  endfunction
+
 endpackage
