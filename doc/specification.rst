@@ -240,11 +240,11 @@ Slope offsets
 ~~~~~~~~~~~~~
 
 A road of slope bin b moves in x by a whole number of level-0 tiles from plane
-to plane. Its offset in plane p is
+to plane. Its offset in plane p is (b - 8) p / 8 rounded half up:
 
 .. math::
 
-   \mathrm{offset}(b, p) = \left\lfloor \frac{(b - 8)\, p}{8} \right\rfloor,
+   \mathrm{offset}(b, p) = \left\lfloor \frac{(b - 8)\, p + 4}{8} \right\rfloor,
    \qquad b = 0 \ldots 15,\; p = 0 \ldots 7
 
 so bin 8 is a straight track. The full table, in level-0 tiles:
@@ -276,61 +276,61 @@ so bin 8 is a straight track. The full table, in level-0 tiles:
      - -1
      - -2
      - -3
+     - -3
      - -4
      - -5
      - -6
-     - -7
    * - 2
      - 0
      - -1
+     - -1
      - -2
      - -3
-     - -3
+     - -4
      - -4
      - -5
-     - -6
    * - 3
      - 0
      - -1
+     - -1
      - -2
      - -2
      - -3
      - -4
      - -4
-     - -5
    * - 4
      - 0
-     - -1
-     - -1
-     - -2
-     - -2
-     - -3
-     - -3
-     - -4
-   * - 5
      - 0
      - -1
      - -1
      - -2
      - -2
-     - -2
      - -3
+     - -3
+   * - 5
+     - 0
+     - 0
+     - -1
+     - -1
+     - -1
+     - -2
+     - -2
      - -3
    * - 6
      - 0
-     - -1
-     - -1
-     - -1
-     - -1
-     - -2
-     - -2
-     - -2
-   * - 7
+     - 0
      - 0
      - -1
      - -1
      - -1
      - -1
+     - -2
+   * - 7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
      - -1
      - -1
      - -1
@@ -348,67 +348,71 @@ so bin 8 is a straight track. The full table, in level-0 tiles:
      - 0
      - 0
      - 0
-     - 0
-     - 0
-     - 0
-     - 0
+     - 1
+     - 1
+     - 1
+     - 1
    * - 10
      - 0
      - 0
-     - 0
-     - 0
      - 1
      - 1
      - 1
      - 1
+     - 2
+     - 2
    * - 11
      - 0
      - 0
-     - 0
-     - 1
      - 1
      - 1
      - 2
      - 2
+     - 2
+     - 3
    * - 12
      - 0
-     - 0
      - 1
      - 1
      - 2
      - 2
      - 3
      - 3
+     - 4
    * - 13
      - 0
-     - 0
      - 1
      - 1
      - 2
      - 3
      - 3
+     - 4
      - 4
    * - 14
      - 0
-     - 0
      - 1
      - 2
-     - 3
+     - 2
      - 3
      - 4
      - 5
+     - 5
    * - 15
-     - 0
      - 0
      - 1
      - 2
      - 3
+     - 4
      - 4
      - 5
      - 6
 
-Note that the floor makes bins 0 and 1 equal, and bins 8 and 9 equal, so a
-track that fits one of them is reported in both.
+All sixteen rows differ, so no two bins give the same road. A plain floor
+would make bins 0 and 1, and bins 8 and 9, identical and report every track
+that fits them twice. Neighbouring bins differ in two to five planes. Bins 4
+and 5, and bins 12 and 13, differ only in planes 4 and 6, so at a threshold of
+6 a track that fits one of them is also reported in the other, without those
+two planes in its mask.
 
 Road tiles
 ~~~~~~~~~~
@@ -478,18 +482,19 @@ child keeps a majority.
 
 For example, a straight track at x = 27, y = 45 in every plane lies in seed
 tile (3, 5) at fine position (3, 5), so c1 = 2, c2 = 1 and c3 = 3. At the
-reset thresholds of 6 it is found three times: in bins 8 and 9 with mask 0xFF
-(output words 0x08AE7FF0 and 0x09AE7FF0 for tag 0), and in bin 7 from seed
-tile (4, 5) with mask 0xFE, since bin 7 has offset -1 in planes 1 to 7
-(0x07B27FE0). The end-of-event word is 0x80000003.
+reset thresholds of 6 it is found once, in bin 8 with mask 0xFF (output word
+0x08AE7FF0 for tag 0), and the end-of-event word is 0x80000001. The
+neighbouring bins miss it. Bin 7 moves planes 5 to 7 by one tile, which leaves
+five planes on one seed tile, and bin 9 moves planes 4 to 7, which leaves
+four.
 
 The drifting track of the design review, at y = 20 and x = 2 + p in plane p,
 shows how a track is lost. Its level-0 tiles are (0, 2) in planes 0 to 5 and
-(1, 2) in planes 6 and 7, so seeds pass at a majority of 6 in bins 8 and 9
-(planes 0 to 5) and in bin 10 (planes 0 to 3, 6 and 7). With y = 20 every
-child index has dy = 1. The x bit of the child index is x[2] inside the
-level-0 tile, which is 0 in planes 0, 1, 6 and 7 (x = 2, 3, 8, 9) and 1 in
-planes 2 to 5 (x = 4 to 7).
+(1, 2) in planes 6 and 7, so seeds pass at a majority of 6 in bin 8 (planes 0
+to 5) and in bin 9, whose offset of 1 in planes 4 to 7 keeps planes 0 to 3, 6
+and 7. With y = 20 every child index has dy = 1. The x bit of the child index
+is x[2] inside the level-0 tile, which is 0 in planes 0, 1, 6 and 7 (x = 2, 3,
+8, 9) and 1 in planes 2 to 5 (x = 4 to 7).
 
 .. list-table::
    :header-rows: 1
@@ -498,21 +503,23 @@ planes 2 to 5 (x = 4 to 7).
      - Planes at the seed
      - Child 2 (dx = 0)
      - Child 3 (dx = 1)
-   * - Bins 8 and 9, tile (0, 2)
+   * - Bin 8, tile (0, 2)
      - 0 to 5
      - 0, 1
      - 2, 3, 4, 5
-   * - Bin 10, tile (0, 2)
+   * - Bin 9, tile (0, 2)
      - 0 to 3, 6, 7
      - 0, 1, 6, 7
      - 2, 3
 
 No child holds more than four planes, so at any level-1 threshold above 4 the
-track is lost at level 1, after three seeds and no map fetch. At thresholds of
-4 it passes level 1 and is lost at level 2, where x[1] splits its planes two
-and two. In the same way a track whose x[1] differs between planes 0 to 3 and
-4 to 7 is lost at level 2, and one whose x[0] alternates from plane to plane
-is lost at level 3. The tracks case of the testbench carries each of these.
+track is lost at level 1, after two seeds and no map fetch. At thresholds of 4
+a third seed passes in bin 7 (planes 0 to 4) but none of its children do. The
+two children above with four planes pass level 1, and the track is lost at
+level 2, where x[1] splits their planes two and two. In the same way a track
+whose x[1] differs between planes 0 to 3 and 4 to 7 is lost at level 2, and
+one whose x[0] alternates from plane to plane is lost at level 3. The tracks
+case of the testbench carries each of these.
 
 Event flow and binning
 ----------------------
@@ -842,14 +849,14 @@ these figures for it:
      - Mean
      - Maximum
    * - Seeds
-     - 14.95
-     - 24
+     - 13.84
+     - 31
    * - Level-2 plus level-3 map fetches
-     - 11.12
+     - 9.25
      - 16
    * - Level-3 roads
-     - 3.34
-     - 6
+     - 2.56
+     - 4
 
 The testbench reports ``cycles_per_event`` as the mean interval between
 end-of-event words over its steady-state window, which must be at most 32,
@@ -898,28 +905,28 @@ end-of-event words alone, which alignment drops, and continues with tags 0,
      - Content
    * - workload
      - 64
-     - 11.12
+     - 9.25
      - 16
      - Sustained workload above
    * - tracks
      - 27
-     - 3.85
-     - 18
+     - 2.22
+     - 7
      - Template and drifting tracks, off-map planes, every bin
    * - buffer_reuse
      - 9
-     - 6.33
-     - 12
+     - 2.11
+     - 4
      - Old SRAM words in both buffers, evicted cache words
    * - heavy
      - 6
-     - 632.50
-     - 1193
+     - 636.17
+     - 1236
      - Thresholds 4, 3, 3, 3, bins 1 and 14 off, dense clusters
    * - tags
      - 14
-     - 3.29
-     - 6
+     - 2.43
+     - 4
      - Lost, stale, repeated and early tags (16 tag errors)
    * - latency
      - 1
@@ -928,4 +935,5 @@ end-of-event words alone, which alignment drops, and continues with tags 0,
      - 16 hits a plane, exactly 32 fetches
 
 The heavy case fills every queue from a single event: its events reach 575
-seeds, 771 level-1 roads, 651 level-2 roads and 1077 output roads.
+seeds, 740 level-1 roads, 594 level-2 roads and 1112 output roads, against
+512 entries a queue.

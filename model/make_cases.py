@@ -148,11 +148,11 @@ def tracks():
 
     plane_hits = empty()
     add_track(plane_hits, template_track(8, 3, 5, 3, 5))
-    stream.event(plane_hits, "straight template track, found in bins 7, 8 and 9")
+    stream.event(plane_hits, "straight template track, found in bin 8 alone")
 
     plane_hits = empty()
     add_track(plane_hits, [(2 + plane, 20) for plane in range(PLANES)])
-    stream.event(plane_hits, "drifting track x = 2 + p, y = 20, seeds in bins 8 to 10, lost at level 1")
+    stream.event(plane_hits, "drifting track x = 2 + p, y = 20, seeds in bins 8 and 9, lost at level 1")
 
     plane_hits = empty()
     add_track(plane_hits, [(28, 2 + plane) for plane in range(PLANES)])
@@ -194,7 +194,8 @@ def tracks():
     add_track(plane_hits, template_track(9, 1, 0, 1, 1))
     add_track(plane_hits, template_track(9, 1, 0, 6, 6))
     add_track(plane_hits, template_track(9, 1, 0, 6, 3))
-    stream.event(plane_hits, "three tracks under one seed tile, multi-child parents at levels 1 and 2")
+    add_track(plane_hits, template_track(9, 1, 0, 3, 1))
+    stream.event(plane_hits, "four tracks under one seed tile, multi-child parents at levels 1 and 2")
 
     stream.event(empty(), "end-of-event words alone")
 

@@ -19,8 +19,8 @@ BIN_ENABLE_ADDRESS = 0x014
 
 
 def slope_offset(slope_bin, plane):
-    # Python's // rounds toward minus infinity, which is the floor the table needs
-    return (slope_bin - 8) * plane // 8
+    # Python's // is a floor for negative products too, so adding 4 first rounds half up
+    return ((slope_bin - 8) * plane + 4) // 8
 
 
 @dataclass
@@ -394,37 +394,43 @@ def expect(name, got, want):
 def self_test():
     # offset table corners
     expect("bin 0", [slope_offset(0, p) for p in range(8)], [0, -1, -2, -3, -4, -5, -6, -7])
-    expect("bin 15", [slope_offset(15, p) for p in range(8)], [0, 0, 1, 2, 3, 4, 5, 6])
-    expect("bin 9", [slope_offset(9, p) for p in range(8)], [0] * 8)
+    expect("bin 15", [slope_offset(15, p) for p in range(8)], [0, 1, 2, 3, 4, 4, 5, 6])
+    expect("bin 9", [slope_offset(9, p) for p in range(8)], [0, 0, 0, 0, 1, 1, 1, 1])
+    rows = {tuple(slope_offset(b, p) for p in range(8)) for b in range(BINS)}
+    expect("distinct bins", len(rows), BINS)
 
-    # straight track at (27, 45): tile (3, 5), fine (3, 5), so c1 = 2, c2 = 1, c3 = 3
+    # straight track at (27, 45): tile (3, 5), fine (3, 5), so c1 = 2, c2 = 1, c3 = 3.
+    # Bin 7 holds at most five of its planes on one seed tile and bin 9 four, so bin 8 alone finds it.
     straight = [[(27, 45)] for _ in range(PLANES)]
     result = run(join(sacrificial(), one_event(0, straight)))
-    expect("straight words", result.words, [0x07B27FE0, 0x08AE7FF0, 0x09AE7FF0, 0x80000003])
+    expect("straight words", result.words, [0x08AE7FF0, 0x80000001])
     event = result.events[0]
     expect("straight figures", (event.hits, event.seeds, event.level2_fetches, event.level3_fetches),
-           (8, 3, 3, 3))
+           (8, 1, 1, 1))
     expect("straight tag errors", result.tag_errors, 0)
 
-    # bin enables: bin 8 off leaves the roads of bins 7 and 9
+    # bin enables: bin 8 alone keeps the road, every bin but 8 loses it
+    result = run(join(sacrificial(), one_event(0, straight)), Settings(bin_enable=0x0100))
+    expect("bin 8 only", result.words, [0x08AE7FF0, 0x80000001])
     result = run(join(sacrificial(), one_event(0, straight)), Settings(bin_enable=0xFEFF))
-    expect("bin enable", result.words, [0x07B27FE0, 0x09AE7FF0, 0x80000002])
+    expect("bin 8 off", result.words, [0x80000000])
 
-    # drifting track of the design review: seeds in bins 8, 9 and 10, no child above 4 planes
+    # drifting track of the design review: seeds in bins 8 and 9, no child above 4 planes
     drifting = [[(2 + p, 20)] for p in range(PLANES)]
     result = run(join(sacrificial(), one_event(0, drifting)))
     expect("drifting words", result.words, [0x80000000])
     event = result.events[0]
-    expect("drifting figures", (event.seeds, event.level1_roads, event.roads), (3, 0, 0))
+    expect("drifting figures", (event.seeds, event.level1_roads, event.roads), (2, 0, 0))
 
-    # at a majority of 4 it passes level 1 and splits 2 to 2 at level 2
+    # at a majority of 4 a bin 7 seed joins, two children pass level 1 and split 2 to 2 at level 2
     low = Settings(4, 4, 4, 4)
     event = run(join(sacrificial(), one_event(0, drifting)), low).events[0]
-    expect("drifting at 4", (event.level2_fetches > 0, event.level3_fetches, event.roads), (True, 0, 0))
+    expect("drifting at 4", (event.seeds, event.level2_fetches, event.level3_fetches, event.roads),
+           (3, 2, 0, 0))
 
     # bin 15 from seed tile (3, 1) runs off the map in planes 6 and 7; the hits there sit
     # at tiles 0 and 1, where a 3-bit wrap of tiles 8 and 9 would land
-    off_map = [[(((3 + slope_offset(15, p)) & 7) * 8 + 5, 10)] for p in range(PLANES)]
+    off_map = [[(8 * tile + 5, 10)] for tile in (3, 4, 5, 6, 7, 7, 0, 1)]
     result = run(join(sacrificial(), one_event(0, [[], [], [], [], [], [], [], []]),
                       one_event(1, off_map)))
     expect("off map words", result.words, [0x80000000, 0x1F2D93F0, 0x90000001])
