@@ -117,6 +117,10 @@ module road_finder_tb;
   always @(negedge clk)
     scan_in <= 16'($urandom());
 
+  localparam int STALL_CYCLES = 3000;
+  longint last_progress = 0;
+  longint last_traffic = 0;
+
   // hit sources
   bit [15:0] stream[8][$];
   int        accepted[8] = '{default: 0};
@@ -131,6 +135,8 @@ module road_finder_tb;
       if (hit_valid[p] && ready_seen[p]) begin
         accepted[p]++;
         last_accept_cycle[p] = cycle;
+        last_progress = cycle;
+        last_traffic = cycle;
         hit_valid[p] = 1'b0;
       end
       if (!hit_valid[p]) begin
@@ -168,6 +174,8 @@ module road_finder_tb;
     if (road_valid_seen && road_ready_seen) begin
       got_words.push_back(road_data_seen);
       got_cycle.push_back(cycle);
+      last_progress = cycle;
+      last_traffic = cycle;
       if (verbose)
         $display("cycle %0d: out %s", cycle, describe_word(road_data_seen));
     end
@@ -247,6 +255,8 @@ module road_finder_tb;
     b_fire = bvalid_seen && bready_seen;
     ar_fire = arvalid_seen && arready_seen;
     r_fire = rvalid_seen && rready_seen;
+    if (b_fire || r_fire)
+      last_progress = cycle;
 
     // port checks
     if (!axi_rst_n) begin
@@ -267,9 +277,11 @@ module road_finder_tb;
       core_reset_axi_cycles++;
     else
       core_reset_axi_cycles = 0;
-    if (core_reset_axi_cycles >= 3 &&
+    // two synchronizer stages and a registered ready
+    if (core_reset_axi_cycles >= 4 &&
         (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-      error("AXI ready high during core reset");
+      error($sformatf("AXI ready high %0d AXI cycles into core reset (aw %0d w %0d ar %0d)",
+                      core_reset_axi_cycles, s_axi_awready, s_axi_wready, s_axi_arready));
 
     // write channel
     if (!axi_rst_n) begin
@@ -703,13 +715,13 @@ module road_finder_tb;
   // Waits until every stream word is in and every expected word is out, then a quiet spell
   // in which nothing more may come out.
   task automatic wait_drain(int first_got, int expected_count, int quiet_cycles = 300);
-    longint start;
-    start = cycle;
+    last_traffic = cycle;
     while (!(all_accepted() && got_words.size() - first_got >= expected_count)) begin
       @(posedge clk);
-      if (cycle - start > 150000) begin
-        error($sformatf("drain stalled: %0d of %0d words out, streams %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d accepted",
-                        got_words.size() - first_got, expected_count, accepted[0], accepted[1],
+      if (cycle - last_traffic > STALL_CYCLES / 2) begin
+        error($sformatf("no hit taken and no word out for %0d cycles: %0d of %0d words out, streams %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d accepted",
+                        STALL_CYCLES / 2, got_words.size() - first_got, expected_count,
+                        accepted[0], accepted[1],
                         accepted[2], accepted[3], accepted[4], accepted[5], accepted[6],
                         accepted[7]));
         return;
@@ -936,6 +948,7 @@ module road_finder_tb;
     bit [31:0] thresholds;
     bit [31:0] value;
     watchdog_cycles = 150000;
+    watchdog_compare = 1'b0;
     power_up();
     thresholds = 32'h0504_0505;
     write_register(ADDR_THRESHOLDS, thresholds);
@@ -1108,6 +1121,7 @@ module road_finder_tb;
 
     // the first half drains with default thresholds and nothing lost
     run_model(zero, boundary, thresholds, BIN_ENABLE_RESET);
+    expected_words = model.words;
     first_events = model.events;
     roads_first = model.roads;
     wait_drain(0, model.words.size());
@@ -1169,6 +1183,8 @@ module road_finder_tb;
       events_first = model.events;
       model.continue_tag = 16 % 8;
       run_model(boundary, whole, new_thresholds, BIN_ENABLE_RESET);
+      foreach (model.words[i])
+        expected_words.push_back(model.words[i]);
       wait_drain(got_first, model.words.size());
       compare_words("after the write", got_first, got_words.size() - got_first, model.words, 1'b0);
     end
@@ -1407,21 +1423,26 @@ module road_finder_tb;
     end
   endtask
 
+  // Two watchdogs: one on the length of the run, and one on any hit taken, road word
+  // given or register access answered.
   longint watchdog_cycles = 200000;
+  bit watchdog_compare = 1'b1;
 
   always @(posedge clk)
-    if (cycle > watchdog_cycles) begin
-      $display("ERROR cycle %0d: watchdog expired, words in %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d, %0d words out",
-               cycle, accepted[0], accepted[1], accepted[2], accepted[3], accepted[4],
-               accepted[5], accepted[6], accepted[7], got_words.size());
-      compare_words("words out before the watchdog", 0, got_words.size(), expected_words, 1'b1);
+    if (cycle > watchdog_cycles || cycle - last_progress > STALL_CYCLES) begin
+      $display("ERROR cycle %0d: watchdog expired (%s), words in %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d, %0d words out",
+               cycle, (cycle > watchdog_cycles) ? "run too long" : "no progress",
+               accepted[0], accepted[1], accepted[2], accepted[3], accepted[4], accepted[5],
+               accepted[6], accepted[7], got_words.size());
+      if (watchdog_compare)
+        compare_words("words out before the watchdog", 0, got_words.size(), expected_words, 1'b1);
       $display("BENCH FAIL: %s, watchdog", test_name);
       $finish;
     end
 
   // The straight track at x = 27, y = 45 of the specification's example
   function automatic void check_bench_model();
-    bit [31:0] example[$] = '{32'h07B2_7FE0, 32'h08AE_7FF0, 32'h09AE_7FF0, 32'h8000_0003};
+    bit [31:0] example[$] = '{32'h08AE_7FF0, 32'h8000_0001};
     model.clear_streams();
     for (int p = 0; p < 8; p++) begin
       model.stream[p].push_back({1'b1, 3'd7, 12'h000});

@@ -28,9 +28,10 @@ package road_finder_tb_pkg;
   // Words dropped while the planes align after a reset are not counted as tag errors.
   localparam bit ALIGN_DISCARDS_COUNT = 1'b0;
 
+  // floor(((bin - 8) * plane + 4) / 8), which rounds half up and keeps every bin distinct
   function automatic int slope_offset(int bin, int plane);
     int product;
-    product = (bin - 8) * plane;
+    product = (bin - 8) * plane + 4;
     if (product >= 0)
       return product / 8;
     return -((-product + 7) / 8);
