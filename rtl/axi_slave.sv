@@ -1,9 +1,8 @@
 // AXI4-Lite slave on axi_clk, one register access at a time.
-// AW, W and AR are each taken into a slot of their own. Once a whole access
-// is held and the previous acknowledge has dropped, it goes to the core as a
-// four-phase request whose fields stay still until the response is taken.
+// AW, W and AR each wait in a slot of their own, and a whole access goes to
+// the core as a four-phase request whose fields stay still until it is done.
 // If the synchronized core reset is seen before the acknowledge, the access
-// ends with SLVERR instead.
+// ends with SLVERR.
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
