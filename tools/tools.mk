@@ -8,8 +8,12 @@ EQUIV := eqcheck
 # Synthesis, with key=value words for tools/synth.tcl
 SYNTH_RUN = TMPDIR=/tmp $(SYNTH) tools/synth.tcl
 
-# RTL lint
-LINT_RUN = $(SYNTH) lint --top $(TOP) --no-latches --no-three-state --rising-only $(RTL_FILES)
+# RTL lint, with the kit's cells and SRAM as black boxes
+KIT_REF = $(PDK_ROOT)/sky130A/libs.ref
+LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip --no-latches --no-three-state --rising-only \
+    --ours $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd__blackbox.v \
+    --ours $(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+    --empty-blackboxes --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 $(RTL_FILES)
 
 # One testbench run: $(call BENCH_RUN,plusargs)
 BENCH_RUN = $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) $(1)
