@@ -15,8 +15,12 @@ LINT_RUN = $(SYNTH) lint --top $(TOP) --rules chip --no-latches --no-three-state
     --ours $(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v \
     --empty-blackboxes --blackbox sky130_sram_2kbyte_1rw1r_32x512_8 $(RTL_FILES)
 
-# One testbench run: $(call BENCH_RUN,plusargs)
-BENCH_RUN = $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps $(RTL_FILES) $(BENCH_FILES) $(1)
+# One testbench run, with the kit's cell and SRAM models: $(call BENCH_RUN,plusargs)
+KIT_MODELS = -DFUNCTIONAL -DUNIT_DELAY= \
+    -v $(KIT_REF)/sky130_fd_sc_hd/verilog/primitives.v \
+    -v $(KIT_REF)/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v \
+    -v $(KIT_REF)/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+BENCH_RUN = $(SIM) sim --top $(BENCH_TOP) --timescale 1ns/1ps $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) $(1)
 
 # One layout stage: $(PNR_RUN) SCRIPT, with OpenROAD's Tcl
 PNR_RUN = $(PNR) -no_splash -exit
