@@ -1,13 +1,13 @@
 // Refinement engine of one level of the road search
 //
 // The engine pops a road from its queue and fetches the four sub-tile bits
-// under it in every plane: from the level-1 maps at level 1, from port 1 of the
-// map SRAMs at levels 2 and 3. Two cycles after the pop the captured bits are
-// masked with the parent's planes and counted per child, and passing children
+// under it in every plane, from the level-1 maps at level 1 and from port 1 of
+// the map SRAMs at levels 2 and 3. Two cycles after the pop the captured bits
+// are masked with the parent's planes and counted per child. Passing children
 // go to the next queue one per cycle in ascending child index, straight from
 // the capture when nothing older waits. A fetch starts only when four
-// downstream entries and one slot of the child-mask FIFO can be reserved for
-// it, so a granted fetch never waits on a full queue.
+// downstream entries and one slot of the child-mask FIFO can be reserved, so a
+// granted fetch never waits on a full queue.
 module refine_engine
   import road_finder_pkg::*;
 #(

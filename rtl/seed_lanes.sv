@@ -67,6 +67,23 @@ module seed_lanes
 
   // Selection: for a constant offset the level-0 row of a plane is shifted in
   // x, with zeros for tiles off the map.
+  localparam int GROUP_BITS = (GROUPS > 1) ? $clog2(GROUPS) : 1;
+
+  function automatic logic [7:0] used_columns(input int lane, input logic [2:0] plane);
+    logic [7:0] used;
+    used = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      int offset;
+      offset = int'(slope_offset(4'(lane + LANES * g), plane));
+      for (int x = 0; x < 8; x++) begin
+        if (x + offset >= 0 && x + offset < 8) begin
+          used[x] = 1'b1;
+        end
+      end
+    end
+    return used;
+  endfunction
+
   logic                          select_clk;
   logic [LANES-1:0][7:0][63:0]   selected;
   logic [LANES-1:0][7:0][63:0]   selected_q;
@@ -74,6 +91,7 @@ module seed_lanes
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       for (genvar plane = 0; plane < 8; plane++) begin : g_plane
+        localparam logic [7:0] USED = used_columns(lane, 3'(plane));
         logic [GROUPS-1:0][63:0] candidates;
 
         for (genvar g = 0; g < GROUPS; g++) begin : g_bin
@@ -88,7 +106,28 @@ module seed_lanes
           end
         end
 
-        assign selected[lane][plane] = candidates[group];
+        if (GROUPS == 1) begin : g_wired
+          assign selected[lane][plane] = candidates[0];
+        end else begin : g_muxed
+          assign selected[lane][plane] = candidates[group[GROUP_BITS-1:0]];
+        end
+
+        // Only tiles that some bin of the lane keeps on the map get a flop.
+        for (genvar row = 0; row < 8; row++) begin : g_row_q
+          for (genvar column = 0; column < 8; column++) begin : g_column
+            if (USED[column]) begin : g_flop
+              logic bit_q;
+
+              always_ff @(posedge select_clk) begin
+                bit_q <= selected[lane][plane][8 * row + column];
+              end
+
+              assign selected_q[lane][plane][8 * row + column] = bit_q;
+            end else begin : g_off_map
+              assign selected_q[lane][plane][8 * row + column] = 1'b0;
+            end
+          end
+        end
       end
     end
   endgenerate
@@ -99,10 +138,6 @@ module seed_lanes
     .scan_en   (scan_en),
     .gated_clk (select_clk)
   );
-
-  always_ff @(posedge select_clk) begin
-    selected_q <= selected;
-  end
 
   // plane count per tile
   function automatic logic [3:0] popcount8(input logic [7:0] bits);

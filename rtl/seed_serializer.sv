@@ -34,21 +34,13 @@ module seed_serializer
 
   // survivor rows, gated by bin group
   logic [15:0][63:0] survivors;
-  logic [15:0]       nonzero_next;
-  logic [LANES-1:0]  lane_any;
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_any[lane] = |result_survivors[lane];
-    end
-  end
+  logic [15:0]       nonzero;
 
   generate
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
       logic                   group_clk;
       logic                   group_write;
       logic [LANES-1:0][63:0] rows;
-      logic [LANES-1:0]       rows_any;
 
       assign group_write = result_valid && result_group == 4'(g);
 
@@ -61,17 +53,23 @@ module seed_serializer
 
       always_ff @(posedge group_clk) begin
         rows <= result_survivors;
-        rows_any <= lane_any;
       end
 
       assign survivors[LANES * g +: LANES] = rows;
-      assign nonzero_next[LANES * g +: LANES] = group_write ? lane_any : rows_any;
     end
   endgenerate
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      nonzero[b] = |survivors[b];
+    end
+  end
 
   // event and scan state
   logic        busy;
   logic        scanning;
+  logic        scan_first;
+  logic [15:0] bins_pending;
   logic        event_buffer;
   logic [2:0]  event_tag;
   logic [63:0] row;
@@ -140,14 +138,17 @@ module seed_serializer
   assign row_any = |byte_any;
   assign advance = scanning && row_any && !full;
   assign row_done = advance ? at_most_one : !row_any;
-  assign load = scanning && row_done && bins_left != 16'd0;
-  assign send_token = scanning && !row_any && bins_left == 16'd0 && !full;
+  // The first scan cycle takes the bins from the survivor flags themselves,
+  // which keeps the plane count out of the bins_left path.
+  assign bins_pending = scan_first ? nonzero : bins_left;
+  assign load = scanning && row_done && bins_pending != 16'd0;
+  assign send_token = scanning && !row_any && bins_pending == 16'd0 && !full;
 
   // next non-empty bin
   always_comb begin
     next_bin = 4'd0;
     for (int b = 15; b >= 0; b--) begin
-      if (bins_left[b]) begin
+      if (bins_pending[b]) begin
         next_bin = 4'(b);
       end
     end
@@ -158,6 +159,7 @@ module seed_serializer
     if (!rst_n) begin
       busy <= 1'b0;
       scanning <= 1'b0;
+      scan_first <= 1'b0;
       row <= '0;
       bins_left <= '0;
     end else begin
@@ -167,16 +169,15 @@ module seed_serializer
         busy <= 1'b0;
       end
 
+      scan_first <= result_valid && result_last;
       if (result_valid && result_last) begin
         scanning <= 1'b1;
-        bins_left <= nonzero_next;
-      end else begin
-        if (send_token) begin
-          scanning <= 1'b0;
-        end
-        if (load) begin
-          bins_left[next_bin] <= 1'b0;
-        end
+      end else if (send_token) begin
+        scanning <= 1'b0;
+      end
+      bins_left <= bins_pending;
+      if (load) begin
+        bins_left[next_bin] <= 1'b0;
       end
 
       if (load) begin
