@@ -22,7 +22,7 @@ module csr #(
 
   // status and events
   input  logic [9:0]  l2_queue_roads,
-  input  logic        hit_binned,
+  input  logic [3:0]  hit_binned,
   input  logic        tag_error,
   input  logic        seed_pushed,
   input  logic        fetch_granted,
@@ -49,7 +49,7 @@ module csr #(
 
   logic        write;
   logic        any_strobe;
-  logic        hit_pulse;
+  logic [3:0]  hit_pulse;
   logic        tag_error_pulse;
   logic        seed_pulse;
   logic        fetch_pulse;
@@ -70,7 +70,7 @@ module csr #(
   // the far end of the block.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hit_pulse <= 1'b0;
+      hit_pulse <= '0;
       tag_error_pulse <= 1'b0;
       seed_pulse <= 1'b0;
       fetch_pulse <= 1'b0;
@@ -155,8 +155,8 @@ module csr #(
 
       if (write && any_strobe && access_addr == ADDR_HITS) begin
         hits <= '0;
-      end else if (hit_pulse) begin
-        hits <= hits + 32'd1;
+      end else begin
+        hits <= hits + {28'd0, hit_pulse};
       end
 
       if (write && any_strobe && access_addr == ADDR_SEEDS) begin

@@ -17,7 +17,7 @@ module event_sync
   output logic      [7:0]      event_close,
   output logic                 start_valid,
   output logic      [2:0]      start_tag,
-  output logic                 hit_binned,
+  output logic [3:0]           hit_binned,
   output logic                 tag_error
 );
 
@@ -42,7 +42,6 @@ module event_sync
 
   logic [3:0]        take_count;
   logic [3:0]        take_count_q;
-  logic [15:0]       hit_backlog;
 
   // per-plane tag check
   always_comb begin
@@ -111,9 +110,7 @@ module event_sync
     end
   end
 
-  // counter pulses
-  // Up to eight hits are binned per cycle but the hit counter takes one per
-  // cycle, so the surplus waits in a backlog and drains while the planes idle.
+  // counter increments
   always_comb begin
     take_count = '0;
     for (int p = 0; p < 8; p++) begin
@@ -121,22 +118,19 @@ module event_sync
     end
   end
 
-  assign hit_binned = (hit_backlog != 16'd0);
+  assign hit_binned = take_count_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       take_count_q <= '0;
-      hit_backlog <= '0;
       tag_error <= 1'b0;
     end else begin
       take_count_q <= take_count;
-      hit_backlog <= hit_backlog + {12'd0, take_count_q} - {15'd0, hit_binned};
       tag_error <= |error_grant;
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(error_grant));
   assert property (@(posedge clk) disable iff (!rst_n) !(aligned == 1'b0 && |word_pop));
-  assert property (@(posedge clk) disable iff (!rst_n) hit_backlog < 16'hFFF0);
 
 endmodule

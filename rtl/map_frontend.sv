@@ -24,7 +24,7 @@ module map_frontend
   output logic [7:0][3:0]  l1_read_bits,
   input  logic             release_valid,
   input  logic             release_buffer,
-  output logic             hit_binned,
+  output logic [3:0]       hit_binned,       // hits binned this cycle, all planes
   output logic             tag_error
 );
 

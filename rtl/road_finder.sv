@@ -70,7 +70,7 @@ module road_finder #(
   logic [3:0]       level3_threshold;
   logic [15:0]      bin_enable;
   logic [9:0]       l2_queue_roads;
-  logic             hit_binned;
+  logic [3:0]       hit_binned;
   logic             tag_error;
   logic             seed_pushed;
   logic             fetch_granted;
