@@ -880,62 +880,103 @@ module road_finder_tb;
     check_model_counters("heavy");
   endtask
 
+  // Four phases of made-up traffic, each with its own settings, written while the block is
+  // idle: random thresholds, a level-3 threshold of 0 (every child passes), a seed threshold
+  // above 8 (nothing passes) and every bin disabled.
   task automatic test_random_backpressure();
-    bit [31:0] thresholds;
-    bit [31:0] bin_enable;
+    bit [31:0] phase_thresholds[4];
+    bit [31:0] phase_bins[4];
+    int phase_events[4] = '{24, 6, 4, 4};
+    int boundary[5][8];
+    int tag;
+    int got_first;
+    longint totals[5];
     bit [31:0] roads_now;
     bit [31:0] roads_before;
     watchdog_cycles = 120000;
     power_up();
-    thresholds = {4'h0, 4'($urandom_range(7, 3)), 4'h0, 4'($urandom_range(7, 3)),
-                  4'h0, 4'($urandom_range(7, 4)), 4'h0, 4'($urandom_range(6, 4))};
-    bin_enable = {16'h0, 16'($urandom()) | 16'h8421};
-    write_register(ADDR_THRESHOLDS, thresholds);
-    write_register(ADDR_BIN_ENABLE, bin_enable);
-    $display("thresholds %08h bins %08h", thresholds, bin_enable);
+    phase_thresholds[0] = {4'h0, 4'($urandom_range(7, 3)), 4'h0, 4'($urandom_range(7, 3)),
+                           4'h0, 4'($urandom_range(7, 4)), 4'h0, 4'($urandom_range(6, 4))};
+    phase_bins[0] = {16'h0, 16'($urandom()) | 16'h8421};
+    phase_thresholds[1] = 32'h0005_0505;
+    phase_bins[1] = {16'h0, 16'($urandom()) | 16'h1248};
+    phase_thresholds[2] = 32'h0606_0609;
+    phase_bins[2] = BIN_ENABLE_RESET;
+    phase_thresholds[3] = 32'h0303_0303;
+    phase_bins[3] = 32'h0;
 
     clear_streams();
     generator.noise_max = 14;
     generator.tracks_max = 4;
     add_sacrificial_event();
-    add_generated_events(48, 0);
-    run_model_all(thresholds, bin_enable);
-    expected_words = model.words;
-    $display("%0d events, %0d roads, %0d seeds, %0d fetches expected", model.events, model.roads,
-             model.seeds, model.fetches);
+    tag = 0;
+    for (int ph = 0; ph < 4; ph++) begin
+      for (int p = 0; p < 8; p++)
+        boundary[ph][p] = (ph == 0) ? 0 : stream[p].size();
+      add_generated_events(phase_events[ph], tag);
+      tag += phase_events[ph];
+    end
+    for (int p = 0; p < 8; p++)
+      boundary[4][p] = stream[p].size();
 
     gap_percent = 35;
     ready_percent = 45;
     feeding = 1'b1;
+    totals = '{default: 0};
+    expected_words.delete();
+    tag = 0;
+    for (int ph = 0; ph < 4; ph++) begin
+      write_register(ADDR_THRESHOLDS, phase_thresholds[ph]);
+      write_register(ADDR_BIN_ENABLE, phase_bins[ph]);
+      model.continue_tag = (ph == 0) ? -1 : tag % 8;
+      run_model(boundary[ph], boundary[ph + 1], phase_thresholds[ph], phase_bins[ph]);
+      model.continue_tag = -1;
+      $display("phase %0d: thresholds %08h bins %08h, %0d events, %0d roads, %0d seeds, %0d fetches",
+               ph, phase_thresholds[ph], phase_bins[ph], model.events, model.roads, model.seeds,
+               model.fetches);
+      got_first = expected_words.size();
+      foreach (model.words[i])
+        expected_words.push_back(model.words[i]);
+      totals[0] += model.events;
+      totals[1] += model.roads;
+      totals[2] += model.hits;
+      totals[3] += model.seeds;
+      totals[4] += model.fetches;
+      tag += phase_events[ph];
+      for (int p = 0; p < 8; p++)
+        offer_limit[p] = boundary[ph + 1][p];
 
-    // stalls of single planes and of the fitter, and counter reads on the way
-    roads_before = 0;
-    while (!all_accepted()) begin
-      repeat ($urandom_range(300, 50)) @(posedge clk);
-      case ($urandom_range(2, 0))
-        0: begin
-          int plane;
-          plane = $urandom_range(7, 0);
-          offer_limit[plane] = accepted[plane];
-          repeat ($urandom_range(120, 20)) @(posedge clk);
-          offer_limit[plane] = 1 << 30;
-        end
-        1: begin
-          ready_hold_low = 1'b1;
-          repeat ($urandom_range(200, 20)) @(posedge clk);
-          ready_hold_low = 1'b0;
-        end
-        default: begin
-          read_register(ADDR_ROADS, roads_now);
-          if (roads_now < roads_before)
-            error($sformatf("ROADS went back from %0d to %0d", roads_before, roads_now));
-          roads_before = roads_now;
-        end
-      endcase
+      // stalls of single planes and of the fitter, and counter reads on the way
+      roads_before = 0;
+      while (!all_accepted()) begin
+        repeat ($urandom_range(300, 50)) @(posedge clk);
+        case ($urandom_range(2, 0))
+          0: begin
+            int plane;
+            plane = $urandom_range(7, 0);
+            offer_limit[plane] = accepted[plane];
+            repeat ($urandom_range(120, 20)) @(posedge clk);
+            offer_limit[plane] = boundary[ph + 1][plane];
+          end
+          1: begin
+            ready_hold_low = 1'b1;
+            repeat ($urandom_range(200, 20)) @(posedge clk);
+            ready_hold_low = 1'b0;
+          end
+          default: begin
+            read_register(ADDR_ROADS, roads_now);
+            if (roads_now < roads_before)
+              error($sformatf("ROADS went back from %0d to %0d", roads_before, roads_now));
+            roads_before = roads_now;
+          end
+        endcase
+      end
+      wait_drain(0, expected_words.size());
+      compare_words($sformatf("random_backpressure phase %0d", ph), got_first,
+                    got_words.size() - got_first, model.words, 1'b0);
+      check_counters($sformatf("random_backpressure phase %0d", ph), totals[0], totals[1],
+                     totals[2], totals[3], totals[4], 0);
     end
-    wait_drain(0, expected_words.size());
-    compare_words("random_backpressure", 0, got_words.size(), expected_words, 1'b0);
-    check_model_counters("random_backpressure");
   endtask
 
   // Core reset in mid-traffic, cutting an AXI write, then an AXI read. Each segment of
