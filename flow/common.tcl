@@ -50,8 +50,13 @@ proc report_unit_slack {{count 5000}} {
   set worst [dict create]
   foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_full_name [get_property $path_end endpoint]]
-    set parts [split $pin ./]
-    set unit [expr {[llength $parts] > 2 ? [join [lrange $parts 0 1] .] : ([llength $parts] > 1 ? [lindex $parts 0] : "ports")}]
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      set unit ports
+    } else {
+      set levels [lrange [split [string range $pin 0 [expr {$slash - 1}]] .] 0 end-1]
+      set unit [expr {[llength $levels] ? [join [lrange $levels 0 1] .] : "top"}]
+    }
     set slack [get_property $path_end slack]
     if {![dict exists $worst $unit] || $slack < [dict get $worst $unit]} {
       dict set worst $unit $slack

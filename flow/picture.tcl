@@ -7,8 +7,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_def $::env(DEF)
 
-gui::set_display_controls "Instances/StdCells/*" visible true
-gui::set_display_controls "Misc/Instances/Names" visible false
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution $::env(IMAGE_RESOLUTION) $::env(IMAGE)
+# Supply nets hidden, so that the cells and signal wires show
+save_image -resolution $::env(IMAGE_RESOLUTION) \
+  -display_option {{Nets/Power} false} -display_option {{Nets/Ground} false} \
+  $::env(IMAGE)
