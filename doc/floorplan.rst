@@ -22,8 +22,9 @@ that these cells fill 58% of the area that the macros leave, at a width of
     height    = sqrt(core area / 1.3), rounded to whole rows (2.72 um)
     width     = 1.3 x height, rounded to whole sites (0.46 um)
 
-With the planning estimate of 0.94 mm2 of cells this gives a core of
-2559.9 x 1969.3 um. The die adds 10.12 um on the east and west sides and
+The synthesized netlist at 16 lanes has 0.943 mm2 of cells with scan
+flops, which gives a core of 2559.9 x 1969.3 um, the same as the plan's
+estimate. The die adds 10.12 um on the east and west sides and
 10.88 um on the north and south sides (22 sites and 4 rows), which leaves
 room for the pins and keeps the rows and tracks on the die's own grid.
 
@@ -40,7 +41,7 @@ The SRAMs are found by master name and by the role in their instance name
 
    * - Region
      - Rule
-     - Planning outline
+     - Outline at 0.943 mm2
    * - West zone
      - 100 um
      - 99.8 um
