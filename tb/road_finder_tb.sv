@@ -918,7 +918,15 @@ module road_finder_tb;
     end
     for (int p = 0; p < 8; p++)
       boundary[4][p] = stream[p].size();
+    // +verbose prints the words so that the reference model can replay them
+    if (verbose)
+      for (int p = 0; p < 8; p++)
+        foreach (stream[p][i])
+          $display("stream plane %0d word %0d %04h", p, i, stream[p][i]);
 
+    // nothing goes in before the first phase's settings are written
+    for (int p = 0; p < 8; p++)
+      offer_limit[p] = 0;
     gap_percent = 35;
     ready_percent = 45;
     feeding = 1'b1;
