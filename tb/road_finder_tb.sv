@@ -876,6 +876,8 @@ module road_finder_tb;
     poll_queue = 1'b0;
     wait (poll_finished);
     $display("FIGURE l2_queue_roads_max %0d", queue_roads_max);
+    if (queue_roads_max == 0)
+      error("L2_QUEUE_ROADS never read above 0 while the fitter was stopped");
     compare_words("heavy", 0, got_words.size(), expected_words, 1'b0);
     check_model_counters("heavy");
   endtask
