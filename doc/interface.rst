@@ -226,7 +226,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``hit_ready`` and ``road_valid`` are 0 from assertion until the core
        synchronizer releases. ``s_axi_awready``, ``s_axi_wready`` and
        ``s_axi_arready`` are 0 while the synchronized core reset is seen in
-       the AXI domain. An access in flight ends with SLVERR (``s_axi_rdata``
+       the AXI domain, which is from the fourth ``axi_clk`` edge after
+       ``rst_n`` falls at the latest (two synchronizer stages and the
+       registered ready). An access accepted before that ends with SLVERR. An access in flight ends with SLVERR (``s_axi_rdata``
        0 on a read), and no new one starts until the crossing's acknowledge
        is low. After release every register holds its reset value, and the
        first event offered is dropped by alignment.
