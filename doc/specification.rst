@@ -733,9 +733,10 @@ the macro's 0.04 ns transition limit on its address and mask pins, so those
 pins are listed as macro-pin exceptions for that reason.
 
 Every unit is pipelined for 10 ns at ss, 1.60 V, 100 C, which is about 12 to
-15 gate levels between flops, fewer on long wires. The seed lanes register
-the selected level-0 bits before the population count, and fan-outs to all
-lanes come from registered copies.
+15 gate levels between flops, fewer on long wires. The seed lanes read the
+registered level-0 copy of the front end directly, so each level-0 bit has
+one flop that fans out to the 16 lanes. Settings used by every lane (seed
+threshold and bin enables) come from a registered copy per lane.
 
 Floorplan
 ---------

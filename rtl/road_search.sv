@@ -90,7 +90,6 @@ module road_search
   ) u_seed_lanes (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .search_start     (search_start),
     .search_level0    (search_level0),
     .threshold        (seed_threshold),
