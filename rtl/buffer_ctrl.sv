@@ -13,7 +13,7 @@ module buffer_ctrl (
   output logic [7:0]      plane_buffer,
   output logic [7:0]      bin_allowed,
   output logic [1:0][7:0] closed,
-  output logic [1:0]      map_clear,
+  output logic [7:0][1:0] map_clear,
   output logic            level0_select_next,
   input  logic            search_ready,
   output logic            search_start,
@@ -81,8 +81,12 @@ module buffer_ctrl (
       search_tag <= '0;
       map_clear <= '0;
     end else begin
-      map_clear[0] <= release_valid & ~release_buffer;
-      map_clear[1] <= release_valid & release_buffer;
+      // One clear register per plane, so that each plane's 640 map flops are
+      // reached from a register placed beside them.
+      for (int p = 0; p < 8; p++) begin
+        map_clear[p][0] <= release_valid & ~release_buffer;
+        map_clear[p][1] <= release_valid & release_buffer;
+      end
       if (release_valid) begin
         searching[release_buffer] <= 1'b0;
       end

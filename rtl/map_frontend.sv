@@ -42,7 +42,7 @@ module map_frontend
   logic [7:0]      plane_buffer;
   logic [7:0]      bin_allowed;
   logic [1:0][7:0] closed;
-  logic [1:0]      map_clear;
+  logic [7:0][1:0] map_clear;
   logic            level0_select_next;
 
   logic [7:0][7:0] lookup_index;
@@ -131,7 +131,7 @@ module map_frontend
       .clk           (clk),
       .rst_n         (rst_n),
       .scan_en       (scan_en),
-      .clear         (map_clear),
+      .clear         (map_clear[p]),
       .set_valid     (set_valid[p]),
       .set_buffer    (set_buffer[p]),
       .set_index     ({set_index[p][7:5], set_index[p][3:1]}),
@@ -143,7 +143,7 @@ module map_frontend
       .clk             (clk),
       .rst_n           (rst_n),
       .scan_en         (scan_en),
-      .clear           (map_clear),
+      .clear           (map_clear[p]),
       .set_valid       (set_valid[p]),
       .set_buffer      (set_buffer[p]),
       .set_index       (set_index[p]),
