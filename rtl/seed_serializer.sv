@@ -1,10 +1,11 @@
 // Seed serializer: survivor vector to the level-1 queue
 //
 // The survivor rows of the seed lanes are kept per bin, each group of bins on
-// its own gated clock. Non-empty bins are copied in ascending order into a
-// working row, from which one survivor is pushed per cycle in ascending seed
-// index, and the next row is loaded in the cycle that pushes the last bit of
-// the current one. The event's end token follows the last survivor.
+// its own gated clock. Non-empty bins are staged in ascending order one cycle
+// ahead of a working row, from which one survivor is pushed per cycle in
+// ascending seed index. The working row takes the staged one in the cycle that
+// pushes its last bit, so rows follow without a gap. The event's end token
+// follows the last survivor.
 module seed_serializer
   import road_finder_pkg::*;
 #(
@@ -68,100 +69,90 @@ module seed_serializer
   // event and scan state
   logic        busy;
   logic        scanning;
-  logic        scan_first;
-  logic [15:0] bins_pending;
   logic        event_buffer;
   logic [2:0]  event_tag;
-  logic [63:0] row;
-  logic [3:0]  row_bin;
   logic [15:0] bins_left;
+  logic        staged_valid;
+  logic [3:0]  staged_bin;
+  logic [63:0] staged_row;
+  logic [3:0]  row_bin;
+  logic [63:0] row;
+  logic [63:0] row_low;
 
   logic        full;
+  logic [15:0] candidates;
+  logic [15:0] pick;
+  logic [3:0]  pick_bin;
+  logic [63:0] pick_row;
   logic        row_any;
-  logic [7:0]  byte_any;
-  logic [7:0]  byte_multi;
-  logic [2:0]  low_byte;
-  logic [2:0]  low_bit;
-  logic [5:0]  seed_index;
-  logic [63:0] row_after;
-  logic        at_most_one;
+  logic [63:0] row_rest;
+  logic        row_last;
   logic        advance;
-  logic        row_done;
-  logic        load;
+  logic        take;
+  logic        stage;
   logic        send_token;
-  logic [3:0]  next_bin;
-  logic [63:0] next_row;
+  logic [5:0]  seed_index;
+
+  // lowest set bit as a one-hot vector, searched byte first
+  function automatic logic [63:0] lowest_bit(input logic [63:0] bits);
+    logic [7:0]  byte_any;
+    logic [63:0] lower;
+    for (int b = 0; b < 8; b++) begin
+      byte_any[b] = |bits[8 * b +: 8];
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 8; i++) begin
+        lower[8 * b + i] = |(byte_any & ((8'd1 << b) - 8'd1))
+                         || |(bits[8 * b +: 8] & ((8'd1 << i) - 8'd1));
+      end
+    end
+    return bits & ~lower;
+  endfunction
 
   assign full = queue_count >= 10'(QUEUE_DEPTH);
   assign search_ready = !busy;
 
-  // lowest survivor of the working row, found byte first
+  // next bin to stage, lowest first
   always_comb begin
-    logic [7:0] low_byte_bits;
-    for (int b = 0; b < 8; b++) begin
-      byte_any[b] = |row[8 * b +: 8];
-      byte_multi[b] = (row[8 * b +: 8] & (row[8 * b +: 8] - 8'd1)) != 8'd0;
-    end
-    low_byte = 3'd0;
-    for (int b = 7; b >= 0; b--) begin
-      if (byte_any[b]) begin
-        low_byte = 3'(b);
+    candidates = bins_left & nonzero;
+    pick_bin = 4'd0;
+    pick_row = '0;
+    for (int b = 0; b < 16; b++) begin
+      pick[b] = candidates[b] && !(|(candidates & ((16'd1 << b) - 16'd1)));
+      if (pick[b]) begin
+        pick_bin = pick_bin | 4'(b);
       end
+      pick_row = pick_row | (survivors[b] & {64{pick[b]}});
     end
-    low_byte_bits = row[8 * low_byte +: 8];
-    low_bit = 3'd0;
-    for (int i = 7; i >= 0; i--) begin
-      if (low_byte_bits[i]) begin
-        low_bit = 3'(i);
-      end
-    end
-    seed_index = {low_byte, low_bit};
   end
 
-  // A bit survives the push when any lower bit of the row is set.
-  always_comb begin
-    logic [7:0] lower_bytes;
-    for (int b = 0; b < 8; b++) begin
-      lower_bytes[b] = 1'b0;
-      for (int j = 0; j < b; j++) begin
-        lower_bytes[b] = lower_bytes[b] | byte_any[j];
-      end
-    end
-    for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 8; i++) begin
-        row_after[8 * b + i] = row[8 * b + i] && (lower_bytes[b] || (i > 0 && |(row[8 * b +: 8] & ((8'd1 << i) - 8'd1))));
-      end
-    end
-    at_most_one = !(|byte_multi) && ((byte_any & (byte_any - 8'd1)) == 8'd0);
-  end
-
-  assign row_any = |byte_any;
+  // The current row pushes its lowest survivor, whose one-hot position is
+  // kept in a register so that no priority search lies on the push path.
+  assign row_any = |row;
+  assign row_rest = row & ~row_low;
+  assign row_last = row_rest == '0;
   assign advance = scanning && row_any && !full;
-  assign row_done = advance ? at_most_one : !row_any;
-  // The first scan cycle takes the bins from the survivor flags themselves,
-  // which keeps the plane count out of the bins_left path.
-  assign bins_pending = scan_first ? nonzero : bins_left;
-  assign load = scanning && row_done && bins_pending != 16'd0;
-  assign send_token = scanning && !row_any && bins_pending == 16'd0 && !full;
+  assign take = scanning && staged_valid && (!row_any || (advance && row_last));
+  assign stage = scanning && candidates != '0 && (!staged_valid || take);
+  assign send_token = scanning && !row_any && !staged_valid && candidates == '0 && !full;
 
-  // next non-empty bin
   always_comb begin
-    next_bin = 4'd0;
-    for (int b = 15; b >= 0; b--) begin
-      if (bins_pending[b]) begin
-        next_bin = 4'(b);
+    seed_index = '0;
+    for (int i = 0; i < 64; i++) begin
+      if (row_low[i]) begin
+        seed_index = seed_index | 6'(i);
       end
     end
-    next_row = survivors[next_bin];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       scanning <= 1'b0;
-      scan_first <= 1'b0;
-      row <= '0;
       bins_left <= '0;
+      staged_valid <= 1'b0;
+      row <= '0;
+      row_low <= '0;
     end else begin
       if (search_start) begin
         busy <= 1'b1;
@@ -169,21 +160,30 @@ module seed_serializer
         busy <= 1'b0;
       end
 
-      scan_first <= result_valid && result_last;
       if (result_valid && result_last) begin
         scanning <= 1'b1;
-      end else if (send_token) begin
-        scanning <= 1'b0;
-      end
-      bins_left <= bins_pending;
-      if (load) begin
-        bins_left[next_bin] <= 1'b0;
+        bins_left <= '1;
+      end else begin
+        if (send_token) begin
+          scanning <= 1'b0;
+        end
+        if (stage) begin
+          bins_left <= bins_left & ~pick;
+        end
       end
 
-      if (load) begin
-        row <= next_row;
+      if (stage) begin
+        staged_valid <= 1'b1;
+      end else if (take) begin
+        staged_valid <= 1'b0;
+      end
+
+      if (take) begin
+        row <= staged_row;
+        row_low <= lowest_bit(staged_row);
       end else if (advance) begin
-        row <= row_after;
+        row <= row_rest;
+        row_low <= lowest_bit(row_rest);
       end
     end
   end
@@ -193,8 +193,12 @@ module seed_serializer
       event_buffer <= search_buffer;
       event_tag <= search_tag;
     end
-    if (load) begin
-      row_bin <= next_bin;
+    if (stage) begin
+      staged_bin <= pick_bin;
+      staged_row <= pick_row;
+    end
+    if (take) begin
+      row_bin <= staged_bin;
     end
   end
 
