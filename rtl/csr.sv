@@ -56,12 +56,6 @@ module csr #(
   logic        road_pulse;
   logic        event_pulse;
   logic        status_tag_error;
-  logic [31:0] events;
-  logic [31:0] roads;
-  logic [31:0] hits;
-  logic [31:0] seeds;
-  logic [31:0] fetches;
-  logic [15:0] tag_errors;
 
   assign write = access_valid & access_write;
   assign any_strobe = |access_wstrb;
@@ -132,52 +126,79 @@ module csr #(
   end
 
   // counters, a clearing write wins over an increment
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      events <= '0;
-      roads <= '0;
-      hits <= '0;
-      seeds <= '0;
-      fetches <= '0;
-      tag_errors <= '0;
-    end else begin
-      if (write && any_strobe && access_addr == ADDR_EVENTS) begin
-        events <= '0;
-      end else if (event_pulse) begin
-        events <= events + 32'd1;
-      end
+  //
+  // Each counter is built of bytes, and a flag register per upper byte marks
+  // it 0xFF. The carry into every byte then comes from the low byte's sum and
+  // these flags, which keeps long carry chains out of the counters while all
+  // bytes still change in the same cycle, so a read is always exact.
+  localparam int COUNTERS = 6;
+  localparam int COUNT_EVENTS = 0;
+  localparam int COUNT_ROADS = 1;
+  localparam int COUNT_HITS = 2;
+  localparam int COUNT_SEEDS = 3;
+  localparam int COUNT_FETCHES = 4;
+  localparam int COUNT_TAG_ERRORS = 5;
 
-      if (write && any_strobe && access_addr == ADDR_ROADS) begin
-        roads <= '0;
-      end else if (road_pulse) begin
-        roads <= roads + 32'd1;
-      end
+  logic [COUNTERS-1:0][9:0]  count_addr;
+  logic [COUNTERS-1:0][3:0]  count_step;
+  logic [COUNTERS-1:0][31:0] count_value;
+  logic                      tag_errors_full;
 
-      if (write && any_strobe && access_addr == ADDR_HITS) begin
-        hits <= '0;
-      end else begin
-        hits <= hits + {28'd0, hit_pulse};
-      end
+  assign count_addr[COUNT_EVENTS] = ADDR_EVENTS;
+  assign count_addr[COUNT_ROADS] = ADDR_ROADS;
+  assign count_addr[COUNT_HITS] = ADDR_HITS;
+  assign count_addr[COUNT_SEEDS] = ADDR_SEEDS;
+  assign count_addr[COUNT_FETCHES] = ADDR_FETCHES;
+  assign count_addr[COUNT_TAG_ERRORS] = ADDR_TAG_ERRORS;
 
-      if (write && any_strobe && access_addr == ADDR_SEEDS) begin
-        seeds <= '0;
-      end else if (seed_pulse) begin
-        seeds <= seeds + 32'd1;
-      end
+  assign count_step[COUNT_EVENTS] = {3'd0, event_pulse};
+  assign count_step[COUNT_ROADS] = {3'd0, road_pulse};
+  assign count_step[COUNT_HITS] = hit_pulse;
+  assign count_step[COUNT_SEEDS] = {3'd0, seed_pulse};
+  assign count_step[COUNT_FETCHES] = {3'd0, fetch_pulse};
+  assign count_step[COUNT_TAG_ERRORS] = {3'd0, tag_error_pulse && !tag_errors_full};
 
-      if (write && any_strobe && access_addr == ADDR_FETCHES) begin
-        fetches <= '0;
-      end else if (fetch_pulse) begin
-        fetches <= fetches + 32'd1;
-      end
+  for (genvar k = 0; k < COUNTERS; k++) begin : g_counter
+    localparam int BYTES = (k == COUNT_TAG_ERRORS) ? 2 : 4;
 
-      if (write && any_strobe && access_addr == ADDR_TAG_ERRORS) begin
-        tag_errors <= '0;
-      end else if (tag_error_pulse && tag_errors != 16'hFFFF) begin
-        tag_errors <= tag_errors + 16'd1;
+    logic                    clear;
+    logic [BYTES-1:0][7:0]   bytes;
+    logic [BYTES-1:1]        ones;
+    logic [BYTES-1:1]        carry;
+    logic [8:0]              low_sum;
+
+    assign clear = write && any_strobe && access_addr == count_addr[k];
+    assign low_sum = {1'b0, bytes[0]} + 9'(count_step[k]);
+
+    always_comb begin
+      carry[1] = low_sum[8];
+      for (int b = 2; b < BYTES; b++) begin
+        carry[b] = carry[b - 1] & ones[b - 1];
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bytes <= '0;
+        ones <= '0;
+      end else if (clear) begin
+        bytes <= '0;
+        ones <= '0;
+      end else begin
+        bytes[0] <= low_sum[7:0];
+        for (int b = 1; b < BYTES; b++) begin
+          if (carry[b]) begin
+            bytes[b] <= bytes[b] + 8'd1;
+            ones[b] <= bytes[b] == 8'hFE;
+          end
+        end
+      end
+    end
+
+    assign count_value[k] = 32'(bytes);
   end
+
+  assign tag_errors_full = count_value[COUNT_TAG_ERRORS][15:0] == 16'hFFFF;
 
   // read mux, unmapped addresses read 0
   always_comb begin
@@ -187,12 +208,12 @@ module csr #(
       ADDR_THRESHOLDS: access_rdata = {4'd0, level3_threshold, 4'd0, level2_threshold, 4'd0, level1_threshold, 4'd0, seed_threshold};
       ADDR_BIN_ENABLE: access_rdata = {16'd0, bin_enable};
       ADDR_STATUS: access_rdata = {31'd0, status_tag_error};
-      ADDR_EVENTS: access_rdata = events;
-      ADDR_ROADS: access_rdata = roads;
-      ADDR_HITS: access_rdata = hits;
-      ADDR_SEEDS: access_rdata = seeds;
-      ADDR_FETCHES: access_rdata = fetches;
-      ADDR_TAG_ERRORS: access_rdata = {16'd0, tag_errors};
+      ADDR_EVENTS: access_rdata = count_value[COUNT_EVENTS];
+      ADDR_ROADS: access_rdata = count_value[COUNT_ROADS];
+      ADDR_HITS: access_rdata = count_value[COUNT_HITS];
+      ADDR_SEEDS: access_rdata = count_value[COUNT_SEEDS];
+      ADDR_FETCHES: access_rdata = count_value[COUNT_FETCHES];
+      ADDR_TAG_ERRORS: access_rdata = count_value[COUNT_TAG_ERRORS];
       ADDR_L2_QUEUE_ROADS: access_rdata = {22'd0, l2_queue_roads};
       default: access_rdata = '0;
     endcase
