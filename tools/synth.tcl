@@ -49,6 +49,11 @@ set_design_rules -same_polarity -no_loops
 set_register_policy keep
 set_keep_registers
 
+# Every cell is named after the instance path of its module, so that layout
+# can hold each unit in its own region. Logic is still optimized across the
+# module borders, and the netlist stays flat.
+set_keep_hierarchy -all -across
+
 # RTL
 if {[dict get $options lanes] ne ""} {
     read_rtl -parameter LANES=[dict get $options lanes] -top road_finder $sources
@@ -73,4 +78,4 @@ report_checks -path_count 50 -group_path_count 50 -format end > $out/reports/end
 report_checks -path_count 10 -group_path_count 10 > $out/reports/paths.txt
 write_register_record -flat $out/reports/registers.tsv
 
-write_netlist -flat $out/road_finder.v
+write_netlist -flat -paths $out/road_finder.v
