@@ -1,11 +1,10 @@
 // Seed serializer: survivor vector to the level-1 queue
 //
 // The survivor rows of the seed lanes are kept per bin, each group of bins on
-// its own gated clock. Non-empty bins are staged in ascending order one cycle
-// ahead of a working row, from which one survivor is pushed per cycle in
-// ascending seed index. The working row takes the staged one in the cycle that
-// pushes its last bit, so rows follow without a gap. The event's end token
-// follows the last survivor.
+// its own gated clock. Non-empty bins are loaded in ascending order into a
+// working row, whose non-empty bytes pass in ascending order through a
+// next-byte register into the current byte. One survivor is pushed per cycle
+// from the current byte, and the event's end token follows the last one.
 module seed_serializer
   import road_finder_pkg::*;
 #(
@@ -72,87 +71,125 @@ module seed_serializer
   logic        event_buffer;
   logic [2:0]  event_tag;
   logic [15:0] bins_left;
-  logic        staged_valid;
-  logic [3:0]  staged_bin;
-  logic [63:0] staged_row;
-  logic [3:0]  row_bin;
   logic [63:0] row;
-  logic [63:0] row_low;
+  logic [7:0]  row_bytes;
+  logic [3:0]  row_bin;
+  logic        next_valid;
+  logic [7:0]  next_bits;
+  logic [2:0]  next_byte;
+  logic [3:0]  next_bin;
+  logic [7:0]  byte_bits;
+  logic [7:0]  byte_low;
+  logic [3:0]  byte_left;
+  logic [2:0]  byte_index;
+  logic [3:0]  byte_bin;
 
+  logic [15:0][7:0] bin_bytes;
   logic        full;
   logic [15:0] candidates;
   logic [15:0] pick;
   logic [3:0]  pick_bin;
   logic [63:0] pick_row;
+  logic [7:0]  pick_bytes;
+  logic [7:0]  row_pick;
+  logic [2:0]  row_pick_index;
+  logic [7:0]  row_pick_bits;
   logic        row_any;
-  logic [63:0] row_rest;
   logic        row_last;
+  logic        byte_any;
   logic        advance;
-  logic        take;
-  logic        stage;
+  logic        byte_take;
+  logic        next_fill;
+  logic        row_load;
   logic        send_token;
+  logic [7:0]  byte_rest;
   logic [5:0]  seed_index;
 
-  // lowest set bit as a one-hot vector, searched byte first
-  function automatic logic [63:0] lowest_bit(input logic [63:0] bits);
-    logic [7:0]  byte_any;
-    logic [63:0] lower;
-    for (int b = 0; b < 8; b++) begin
-      byte_any[b] = |bits[8 * b +: 8];
-    end
-    for (int b = 0; b < 8; b++) begin
-      for (int i = 0; i < 8; i++) begin
-        lower[8 * b + i] = |(byte_any & ((8'd1 << b) - 8'd1))
-                         || |(bits[8 * b +: 8] & ((8'd1 << i) - 8'd1));
-      end
+  // lowest set bit as a one-hot vector
+  function automatic logic [7:0] lowest8(input logic [7:0] bits);
+    logic [7:0] lower;
+    for (int i = 0; i < 8; i++) begin
+      lower[i] = |(bits & ((8'd1 << i) - 8'd1));
     end
     return bits & ~lower;
+  endfunction
+
+  function automatic logic [2:0] encode8(input logic [7:0] onehot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < 8; i++) begin
+      if (onehot[i]) begin
+        index = index | 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [3:0] popcount8(input logic [7:0] bits);
+    logic [3:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + 4'(bits[i]);
+    end
+    return sum;
   endfunction
 
   assign full = queue_count >= 10'(QUEUE_DEPTH);
   assign search_ready = !busy;
 
-  // next bin to stage, lowest first
+  // next bin to load, lowest first
   always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int j = 0; j < 8; j++) begin
+        bin_bytes[b][j] = |survivors[b][8 * j +: 8];
+      end
+    end
     candidates = bins_left & nonzero;
     pick_bin = 4'd0;
     pick_row = '0;
+    pick_bytes = '0;
     for (int b = 0; b < 16; b++) begin
       pick[b] = candidates[b] && !(|(candidates & ((16'd1 << b) - 16'd1)));
       if (pick[b]) begin
         pick_bin = pick_bin | 4'(b);
       end
       pick_row = pick_row | (survivors[b] & {64{pick[b]}});
+      pick_bytes = pick_bytes | (bin_bytes[b] & {8{pick[b]}});
     end
   end
 
-  // The current row pushes its lowest survivor, whose one-hot position is
-  // kept in a register so that no priority search lies on the push path.
-  assign row_any = |row;
-  assign row_rest = row & ~row_low;
-  assign row_last = row_rest == '0;
-  assign advance = scanning && row_any && !full;
-  assign take = scanning && staged_valid && (!row_any || (advance && row_last));
-  assign stage = scanning && candidates != '0 && (!staged_valid || take);
-  assign send_token = scanning && !row_any && !staged_valid && candidates == '0 && !full;
-
+  // next non-empty byte of the row
   always_comb begin
-    seed_index = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (row_low[i]) begin
-        seed_index = seed_index | 6'(i);
-      end
+    row_pick = lowest8(row_bytes);
+    row_pick_index = encode8(row_pick);
+    row_pick_bits = '0;
+    for (int j = 0; j < 8; j++) begin
+      row_pick_bits = row_pick_bits | (row[8 * j +: 8] & {8{row_pick[j]}});
     end
   end
+
+  // The row, the next byte and the current byte each run one cycle ahead of
+  // the one below, so that no search is wider than eight bits and the pushes
+  // still follow each other without a gap.
+  assign row_any = row_bytes != '0;
+  assign row_last = (row_bytes & ~row_pick) == '0;
+  assign byte_any = byte_left != 4'd0;
+  assign advance = scanning && byte_any && !full;
+  assign byte_take = next_valid && (!byte_any || (advance && byte_left == 4'd1));
+  assign next_fill = row_any && (!next_valid || byte_take);
+  assign row_load = scanning && candidates != '0 && (!row_any || (next_fill && row_last));
+  assign send_token = scanning && !byte_any && !next_valid && !row_any && candidates == '0 && !full;
+  assign byte_rest = byte_bits & ~byte_low;
+  assign seed_index = {byte_index, encode8(byte_low)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       scanning <= 1'b0;
       bins_left <= '0;
-      staged_valid <= 1'b0;
-      row <= '0;
-      row_low <= '0;
+      row_bytes <= '0;
+      next_valid <= 1'b0;
+      byte_left <= '0;
     end else begin
       if (search_start) begin
         busy <= 1'b1;
@@ -167,23 +204,27 @@ module seed_serializer
         if (send_token) begin
           scanning <= 1'b0;
         end
-        if (stage) begin
+        if (row_load) begin
           bins_left <= bins_left & ~pick;
         end
       end
 
-      if (stage) begin
-        staged_valid <= 1'b1;
-      end else if (take) begin
-        staged_valid <= 1'b0;
+      if (row_load) begin
+        row_bytes <= pick_bytes;
+      end else if (next_fill) begin
+        row_bytes <= row_bytes & ~row_pick;
       end
 
-      if (take) begin
-        row <= staged_row;
-        row_low <= lowest_bit(staged_row);
+      if (next_fill) begin
+        next_valid <= 1'b1;
+      end else if (byte_take) begin
+        next_valid <= 1'b0;
+      end
+
+      if (byte_take) begin
+        byte_left <= popcount8(next_bits);
       end else if (advance) begin
-        row <= row_rest;
-        row_low <= lowest_bit(row_rest);
+        byte_left <= byte_left - 4'd1;
       end
     end
   end
@@ -193,12 +234,23 @@ module seed_serializer
       event_buffer <= search_buffer;
       event_tag <= search_tag;
     end
-    if (stage) begin
-      staged_bin <= pick_bin;
-      staged_row <= pick_row;
+    if (row_load) begin
+      row <= pick_row;
+      row_bin <= pick_bin;
     end
-    if (take) begin
-      row_bin <= staged_bin;
+    if (next_fill) begin
+      next_bits <= row_pick_bits;
+      next_byte <= row_pick_index;
+      next_bin <= row_bin;
+    end
+    if (byte_take) begin
+      byte_bits <= next_bits;
+      byte_low <= lowest8(next_bits);
+      byte_index <= next_byte;
+      byte_bin <= next_bin;
+    end else if (advance) begin
+      byte_bits <= byte_rest;
+      byte_low <= lowest8(byte_rest);
     end
   end
 
@@ -211,7 +263,7 @@ module seed_serializer
     entry.buffer = event_buffer;
     entry.tag = event_tag;
     if (!send_token) begin
-      entry.bin = row_bin;
+      entry.bin = byte_bin;
       entry.seed = seed_index;
       entry.planes = 8'hFF;
     end
