@@ -596,10 +596,10 @@ write ports directly. Counted in clock edges for level 2:
 
 Each queue has a bypass register used while its SRAM is empty, so an empty
 queue adds one cycle rather than three. The first level-2 fetch issues about
-7 cycles after binning ends (seed search, serializer and the level-1 step),
+9 cycles after binning ends (seed search, serializer and the level-1 step),
 levels 2 and 3 then share one fetch per cycle, and the last level-3 fetch
 comes about 3 cycles after the last level-2 fetch. At 32 fetches per event L
-is about 42 and B + L about 59, which leaves 5 cycles of margin. The latency
+is about 44 and B + L about 61, which leaves 3 cycles of margin. The latency
 case (one event with exactly 32 fetches) measures it. Heavier events hold
 ``hit_ready`` low until a buffer is free. If the measured latency does not
 close, the fallback is to release the flop levels of a buffer when the
