@@ -80,11 +80,13 @@ module binner
     end
   end
 
-  // cache data
+  // Cache data. A matching entry merges the new bits into its own, which
+  // equals merged_bits because at most one entry matches, and keeps the
+  // 16-entry select out of the update.
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (hit_take && match[i]) begin
-        entry_bits[i] <= merged_bits;
+        entry_bits[i] <= entry_bits[i] | new_bits;
       end
     end
     if (hit_take && fresh) begin
