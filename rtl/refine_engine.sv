@@ -318,15 +318,28 @@ module refine_engine
   // level 3: road count per event and buffer release
   generate
     if (LEVEL == 3) begin : g_last_level
+      logic low_ones;
+      logic high_ones;
+
+      // The count is kept in two bytes, with a flag register for a full high
+      // byte, so that no carry chain runs behind the push decision.
+      assign low_ones = &event_roads[7:0];
+
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           event_roads <= '0;
+          high_ones <= 1'b0;
           release_valid <= 1'b0;
         end else begin
           if (push && source.token) begin
             event_roads <= '0;
-          end else if (push && event_roads != '1) begin
-            event_roads <= event_roads + 1'b1;
+            high_ones <= 1'b0;
+          end else if (push && !(low_ones && high_ones)) begin
+            event_roads[7:0] <= event_roads[7:0] + 8'd1;
+            if (low_ones) begin
+              event_roads[15:8] <= event_roads[15:8] + 8'd1;
+              high_ones <= event_roads[15:8] == 8'hFE;
+            end
           end
           release_valid <= pop && head.end_token;
         end
