@@ -14,18 +14,19 @@ RTL_FILES = $(call design,d["files"])
 BENCH_TOP = $(call design,[d["bench"]["top"]])
 BENCH_FILES = $(call design,d["bench"]["files"])
 BENCH_PERIOD = $(call design,[str(d["clocks"][0]["period_ns"])])
+CLOCKS = $(call design,[c["port"] for c in d["clocks"]])
 
 # Sizing parameter, empty for the default of the top
 LANES ?=
 
 SYNTH_DIR := build/synth
-NETLIST := $(SYNTH_DIR)/road_finder.v
+SYNTH_NETLIST := $(SYNTH_DIR)/road_finder.v
 
 # Run-time copy of the SRAM abstract with antenna gate areas, made by the flow
 SRAM_LEF := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 
 # Input of the early check: the synthesized netlist until the flow places the design
-EARLY_INPUT ?= $(NETLIST)
+EARLY_INPUT ?= $(SYNTH_NETLIST)
 
 # Steps of make ci; flow/flow.mk adds the layout between synthesis and the early check
 CI_FLOW_STEPS ?=
@@ -34,6 +35,7 @@ SIGNOFF_INPUTS ?=
 -include flow/flow.mk
 
 .PHONY: all lint rtl bench synth early signoff ci ci-bench ci-synth ci-early clean
+.PHONY: equiv equiv-final equiv-layout layout-netlist scan-check xcheck ci-equiv ci-scan ci-xcheck
 
 all: synth
 
@@ -58,24 +60,75 @@ bench:
 	done < build/bench/runs.txt; exit $$failed
 
 # Synthesis
-$(NETLIST): design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH_RUN) out=$(SYNTH_DIR) $(if $(LANES),lanes=$(LANES)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
 	@cat $(SYNTH_DIR)/reports/results.txt
 
-synth: $(NETLIST)
+synth: $(SYNTH_NETLIST)
+
+# Netlist against the RTL, by default the synthesized one. A netlist of the
+# layout is checked with scan_en held low and scan_out left out.
+NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := build/equiv
+
+equiv:
+	@test -f $(NETLIST) || (echo "no netlist $(NETLIST)"; exit 1)
+	$(call EQUIV_RUN,$(EQUIV_DIR)/$(basename $(notdir $(NETLIST))),$(NETLIST),$(SYNTH_DIR)/stages)
+
+equiv-final: $(FLOW_BUILD)/final.def
+	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_BUILD)/final.v
+
+equiv-layout: layout-netlist
+	$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_NETLIST)
+
+# Netlist of the newest layout database from placement on. The database is
+# not a prerequisite, so that a check never starts a layout stage.
+LAYOUT_STAGES := 2_place 3_cts 4_groute 5_route final
+LAYOUT_DBS = $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(FLOW_BUILD)/$(stage).odb))
+LAYOUT_DB = $(if $(LAYOUT_DBS),$(firstword $(shell ls -t $(LAYOUT_DBS))))
+LAYOUT_NETLIST = build/layout_netlist/$(basename $(notdir $(LAYOUT_DB))).v
+
+layout-netlist:
+	@test -n "$(LAYOUT_DB)" || (echo "no placed database in $(FLOW_BUILD)"; exit 1)
+	@mkdir -p $(dir $(LAYOUT_NETLIST))
+	@test $(LAYOUT_NETLIST) -nt $(LAYOUT_DB) || DB=$(LAYOUT_DB) OUT=$(LAYOUT_NETLIST) $(PNR_RUN) \
+	    scripts/write_netlist.tcl > $(LAYOUT_NETLIST:.v=.log) 2>&1 || (tail -20 $(LAYOUT_NETLIST:.v=.log); exit 1)
+	@echo "layout netlist $(LAYOUT_NETLIST) from $(LAYOUT_DB)"
+
+# Scan shift through every chain of the latest layout netlist, against the
+# chain order traced on its database
+SCAN_DIR := build/scan_check
+
+scan-check: layout-netlist
+	@mkdir -p $(SCAN_DIR)
+	@DB=$(LAYOUT_DB) OUT=$(SCAN_DIR)/chains.tsv $(PNR_RUN) scripts/scan_chains.tcl > $(SCAN_DIR)/chains.log 2>&1 \
+	    || (tail -5 $(SCAN_DIR)/chains.log; exit 1)
+	@grep '^scan chains' $(SCAN_DIR)/chains.log
+	python3 scripts/scan_shift.py bench --netlist $(LAYOUT_NETLIST) --chains $(SCAN_DIR)/chains.tsv \
+	    --flow-log $(FLOW_BUILD)/logs/2_place.log --out $(SCAN_DIR)/scan_shift_tb.sv
+	@$(call SIM_RUN,scan_shift_tb,$(LAYOUT_NETLIST) $(SCAN_DIR)/scan_shift_tb.sv) > $(SCAN_DIR)/scan_shift.log 2>&1; \
+	status=$$?; grep -E '^(chain |flop order|scan_out|SCAN SHIFT)' $(SCAN_DIR)/scan_shift.log; \
+	test $$status -eq 0 && grep -q '^SCAN SHIFT PASS' $(SCAN_DIR)/scan_shift.log
+
+# Four-state reset check of the RTL with the kit's models
+xcheck:
+	@mkdir -p build/xcheck
+	@$(call SIM_RUN,reset_x_tb,$(RTL_FILES) tb/reset_x_tb.sv) > build/xcheck/reset_x.log 2>&1; \
+	status=$$?; grep -E '^(X on|RESET X CHECK)' build/xcheck/reset_x.log | tail -5; \
+	test $$status -eq 0 && grep -q '^RESET X CHECK PASS' build/xcheck/reset_x.log
 
 # Sign-off
 early: $(EARLY_INPUT) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --early $(EARLY_INPUT) --out build/signoff_early
 
-signoff: $(NETLIST) $(SIGNOFF_INPUTS) $(SRAM_LEF)
+signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff_full
 
 # Continuous integration
-CI_STEPS = ci-bench ci-synth $(CI_FLOW_STEPS) ci-early
+CI_STEPS = ci-bench ci-xcheck ci-synth $(CI_FLOW_STEPS) ci-equiv ci-scan ci-early
 
 ci-bench:
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only lock,design,bench --out build/signoff_ci
@@ -83,6 +136,12 @@ ci-bench:
 ci-synth: synth
 
 ci-early: early
+
+ci-xcheck: xcheck
+
+ci-equiv: equiv-layout
+
+ci-scan: scan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -99,3 +158,4 @@ ci:
 
 clean:
 	rm -rf build/synth build/bench build/signoff_early build/signoff_ci build/signoff_full
+	rm -rf build/equiv build/layout_netlist build/scan_check build/xcheck/reset_x.log
