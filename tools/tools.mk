@@ -29,7 +29,7 @@ PNR_RUN = $(PNR) -no_splash -exit
 EQUIV_LIBERTY = $(KIT_REF)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
     $(KIT_REF)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 EQUIV_THREADS ?= 4
-EQUIV_WALL ?= 900
+EQUIV_WALL ?= 300
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" CLOCKS="$(CLOCKS)" \
     EQUIV_LIBERTY="$(EQUIV_LIBERTY)" EQUIV_THREADS=$(EQUIV_THREADS) EQUIV_WALL=$(EQUIV_WALL) \
     tools/equiv.sh $(1) $(2) $(3)
