@@ -51,7 +51,9 @@ def bench(args):
     chains = read_chains(args.chains)
     lengths = [len(chain) for chain in chains]
     recorded = flow_lengths(args.flow_log)
-    if recorded is not None and recorded != lengths:
+    if recorded is None:
+        print("note: no chain lengths in the layout log to compare with")
+    elif recorded != lengths:
         sys.exit(f"chain lengths {lengths} differ from the layout log's {recorded}")
 
     text = open(args.netlist).read()
