@@ -81,7 +81,10 @@ equiv:
 equiv-final: $(FLOW_BUILD)/final.def
 	$(MAKE) --no-print-directory equiv NETLIST=$(FLOW_BUILD)/final.v
 
+# The hints come from the latest synthesis, and the search runs out of time
+# on a layout of an earlier one, so such a layout fails at once.
 equiv-layout: layout-netlist
+	@test $(LAYOUT_DB) -nt $(FLOW_NETLIST) || (echo "$(LAYOUT_DB) is older than $(FLOW_NETLIST): run the flow first"; exit 1)
 	$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_NETLIST)
 
 # Netlist of the newest layout database from placement on. The database is
