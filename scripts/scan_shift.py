@@ -52,8 +52,8 @@ def bench(args):
     lengths = [len(chain) for chain in chains]
     recorded = flow_lengths(args.flow_log)
     if recorded is None:
-        print("note: no chain lengths in the layout log to compare with")
-    elif recorded != lengths:
+        sys.exit("no chain lengths in the layout log to compare with: the check cannot run")
+    if recorded != lengths:
         sys.exit(f"chain lengths {lengths} differ from the layout log's {recorded}")
 
     text = open(args.netlist).read()
