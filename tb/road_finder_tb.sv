@@ -426,6 +426,18 @@ module road_finder_tb;
     if (s_axi_rvalid === 1'b1 && read_state != AXI_RESPONSE)
       error("rvalid without a read in flight");
 
+    // each slot stays taken from its handshake until the response
+    if (axi_rst_n) begin
+      if ((write_state == AXI_RESPONSE || (write_state == AXI_ADDRESS && write_aw_done)) &&
+          s_axi_awready !== 1'b0)
+        error("awready high while a write address is held");
+      if ((write_state == AXI_RESPONSE || (write_state == AXI_ADDRESS && write_w_done)) &&
+          s_axi_wready !== 1'b0)
+        error("wready high while write data is held");
+      if (read_state == AXI_RESPONSE && s_axi_arready !== 1'b0)
+        error("arready high while a read is held");
+    end
+
     awvalid_seen = s_axi_awvalid;
     awready_seen = s_axi_awready;
     wvalid_seen = s_axi_wvalid;
