@@ -242,6 +242,14 @@ No port accepts a transfer while the logic behind it is in reset.
 An access in the first ``axi_clk`` cycle after a reset has ended waits for
 the ready signals, and then completes normally.
 
+In test mode each reset is taken straight from its port, so a domain leaves
+reset as soon as its port is released, and a ``rst_n`` pulse between two
+``clk`` edges resets the core just as a longer one does. After ``axi_rst_n``
+is released in test mode, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are 1 again from the third ``axi_clk`` edge (two
+synchronizer stages for the core state and the registered ready). In
+``func`` the reset synchronizer adds two more edges.
+
 Registers
 ---------
 
@@ -362,8 +370,10 @@ AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
 
 One access at a time goes through the crossing to the core. AW and W can
-arrive in either order or together. The slave takes each while it is idle and
-issues the write once it holds both. A register access is a four-phase
+arrive in either order or together. AW, W and AR each have a slot of their
+own, and a channel's ready signal stays 0 from its handshake until the
+response of that access has been taken. The slave issues the write once it
+holds both AW and W. A register access is a four-phase
 request and acknowledge between the domains, so it takes a few cycles of each
 clock, and the AXI master must not assume a fixed latency.
 
