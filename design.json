@@ -73,7 +73,9 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=tags",
-      "+test=csr"
+      "+test=csr",
+      "+test=merge_cache",
+      "+test=test_mode_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1486,6 +1486,196 @@ module road_finder_tb;
     end
   endtask
 
+  // Two hits to one map word, the second found in the merge cache, for every cache entry
+  // and every level-2 child of the word. Low level-2 and level-3 thresholds make a stray
+  // bit in the merged word show up as an extra fetch or road.
+  task automatic test_merge_cache();
+    bit [31:0] thresholds;
+    int tag;
+    int column;
+    watchdog_cycles = 60000;
+    power_up();
+    thresholds = 32'h0101_0606;
+    write_register(ADDR_THRESHOLDS, thresholds);
+
+    clear_streams();
+    add_sacrificial_event();
+    tag = 0;
+    for (int c2 = 0; c2 < 4; c2++) begin
+      for (int entry = 0; entry < 16; entry++) begin
+        for (int p = 0; p < 8; p++) begin
+          // earlier entries: fresh words in the plane's own level-0 row, clear of the road
+          for (int j = 0; j < entry; j++) begin
+            column = (j < 6) ? j : j + 1;
+            stream[p].push_back({1'b0, 3'(tag), 6'(8 * p), 6'(4 * column)});
+          end
+
+          // c3 = 3 under c2 of seed tile (3, 5), c1 = 0, twice
+          repeat (2)
+            stream[p].push_back({1'b0, 3'(tag), 6'(40 + 2 * (c2 / 2) + 1), 6'(24 + 2 * (c2 % 2) + 1)});
+          stream[p].push_back({1'b1, 3'(tag), 12'($urandom())});
+        end
+        tag++;
+      end
+    end
+
+    run_model_all(thresholds, BIN_ENABLE_RESET);
+    expected_words = model.words;
+    feeding = 1'b1;
+    wait_drain(0, expected_words.size());
+    compare_words("merge_cache", 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters("merge_cache");
+  endtask
+
+  // In test mode the resets come straight from their ports, so a core reset pulse that
+  // starts after a rising edge and ends before the next one must clear every flop on its
+  // own, with no clock edge in reset.
+  task automatic core_reset_pulse();
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    #(period_ns / 5.0);
+    rst_n = 1'b1;
+  endtask
+
+  // AXI ready signals after an AXI reset: no earlier than the reset synchronizer allows in
+  // func, and at the third axi_clk edge in test mode, where only the core state's own
+  // synchronizer and the registered ready are left.
+  task automatic check_axi_reset_release(bit test);
+    test_mode = test;
+    axi_reset_assert();
+    repeat (3) @(posedge axi_clk);
+    axi_reset_release();
+    repeat (2) @(posedge axi_clk);
+    #1.0;
+    if (!test && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b000)
+      error("AXI ready high two edges after an AXI reset in func mode");
+    @(posedge axi_clk);
+    #1.0;
+    if (test && {s_axi_awready, s_axi_wready, s_axi_arready} !== 3'b111)
+      error($sformatf("AXI ready not back three edges after an AXI reset in test mode (aw %0d w %0d ar %0d)",
+                      s_axi_awready, s_axi_wready, s_axi_arready));
+    repeat (4) @(posedge axi_clk);
+  endtask
+
+  // Reset pulses in test mode, with scan_en low: after an answered write, and while plane 0
+  // bins hit after hit into one buffer with the search idle. After every pulse the block
+  // starts from its reset state. Two check events then carry the straight track of the
+  // specification's example in planes 1 to 7 alone, so a stale plane-0 hit from before the
+  // pulse would show in the mask.
+  localparam int PULSES = 4;
+
+  task automatic test_test_mode_reset();
+    bit [15:0] track;
+    int split[8];
+    int check_end[8];
+    int load_first[8];
+    int load_end[8];
+    int got_check;
+    int got_load;
+    int got_split;
+    int tag;
+    watchdog_cycles = 60000;
+    power_up();
+
+    check_axi_reset_release(1'b0);
+    check_axi_reset_release(1'b1);
+
+    // a write answered before the pulse does not come back after it
+    for (int delay = 0; delay < 3; delay++) begin
+      axi_write_start(ADDR_THRESHOLDS, 32'h0302_0104 + delay, 4'hF, 0, 0, 12);
+      do
+        @(posedge clk);
+      while (s_axi_bvalid !== 1'b1);
+      repeat (delay) @(posedge clk);
+      core_reset_pulse();
+      axi_write_finish();
+      if (write_lost || write_resp != RESP_OKAY)
+        error($sformatf("write answered before a reset pulse: lost %0d response %0d", write_lost,
+                        write_resp));
+      expect_register(ADDR_THRESHOLDS, THRESHOLDS_RESET,
+                      $sformatf("THRESHOLDS after a reset pulse %0d cycles after the write response", delay));
+    end
+
+    track = {1'b0, 3'd0, 6'd45, 6'd27};
+    clear_streams();
+    add_sacrificial_event();
+    tag = 7;
+    for (int p = 0; p < 8; p++)
+      split[p] = 0;
+    got_check = 0;
+
+    for (int pulse = 0; pulse <= PULSES; pulse++) begin
+      // a dropped event, then the two check events
+      if (pulse > 0)
+        for (int p = 0; p < 8; p++)
+          stream[p].push_back({1'b1, 3'(tag), 12'($urandom())});
+      for (int n = 1; n <= 2; n++) begin
+        for (int p = 1; p < 8; p++)
+          stream[p].push_back(track | {1'b0, 3'(tag + n), 12'h000});
+        for (int p = 0; p < 8; p++)
+          stream[p].push_back({1'b1, 3'(tag + n), 12'($urandom())});
+      end
+      for (int p = 0; p < 8; p++) begin
+        check_end[p] = stream[p].size();
+        offer_limit[p] = check_end[p];
+      end
+      feeding = 1'b1;
+      run_model(split, check_end, THRESHOLDS_RESET, BIN_ENABLE_RESET);
+      if (model.roads != 2)
+        error($sformatf("check events give %0d roads in the bench model, not 2", model.roads));
+      wait_drain(got_check, model.words.size());
+      compare_words($sformatf("check events after reset pulse %0d", pulse), got_check,
+                    got_words.size() - got_check, model.words, 1'b0);
+      check_model_counters($sformatf("after reset pulse %0d", pulse));
+      if (pulse == PULSES)
+        break;
+
+      // the track in every plane, then 300 hits of plane 0 alone on it
+      for (int p = 0; p < 8; p++) begin
+        load_first[p] = stream[p].size();
+        stream[p].push_back(track | {1'b0, 3'(tag + 3), 12'h000});
+        stream[p].push_back({1'b1, 3'(tag + 3), 12'($urandom())});
+        load_end[p] = stream[p].size();
+        if (p == 0)
+          repeat (300)
+            stream[p].push_back(track | {1'b0, 3'(tag + 4), 12'h000});
+        stream[p].push_back({1'b1, 3'(tag + 4), 12'($urandom())});
+        offer_limit[p] = stream[p].size();
+      end
+      got_load = got_words.size();
+      for (int p = 0; p < 8; p++)
+        while (accepted[p] < load_end[p])
+          @(posedge clk);
+
+      // The search of the first event is over by then. The engines' own assertions look
+      // back across a reset pulse, so none may pop in the cycles before it.
+      repeat (120 + 37 * pulse) @(posedge clk);
+      core_reset_pulse();
+
+      // Words taken before the pulse belong to the load events, a word still on offer
+      // goes to the next segment and the rest of the load is dropped.
+      for (int p = 0; p < 8; p++) begin
+        split[p] = accepted[p] + int'(hit_valid[p] && ready_seen[p]);
+        while (stream[p].size() > split[p] + int'(hit_valid[p] && !ready_seen[p]))
+          void'(stream[p].pop_back());
+        offer_limit[p] = stream[p].size();
+      end
+      @(negedge clk);
+      got_split = got_words.size();
+
+      // every word of the first event is out, and the plane-0 hits are not
+      model.continue_tag = (tag + 3) % 8;
+      run_model(load_first, split, THRESHOLDS_RESET, BIN_ENABLE_RESET);
+      model.continue_tag = -1;
+      compare_words($sformatf("events before reset pulse %0d", pulse), got_load,
+                    got_split - got_load, model.words, 1'b0);
+      if (accepted[0] >= load_end[0] + 300)
+        error("plane 0 took every hit before the reset pulse");
+      tag += 5;
+      got_check = got_split;
+    end
+  endtask
+
   // Two watchdogs: one on the length of the run, and one on any hit taken, road word
   // given or register access answered.
   longint watchdog_cycles = 200000;
@@ -1536,6 +1726,8 @@ module road_finder_tb;
       "reset_core":          test_reset_core();
       "reset_axi":           test_reset_axi();
       "csr":                 test_csr();
+      "merge_cache":         test_merge_cache();
+      "test_mode_reset":     test_test_mode_reset();
       default:               error({"unknown run ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
