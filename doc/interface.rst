@@ -244,11 +244,13 @@ the ready signals, and then completes normally.
 
 In test mode each reset is taken straight from its port, so a domain leaves
 reset as soon as its port is released, and a ``rst_n`` pulse between two
-``clk`` edges resets the core just as a longer one does. After ``axi_rst_n``
-is released in test mode, ``s_axi_awready``, ``s_axi_wready`` and
-``s_axi_arready`` are 1 again from the third ``axi_clk`` edge (two
-synchronizer stages for the core state and the registered ready). In
-``func`` the reset synchronizer adds two more edges.
+``clk`` edges resets the core just as a longer one does. After ``rst_n`` is
+released in test mode, ``hit_ready`` is 1 from the first ``clk`` edge for a
+plane with no word waiting. After ``axi_rst_n`` is released in test mode,
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1 again from
+the third ``axi_clk`` edge (two synchronizer stages for the core state and
+the registered ready). In ``func`` the reset synchronizer of each domain adds
+two more edges.
 
 Registers
 ---------

@@ -1557,6 +1557,24 @@ module road_finder_tb;
     repeat (4) @(posedge axi_clk);
   endtask
 
+  // hit_ready after a core reset with no word on offer: still low at the first clk edge in
+  // func, where the reset synchronizer holds the core, and high at that edge in test mode
+  task automatic check_core_reset_release(bit test);
+    test_mode = test;
+    @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    #(period_ns / 10.0);
+    rst_n = 1'b1;
+    @(posedge clk);
+    #(period_ns / 10.0);
+    if (hit_ready !== (test ? 8'hFF : 8'h00))
+      error($sformatf("hit_ready %02h at the first clk edge after a core reset in %s mode", hit_ready,
+                      test ? "test" : "func"));
+    repeat (6) @(posedge clk);
+  endtask
+
   // Reset pulses in test mode, with scan_en low: after an answered write, and while plane 0
   // bins hit after hit into one buffer with the search idle. After every pulse the block
   // starts from its reset state. Two check events then carry the straight track of the
@@ -1578,7 +1596,9 @@ module road_finder_tb;
     power_up();
 
     check_axi_reset_release(1'b0);
+    check_core_reset_release(1'b0);
     check_axi_reset_release(1'b1);
+    check_core_reset_release(1'b1);
 
     // a write answered before the pulse does not come back after it
     for (int delay = 0; delay < 3; delay++) begin
