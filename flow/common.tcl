@@ -25,6 +25,20 @@ proc read_constraints {tree_built} {
   }
 }
 
+# Plane of a cell of the plane logic (the units of plane_units and the glue
+# of the map SRAM wrappers), or an empty string
+proc plane_of {name} {
+  global plane_units
+  set name [string map {\\ ""} $name]
+  if {[regexp {^u_map_frontend\.g_plane\[(\d)\]\.u_(\w+)\.} $name -> plane unit] && $unit in $plane_units} {
+    return $plane
+  }
+  if {[regexp {^u_map_ram_(\d)\.} $name -> plane] && ![regexp {u_macro$} $name]} {
+    return $plane
+  }
+  return ""
+}
+
 proc set_wire_values {} {
   global platform_dir
   source $platform_dir/setRC.tcl

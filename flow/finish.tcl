@@ -11,12 +11,16 @@ check_placement
 check_power_grid -net $power_net
 check_power_grid -net $ground_net
 
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+report_unit_slack
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
+report_checks -path_delay min -corner ff -group_path_count 10 -format end
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
+write_spef $build_dir/final.spef

@@ -18,6 +18,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
+set plane_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set twin [scan_twin [$master getName]]
@@ -29,9 +30,13 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     set cell_area [expr {$cell_area + $area}]
+    if {[plane_of [$inst getName]] ne ""} {
+      set plane_area [expr {$plane_area + $area}]
+    }
   }
 }
-puts [format "floorplan: netlist cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
+puts [format "floorplan: netlist cell area %.0f um2 with scan flops, %.0f um2 of it plane logic, macro area %.0f um2" \
+  $cell_area $plane_area $macro_area]
 if {[info exists ::env(FLOOR_CELL_AREA)]} {
   set cell_area $::env(FLOOR_CELL_AREA)
   puts [format "floorplan: outline sized for an estimated cell area of %.0f um2" $cell_area]

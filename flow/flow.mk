@@ -22,9 +22,10 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
     $(FLOW_ENV) $(PNR_RUN) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
     || (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
-.PHONY: flow floorplan place cts groute route finish gds picture check-floorplan check-route ci-flow
+.PHONY: flow floorplan place cts groute route finish gds picture check-floorplan check-route ci-flow \
+    clock-report corridor-traffic
 
-flow: gds picture check-floorplan check-route
+flow: gds picture check-floorplan check-route clock-report
 
 # Run-time SRAM views: antenna gate area on every input pin, and no 0.04 ns
 # transition limit, which no cell of the library can meet
@@ -92,6 +93,20 @@ check-route: $(FLOW_BUILD)/5_route.def
 
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
 	@test -f $@
+
+# Insertion delay and skew per clock, SRAM clock pins included, on the
+# routed design at both corners
+clock-report: $(FLOW_BUILD)/5_route.def
+	@for corner in ss ff; do \
+	    $(FLOW_ENV) DEF=$< CORNER=$$corner ROUTED=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
+	        > $(FLOW_BUILD)/reports/clock_$$corner.rpt 2>&1 || exit 1; \
+	    sed -n '/^clock insertion/,/^clk .*all/p' $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
+	done
+
+# Nets across the middle of columns A and B, by corridor and unit
+corridor-traffic: $(FLOW_BUILD)/2_place.def
+	$(FLOW_ENV) DEF=$< $(OPENROAD) -no_init -exit scripts/corridor_traffic.tcl > $(FLOW_BUILD)/reports/corridor_traffic.rpt 2>&1
+	sed -n '/^nets across/,/^groups/p' $(FLOW_BUILD)/reports/corridor_traffic.rpt
 
 ci-flow: route check-floorplan check-route
 

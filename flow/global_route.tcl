@@ -14,10 +14,21 @@ foreach {layer adjustment} $groute_adjustment {
 # Without -allow_congestion an overflow stops the run here
 global_route -congestion_report_file $build_dir/reports/congestion.rpt -verbose
 
-repair_antennas -ratio_margin $antenna_margin
+# Timing repair on the routed wires, which detour round the macros and
+# crowded corridors more than the placement estimate assumed
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
 detailed_placement
 check_placement
+global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_after_repair.rpt
+
+repair_antennas -ratio_margin $antenna_margin
 global_route -start_incremental
+detailed_placement
+check_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_after_antennas.rpt
 
 estimate_parasitics -global_routing

@@ -27,27 +27,29 @@ set sram_master_db [[ord::get_db] findMaster $sram_master]
 set sram_width [expr {[$sram_master_db getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master_db getHeight] / double($dbu)}]
 
-# Zone widths from the spare width of the core
+# Zone widths
+# The plane logic of each column stays beside its own macros, in the
+# corridors of its column and in the zone at the west end: the west zone for
+# column A, the A-B channel for column B. Each zone is made as wide as that
+# logic needs, at the mean density that the whole core will have once the
+# halos are taken off. The spine between B and C gets the rest.
 set spare_x [expr {$core_width - 3 * $sram_width}]
-set fixed_x [expr {$west_zone + $ab_channel + $east_strip}]
-if {$spare_x >= $fixed_x + $spine_min} {
-  set zone_west $west_zone
-  set zone_ab $ab_channel
-  set zone_spine [expr {$spare_x - $fixed_x}]
-} else {
-  set shrink [expr {$spare_x / ($fixed_x + $spine_min)}]
-  puts "WARNING: core too narrow for the zones, all scaled by [format %.3f $shrink]"
-  set zone_west [expr {$west_zone * $shrink}]
-  set zone_ab [expr {$ab_channel * $shrink}]
-  set zone_spine [expr {$spine_min * $shrink}]
-}
+set spare_y [expr {$core_height - 4 * $sram_height}]
+set halo_area [expr {12 * (($sram_width + 2 * $macro_halo) * ($sram_height + 2 * $macro_halo) - $sram_width * $sram_height)}]
+set mean_density [expr {$cell_area / ($core_width * $core_height - $macro_area - $halo_area)}]
+set corridor_rows [expr {($spare_y - 8 * $macro_halo) * $sram_width}]
+set zone_plane [expr {($plane_area / 2.0 / $mean_density - $corridor_rows) / $core_height + $macro_halo}]
+set zone_west $zone_plane
+set zone_ab [expr {$zone_plane + $macro_halo}]
+set zone_spine [expr {$spare_x - $zone_west - $zone_ab - $east_strip}]
+puts [format "floorplan: mean density %.1f %%, west zone %.1f um, A-B channel %.1f um, spine %.1f um, east strip %.1f um" \
+  [expr {100 * $mean_density}] $zone_west $zone_ab $zone_spine $east_strip]
 set column_x [list \
   [expr {$core_x0 + $zone_west}] \
   [expr {$core_x0 + $zone_west + $sram_width + $zone_ab}] \
   [expr {$core_x0 + $zone_west + 2 * $sram_width + $zone_ab + $zone_spine}]]
 
-# Corridor heights share the spare height 1:1:2:1:1
-set spare_y [expr {$core_height - 4 * $sram_height}]
+# Corridor heights share the spare height by corridor_units
 set unit_y [expr {$spare_y / double([tcl::mathop::+ {*}$corridor_units])}]
 set row_y {}
 set y [expr {$core_y0}]

@@ -82,6 +82,28 @@ proc clock_port {net} {
   return ""
 }
 
+# Clock gate that a flop's clock passes last, or the port for an ungated flop
+proc clock_branch {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_inst $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {dlclkp} $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {__(clk)?(buf|inv|dlygate|clkdlybuf)} $master]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc driver_inst {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -133,7 +155,9 @@ proc cut_chains {flops count} {
 }
 
 # Chains are cut from a serpentine walk over columns of scan_bin um, so
-# that neighbours on a chain are neighbours on the die.
+# that neighbours on a chain are neighbours on the die. The flops behind
+# each clock gate are walked together, so that most shift paths join flops
+# on one branch of the tree and need no hold buffers.
 proc stitch_scan_chains {clk_chains axi_chains bin} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -154,12 +178,14 @@ proc stitch_scan_chains {clk_chains axi_chains bin} {
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
     set column [expr {int($x / $bin)}]
     set along [expr {$column % 2 ? -$y : $y}]
-    dict lappend keyed $port [list $column $along $inst]
+    set branch [clock_branch [[$inst findITerm CLK] getNet]]
+    dict lappend keyed $port [list $column $along $inst $branch]
   }
 
   set chains {}
   foreach {port count} [list clk $clk_chains axi_clk $axi_chains] {
     set walk [lsort -integer -index 0 [lsort -real -index 1 [dict get $keyed $port]]]
+    set walk [lsort -index 3 $walk]
     set ordered [lmap entry $walk {lindex $entry 2}]
     foreach chain [cut_chains $ordered $count] {
       set last [expr {[llength $chain] - 1}]

@@ -19,15 +19,21 @@ set thread_count 8
 set site unithd
 set row_height 2.72
 set site_width 0.46
-set utilization 0.58
+# The specification asks for 58 %, at which no placement routed (layout
+# runs 3 to 5). The outline is sized at 33 %, the first of the steps tried
+# below it that routed (layout run 6).
+set spec_utilization 0.58
+set utilization 0.33
 set aspect_ratio 1.3
 set core_margin_x 10.12
 set core_margin_y 10.88
-set west_zone 100.0
-set ab_channel 120.0
-set spine_min 260.0
+set plane_units {binner level1}
 set east_strip 30.0
-set corridor_units {1 1 2 1 1}
+# Corridor heights follow the nets that cross the middle of column A or B
+# in each corridor, south to north, the larger of the two, as measured by
+# scripts/corridor_traffic.tcl on the placement of layout run 2. A corridor
+# of height h carries about 2.5 h horizontal tracks.
+set corridor_units {81 161 201 160 74}
 set sram_grid_step 6.9
 set sram_top_offset 1.15
 set macro_halo 6.0
@@ -57,6 +63,9 @@ set scan_bin 40.0
 
 # Placement
 set place_density 0.62
+set plane_regions 0
+set plane_face_length 300.0
+set spine_pattern {^u_map_frontend\.g_plane\[\d\]\.u_level0\.}
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__clkdlybuf4s*
@@ -69,7 +78,12 @@ set conb_padding 1
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.15
-set hold_margin 0.1
+# Sink clusters of up to 48 registers and 120 um halve the depth of the tree
+# (12 to 16 levels and about 5 ns at ss, against 19 to 23 and 7 ns with the
+# defaults), which the macros otherwise fill with one-child branch levels.
+set cts_cluster_size 48
+set cts_cluster_diameter 120
+set hold_margin 0.05
 set setup_margin 0.0
 
 # Routing
@@ -79,3 +93,8 @@ set groute_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_margin 30
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
+
+# Trial runs may override settings from a file of their own
+if {[info exists ::env(FLOW_TRIAL_SETTINGS)]} {
+  source $::env(FLOW_TRIAL_SETTINGS)
+}

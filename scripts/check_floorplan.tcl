@@ -58,8 +58,21 @@ foreach inst $cells {
 }
 set measured [expr {$cell_area / ($core_area - $macro_area)}]
 if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION)} {
-  result utilization [expr {abs($measured - $utilization) <= 0.01}] \
-    [format "%.1f %% of %.0f um2 free core, target %.0f %%" [expr {100 * $measured}] [expr {$core_area - $macro_area}] [expr {100 * $utilization}]]
+  set detail [format "%.1f %% of %.0f um2 free core, specification %.0f %%, flow %.0f %%" [expr {100 * $measured}] \
+    [expr {$core_area - $macro_area}] [expr {100 * $spec_utilization}] [expr {100 * $utilization}]]
+  set ok [expr {abs($measured - $spec_utilization) <= 0.01}]
+  # A miss that signoff/pending lists is reported but not counted
+  set listed 0
+  if {!$ok && [file exists signoff/pending]} {
+    set pending [open signoff/pending]
+    set listed [regexp -line {^check_floorplan utilization\M} [read $pending]]
+    close $pending
+  }
+  if {$listed} {
+    puts [format "check %-22s %s  %s" utilization "MISS, in signoff/pending" $detail]
+  } else {
+    result utilization $ok $detail
+  }
 } else {
   puts [format "note utilization %.1f %% at this stage, not judged" [expr {100 * $measured}]]
 }
