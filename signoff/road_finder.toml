@@ -8,11 +8,13 @@ patience = 4
 
 [vars]
 variant = "base"
+layout = "build/flow"
+netlist = "build/synth/road_finder.v"
 
 [files]
-synth = "build/synth/road_finder.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "$netlist"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
@@ -26,7 +28,7 @@ sdc = ["constraints/shift.sdc"]
 # ANTENNAGATEAREA on each input pin
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*_ram_*.u_macro/addr0", "u_*_ram_*.u_macro/addr1", "u_*_ram_*.u_macro/wmask0"]
