@@ -85,8 +85,10 @@ check_layout = $(FLOW_ENV) DEF=$(1) CHECK_UTILIZATION=$(2) $(OPENROAD) -no_init 
     > $(FLOW_BUILD)/logs/$(3).log 2>&1; status=$$?; grep -E '^(check|note|PASS|FAIL)' $(FLOW_BUILD)/logs/$(3).log; exit $$status
 
 check-floorplan: $(FLOW_BUILD)/2_place.def
-	$(call check_layout,$(FLOW_BUILD)/1_floorplan.def,1,check_floorplan)
-	$(call check_layout,$(FLOW_BUILD)/2_place.def,0,check_place)
+	@status=0; \
+	( $(call check_layout,$(FLOW_BUILD)/1_floorplan.def,1,check_floorplan) ) || status=1; \
+	( $(call check_layout,$(FLOW_BUILD)/2_place.def,0,check_place) ) || status=1; \
+	exit $$status
 
 check-route: $(FLOW_BUILD)/5_route.def
 	$(call check_layout,$(FLOW_BUILD)/5_route.def,0,check_route)
