@@ -4,3 +4,11 @@ synth_lanes_4,synthesis,0.14,0,,,,661707
 synth_lanes_8,synthesis,0.20,0,,,,736870
 synth_lanes_16,synthesis,0.43,0,,,,821863
 synth_rtl_timing,synthesis,0.18,0,,,,667801
+layout_2,global route,0.01,0,0.10,17.1 % of die,,1228157
+layout_3,placement,-2.19,-360.96,0.06,not reached,,1188725
+layout_4,global route,0.22,0,0.07,25.5 % of die,,981599
+layout_5,global route,0.43,0,0.06,worse than layout_4 (stopped),,993715
+layout_6_util_40,global route,0.20,0,0.06,6.3 % of die,,978670
+layout_6_util_36,global route,0.04,0,0.07,5.4 % of die,,969794
+layout_6_util_33,detailed route,-0.54,-18.85,0.10,0,0,967336
+layout_6,detailed route,-0.05,-0.05,0.08,0,0,955056
