@@ -113,6 +113,12 @@ The floorplan and scan check passes on the routed design in every item
 on met5, every port on its edge). It fails on the floorplan in one item,
 utilization, at 33.0 % against 58 %.
 
+From a clean checkout, ``make ci-synth`` took 25 s and ``make ci-flow``
+13 minutes (floorplan to routing and the checks), with the same slack and
+routing figures as above, while other jobs shared the machine. The flow
+step stops at the floorplan check until ``signoff/pending`` lists the
+utilization miss.
+
 Not checked
 -----------
 
