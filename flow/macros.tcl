@@ -88,7 +88,7 @@ foreach column {0 1 2} {
 }
 
 # Corridor mouths
-# The 50 um corridors open into the vertical zones at both ends of each
+# The four outer corridors open into the vertical zones at both ends of each
 # column. Soft blockages keep the placer from packing those mouths, so that
 # the wires between corridor and zone find room there.
 set corridor_bottom [list $core_y0]
