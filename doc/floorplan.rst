@@ -89,8 +89,9 @@ edge, middle, north edge) face the port-0 data pins and the search
 corridors face the port-1 data pins.
 
 Rows are cut 6 um around every macro, and the power straps stop at the same
-halo. The four corridors beside the middle one get soft placement blockages, 20 um deep, at
-both ends of every column, where their wires turn into the vertical zones.
+halo. The four corridors beside the middle one get soft placement
+blockages, 20 um deep, at both ends of every column, where their wires turn
+into the vertical zones.
 
 Pins
 ----
