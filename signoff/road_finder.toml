@@ -64,3 +64,28 @@ scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "In test mode a mux after each synchronizer takes the reset from its port, which the tester holds inactive while it shifts"
+
+# Register port bits that no register uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "Registers are word aligned, so address bits 1:0 are ignored, and write data bits 23:20 and 31:28 belong to no field of any register (THRESHOLDS uses 27:24, 19:16, 11:8 and 3:0)"
+
+# Scan ports in functional mode: the specification budgets them only in shift.
+# In func they keep the budget of the clock their chain runs on, which the
+# SDC sets: 4.0 ns like the hit ports on clk, and 10 ns like AXI on axi_clk.
+[[timing.port]]
+name = "scan_in[15]"
+modes = ["func"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out[15]"
+modes = ["func"]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
