@@ -35,7 +35,7 @@ SIGNOFF_INPUTS ?=
 -include flow/flow.mk
 
 .PHONY: all lint rtl bench synth early signoff ci ci-bench ci-synth ci-early clean
-.PHONY: equiv equiv-final equiv-layout layout-netlist scan-check xcheck ci-equiv ci-scan ci-xcheck
+.PHONY: equiv equiv-final equiv-layout layout-netlist scan-check xcheck ci-equiv ci-scan ci-xcheck ci-layout
 
 all: synth
 
@@ -127,14 +127,22 @@ xcheck:
 early: $(EARLY_INPUT) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --early $(EARLY_INPUT) --out build/signoff_early
 
+# The whole sign-off, then our own checks of what it does not judge
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff_full
+	$(MAKE) --no-print-directory xcheck scan-check equiv-final check-floorplan check-route clock-report
 
 # Continuous integration
-CI_STEPS = ci-bench ci-xcheck ci-synth $(CI_FLOW_STEPS) ci-equiv ci-scan ci-early
+CI_STEPS = ci-bench ci-xcheck ci-synth $(CI_FLOW_STEPS) ci-layout ci-equiv ci-scan ci-early
 
 ci-bench:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only lock,design,bench --out build/signoff_ci
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_ci
+
+# The routed layout: unrouted nets, router DRC, slack, unconstrained endpoints,
+# constraints that match nothing, macros and supplies. A miss passes only where
+# signoff/pending lists it.
+ci-layout:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only routing,slack,constrained,sdc,macros,grid --out build/signoff_ci_layout
 
 ci-synth: synth
 
