@@ -28,6 +28,14 @@ SRAM_LEF := build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef
 # Input of the early check: the synthesized netlist until the flow places the design
 EARLY_INPUT ?= $(SYNTH_NETLIST)
 
+# Content stamps: $(call content_stamp,stamp,files,settings). A stage depends
+# on the stamp of its source files, which is rewritten only when their hash
+# changes, so a fresh checkout with new file dates redoes nothing that build/
+# already holds.
+.PHONY: FORCE
+content_stamp = mkdir -p $(dir $(1)) && sum=$$( (sha256sum $(2) && echo '$(3)') | sha256sum | cut -d' ' -f1) && \
+    if [ "$$(cat $(1) 2>/dev/null)" != "$$sum" ]; then echo $$sum > $(1); fi
+
 # Steps of make ci; flow/flow.mk adds the layout between synthesis and the early check
 CI_FLOW_STEPS ?=
 SIGNOFF_INPUTS ?=
@@ -60,7 +68,12 @@ bench:
 	done < build/bench/runs.txt; exit $$failed
 
 # Synthesis
-$(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+SYNTH_SOURCES = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk
+
+$(SYNTH_DIR)/sources.sha256: FORCE
+	@$(call content_stamp,$@,$(SYNTH_SOURCES),lanes=$(LANES))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/sources.sha256
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	$(SYNTH_RUN) out=$(SYNTH_DIR) $(if $(LANES),lanes=$(LANES)) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \

@@ -37,33 +37,52 @@ $(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_T
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(FLOW_BUILD)/1_floorplan.odb: $(FLOW_NETLIST) $(FLOW_SDC) $(FLOW_VIEWS) $(FLOW_SCRIPTS) \
+# Stage stamps, from the content of the sources that each stage reads. The
+# floorplan's also holds the netlist, so that a synthesis run that gives the
+# same netlist redoes no layout.
+STAMPS := $(FLOW_BUILD)/stamps
+STAGE_SOURCES := $(FLOW_SCRIPTS) $(FLOW_SDC)
+
+$(STAMPS)/1_floorplan.sha256: STAMP_INPUTS = $(FLOW_NETLIST) $(STAGE_SOURCES) \
     flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
+$(STAMPS)/1_floorplan.sha256: | $(FLOW_NETLIST)
+$(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/scan.tcl
+$(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl
+$(STAMPS)/4_groute.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/global_route.tcl
+$(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl
+$(STAMPS)/6_finish.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/finish.tcl
+$(STAMPS)/7_gds.sha256: STAMP_INPUTS = flow/merge_gds.py
+$(STAMPS)/picture.sha256: STAMP_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl
+
+$(STAMPS)/%.sha256: FORCE
+	@$(call content_stamp,$@,$(STAMP_INPUTS))
+
+$(FLOW_BUILD)/1_floorplan.odb: $(STAMPS)/1_floorplan.sha256 $(FLOW_VIEWS)
 	$(call flow_stage,flow/floorplan.tcl,1_floorplan)
 
-$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb flow/place.tcl flow/scan.tcl
+$(FLOW_BUILD)/2_place.odb: $(FLOW_BUILD)/1_floorplan.odb $(STAMPS)/2_place.sha256
 	$(call flow_stage,flow/place.tcl,2_place)
 
-$(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/2_place.odb flow/cts.tcl
+$(FLOW_BUILD)/3_cts.odb: $(FLOW_BUILD)/2_place.odb $(STAMPS)/3_cts.sha256
 	$(call flow_stage,flow/cts.tcl,3_cts)
 
-$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_cts.odb flow/global_route.tcl
+$(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_cts.odb $(STAMPS)/4_groute.sha256
 	$(call flow_stage,flow/global_route.tcl,4_groute)
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_groute.odb flow/route.tcl
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_groute.odb $(STAMPS)/5_route.sha256
 	$(call flow_stage,flow/route.tcl,5_route)
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/5_route.odb $(STAMPS)/6_finish.sha256
 	$(call flow_stage,flow/finish.tcl,6_finish)
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def flow/merge_gds.py
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(STAMPS)/7_gds.sha256
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \
 	    -rd tech_file=$(PLATFORM_DIR)/sky130hd.lyt \
 	    -rd lef_files="$(abspath $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(FLOW_BUILD)/views/$(SRAM_NAME).lef)" \
 	    -rd gds_files="$(PLATFORM_DIR)/gds/sky130_fd_sc_hd.gds $(SRAM_KIT)/gds/$(SRAM_NAME).gds" \
 	    > $(FLOW_BUILD)/logs/7_gds.log 2>&1 || (tail -20 $(FLOW_BUILD)/logs/7_gds.log; exit 1)
 
-$(FLOW_BUILD)/road_finder.png: $(FLOW_BUILD)/final.def flow/picture.tcl
+$(FLOW_BUILD)/road_finder.png: $(FLOW_BUILD)/final.def $(STAMPS)/picture.sha256
 	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) DEF=$< IMAGE=$@ IMAGE_RESOLUTION=2.5 \
 	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FLOW_BUILD)/logs/picture.log 2>&1
 
@@ -96,13 +115,13 @@ check-route: $(FLOW_BUILD)/5_route.def
 $(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
 	@test -f $@
 
-# Insertion delay and skew per clock, SRAM clock pins included, on the
-# routed design at both corners
+# Insertion delay, skew and slew per clock, SRAM clock pins included, on the
+# routed design at the three corners
 clock-report: $(FLOW_BUILD)/5_route.def
-	@for corner in ss ff; do \
+	@for corner in ss tt ff; do \
 	    $(FLOW_ENV) DEF=$< CORNER=$$corner ROUTED=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	        > $(FLOW_BUILD)/reports/clock_$$corner.rpt 2>&1 || exit 1; \
-	    sed -n '/^clock insertion/,/^clk .*all/p' $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
+	    sed -n '/^clock insertion/,/^clk .*all/p;/^clock slew/,/^clk /p' $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
 	done
 
 # Nets across the middle of columns A and B, by corridor and unit
