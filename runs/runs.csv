@@ -12,3 +12,4 @@ layout_6_util_40,global route,0.20,0,0.06,6.3 % of die,,978670
 layout_6_util_36,global route,0.04,0,0.07,5.4 % of die,,969794
 layout_6_util_33,detailed route,-0.54,-18.85,0.10,0,0,967336
 layout_6,detailed route,-0.05,-0.05,0.08,0,0,955056
+signoff_1,sign-off,-1.25,-96.97,0.059,0,0,954329
