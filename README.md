@@ -1,0 +1,81 @@
+# Road finder
+
+The road finder is one block of a Level-1 track-trigger ASIC in sky130
+(sky130_fd_sc_hd). Eight pixel planes send hit addresses over valid/ready
+ports. The block bins them into a four-level quad-tree occupancy map per
+plane, held in flops and in twelve 512 x 32 SRAMs, searches the maps coarse
+to fine for roads (sets of tiles that a straight track of one slope bin
+crosses in a majority of planes) and sends the level-3 roads to the fitter.
+Thresholds, bin enables and counters sit on AXI4-Lite. It runs at 100 MHz,
+one event every 32 cycles, and is laid out as one flat level.
+
+![Routed layout](doc/layout.png)
+
+The design is **not signed off**. The figures below come from sign-off
+run 1 (`runs/signoff_1.rst`) on the layout of commit 38cb003's RTL, unless
+the row says otherwise.
+
+| Target (specification) | Limit | Measured | Status |
+|---|---|---|---|
+| Core clock at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns setup uncertainty | 10 ns, slack >= 0 | -1.25 ns (188 endpoints) | open |
+| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.059 ns | met |
+| Scan shift, both clocks at 25 MHz | slack >= 0 | +1.23 ns setup, +0.059 ns hold | met |
+| Hit ports, input and output delay | 4.0 ns | in the SDC, timed with the core | with the core |
+| Road port, output delay | 4.5 ns | in the SDC, timed with the core | with the core |
+| AXI4-Lite, input and output delay | 10 ns of 20 | met at every corner | met |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % | met |
+| Starting utilization | 58 % | 33 % (three placements at 58 % did not route) | missed |
+| Outline | under 7 mm2, width 1.3 x height | 2739.3 x 2113.4 um, 5.79 mm2 | met |
+| Signals on met1 to met4, met5 free | | no signal wire on met5 | met |
+| Throughput, 16 hits a plane | 32 cycles an event | 23.97 cycles (testbench workload) | met |
+| Synthesized cells, about 85,000 | ceiling 170,000 | 57,446 (87,503 placed, with buffers and scan) | met |
+| Router DRC, pin access at macro pins | 0 | 0 | met |
+| KLayout DRC, LVS | clean | clean | met |
+
+## What is closed and what is open
+
+Closed: the RTL at `LANES` = 16, its testbench (twelve runs, coverage 98.9 %
+of lines, mutants 28 of 30 and 19 of 20), equivalence of the layout's
+netlist with the RTL, crossings, routing, antennas, DRC, LVS and IR drop.
+
+Open, each with its figure in `signoff/pending`:
+
+- Setup at ss and the slew, load and clock-slew limits, which the next
+  layout run addresses (`runs/signoff_1.rst`).
+- The 58 % starting utilization. Three placements at 58 % failed global
+  route because the SRAMs block met1 to met4 and the five corridors carry
+  too few horizontal tracks. The layout runs at 33 % (`runs/layout_6.rst`,
+  `doc/floorplan.rst`).
+- One random start of the gate-level simulation.
+- Revision B (the functional ECO) is not started.
+
+## Building
+
+The test command is `make ci` (`.ci/run` installs the packages and calls
+it). It runs the testbench with coverage and mutants, the four-state reset
+check, synthesis, the layout through detailed routing, the sign-off checks
+of the routed layout, the equivalence check, the scan shift check and the
+early constraint check. `make signoff` rebuilds everything and runs the
+whole sign-off and our own checks; it takes about 80 minutes.
+
+| Target | Does |
+|---|---|
+| `make bench` | every testbench run in the simulator |
+| `make synth` | synthesis at the slow corner |
+| `make flow` | floorplan to GDS, picture and layout checks |
+| `make equiv`, `make equiv-final` | netlist against RTL |
+| `make scan-check`, `make xcheck` | scan shift through every chain, four-state reset check |
+| `make signoff` | everything, then the whole sign-off |
+
+Required tools: the sign-off command `signoff`, and the synthesis, layout,
+simulation and equivalence tools named with their versions in
+`tools/README.rst`, plus OpenROAD and KLayout for pictures and the GDS merge.
+Build products go to `build/`.
+
+## Documents
+
+- `doc/specification.rst`: function, formats, pipeline, budgets, resets, floorplan
+- `doc/interface.rst`: ports and registers
+- `doc/floorplan.rst`: outline, macros, pins, grid, clock tree
+- `doc/design_review.rst`: review findings and what covers them
+- `runs/`: run table (`runs.csv`) and a record of each run that decided something
