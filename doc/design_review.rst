@@ -6,8 +6,8 @@ working concrete cases through it. Each row below is a fault shown with its
 failing case, followed by the fix now in the design, or the reason for none,
 and the testbench run or layout run that covers it. Rows DR-1 to DR-10 come
 from the first review. Rows SR-1 and SR-2 come from the second review, of
-the binner and the alignment after they changed. Results are filled in as the
-runs complete.
+the binner and the alignment after they changed. Results are those of the
+testbench on the RTL and of the layout and sign-off runs in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +28,7 @@ runs complete.
        a register while empty, and a buffer is released when level 3 pops its
        end token. L is about 42 and B + L about 59.
      - latency, workload
-     - pending
+     - pass: 23.97 cycles an event, 51 cycles single-event latency
    * - DR-2
      - With the level-3 queue at 508 entries, four level-2 parents granted on
        consecutive cycles each see room for four children and push up to 16,
@@ -38,7 +38,7 @@ runs complete.
      - A child-mask FIFO per engine as deep as its fetches in flight, and a
        credit counter that reserves four downstream entries per fetch.
      - heavy_queues, random_backpressure
-     - pending
+     - pass, with queue and capture assertions in the RTL
    * - DR-3
      - With a flop beside every SRAM input, pop to first push takes seven
        cycles at levels 2 and 3.
@@ -47,7 +47,7 @@ runs complete.
        pick and queue write share one cycle. An RTL assertion bounds the step
        at five cycles.
      - latency, first placement
-     - pending
+     - pass (latency run and the pop-to-push assertion); routed timing open, see sign-off run 1
    * - DR-4
      - Every hit in level-1 tile T sets the valid bit of word T and level-1
        bit T, which clear together, so 4096 flops (about 0.11 mm2) hold a
@@ -55,7 +55,7 @@ runs complete.
      - medium
      - The level-1 map is the valid vector of the SRAM words.
      - buffer_reuse
-     - pending
+     - pass
    * - DR-5
      - A track at y = 20 and x = 2 + p passes the seed, then splits four and
        four between children at level 1 and is lost at any majority above 4.
@@ -65,7 +65,7 @@ runs complete.
        tiles, and the specification states which tracks are kept and where a
        drifting track is lost.
      - tracks
-     - pending
+     - pass
    * - DR-6
      - An AXI write of 5 to the seed threshold with ``axi_rst_n`` asserted
        15 ns after the request rises clears the held address and data first,
@@ -76,7 +76,7 @@ runs complete.
        request the core has seen completes, and a core reset ends an access
        with SLVERR.
      - reset_axi, reset_core
-     - pending
+     - pass
    * - DR-7
      - A level-2 queue with 384 roads and one end token holds 385 entries, so
        an entry count fires the revision-B rule falsely, and a 9-bit pointer
@@ -84,7 +84,7 @@ runs complete.
      - medium
      - A 10-bit road-only count, readable as ``L2_QUEUE_ROADS``.
      - heavy_queues, csr
-     - pending
+     - pass in the base revision; revision B runs not yet written
    * - DR-8
      - With every flop scanned, shifting a 0 through the last stage of a reset
        synchronizer resets its whole domain for a cycle.
@@ -92,7 +92,7 @@ runs complete.
      - In test mode a multiplexer after each synchronizer takes the reset
        from its port.
      - first routed run
-     - pending
+     - pass: scan shift check on the layout netlist, 16 chains
    * - DR-9
      - The 683 x 60 um middle binning corridor (0.041 mm2) must hold two
        planes' level-1 maps and binner slices, about 0.054 mm2.
@@ -101,14 +101,14 @@ runs complete.
        per-plane storage allowed into its macro's west zone, and the separate
        valid vector removed (DR-4).
      - first placement
-     - pending
+     - 58 % did not route, layout runs 3 to 6; outline at 33 %
    * - DR-10
      - At 16 lanes the spine holds 0.56 mm2 of cells in 0.63 mm2.
      - medium
      - Queue control moves to column C's corridor segments, and the extra
        core width at 16 lanes goes to the spine.
      - first placement
-     - pending
+     - 58 % did not route, layout runs 3 to 6; outline at 33 %
    * - SR-1
      - Two map buffers miss 32 cycles per event when hits return to earlier
        words. With hits A, B, A, B, every return misses the merge register
@@ -117,7 +117,7 @@ runs complete.
      - A write-through merge cache of 16 words per plane, so every hit is
        one port-0 write for up to 16 distinct words in any order.
      - workload (alternating hits)
-     - pending
+     - pass, with the merge_cache run
    * - SR-2
      - After a core reset in mid-event, planes can stay one event apart:
        some planes resume with the rest of the interrupted event and others
@@ -126,4 +126,4 @@ runs complete.
      - Alignment after reset on the newest tag plus one. Every plane
        discards words until that tag, and the newest event is dropped.
      - reset_core, tags
-     - pending
+     - pass, with the test_mode_reset run
