@@ -39,9 +39,17 @@ proc plane_of {name} {
   return ""
 }
 
+# The platform script gives the vias and li1, the settings the metal layers
 proc set_wire_values {} {
-  global platform_dir
+  global platform_dir corners layer_rc signal_wire_layer clock_wire_layer
   source $platform_dir/setRC.tcl
+  foreach corner $corners {
+    foreach {layer resistance capacitance} $layer_rc($corner) {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+    set_wire_rc -corner $corner -signal -layer $signal_wire_layer
+    set_wire_rc -corner $corner -clock -layer $clock_wire_layer
+  }
 }
 
 proc load_stage {db_name tree_built} {

@@ -13,7 +13,30 @@ set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
 set corners {ss ff}
 set corner_lib(ss) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set corner_lib(ff) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set corner_lib(tt) $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 set thread_count 8
+
+# Wire values for estimates, by corner: resistance and capacitance per um of
+# met1 to met4. The capacitances were fitted to the sign-off extraction of the
+# routed design (the kit's calibre rules, max at ss and min at ff), which the
+# platform's values fell short of by a third on met2 and met4.
+set extraction_rules(ss) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+set extraction_rules(ff) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+set extraction_rules(tt) $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+set layer_rc(ss) {
+  met1 8.929e-4 1.73e-4
+  met2 8.929e-4 2.03e-4
+  met3 1.567e-4 2.01e-4
+  met4 1.567e-4 2.16e-4
+}
+set layer_rc(ff) {
+  met1 4.684e-4 1.48e-4
+  met2 4.684e-4 1.56e-4
+  met3 0.635e-4 1.68e-4
+  met4 0.635e-4 1.75e-4
+}
+set signal_wire_layer met2
+set clock_wire_layer met3
 
 # Floorplan
 set site unithd
@@ -91,6 +114,9 @@ set signal_layers met1-met4
 set clock_layers met3-met4
 set groute_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_margin 30
+# Slew and load limits are repaired with this margin in percent, for what
+# the routes of the repair itself add
+set limit_margin 10
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
 

@@ -1,5 +1,5 @@
-# Insertion delay and skew of each clock at one corner, SRAM clock pins included
-#   openroad -no_init -exit scripts/clock_report.tcl with DEF, SDC, CORNER (ss or ff)
+# Insertion delay, skew and slew of each clock at one corner, SRAM clock pins included
+#   openroad -no_init -exit scripts/clock_report.tcl with DEF, SDC, CORNER (ss, tt or ff)
 #   and FLOW_BUILD; ROUTED=1 extracts the wires, SPEF reads them instead
 
 source flow/settings.tcl
@@ -18,7 +18,11 @@ if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } elseif {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $extraction_rules($::env(CORNER))
+  # The timer sees extracted wires only through a SPEF file
+  set spef_file $build_dir/reports/clock_$::env(CORNER).spef
+  write_spef $spef_file
+  read_spef $spef_file
 } else {
   estimate_parasitics -placement
 }
@@ -63,5 +67,54 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   foreach row [lsort -index 0 [dict get $groups srams]] {
     puts [format "  %-40s %8.3f %8.3f" {*}$row]
   }
+}
+# Clock slew at the register and SRAM clock pins, against the 150 ps that
+# sign-off allows at tt
+set slew_limit 0.150
+puts [format "clock slew at %s (ns)" $::env(CORNER)]
+puts [format "%-10s %6s %8s %8s %8s  %s" clock pins worst "> 0.120" "> $slew_limit" "worst pin"]
+foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
+  set worst 0.0
+  set worst_pin ""
+  set over_aim 0
+  set over_limit 0
+  set count 0
+  foreach pin [clock_sinks $clock] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      continue
+    }
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > 0.120} {
+      incr over_aim
+    }
+    if {$slew > $slew_limit} {
+      incr over_limit
+    }
+  }
+  puts [format "%-10s %6d %8.3f %8d %8d  %s" $clock $count $worst $over_aim $over_limit $worst_pin]
+}
+
+# Clock gates against the registers that no gate reaches
+source flow/scan.tcl
+puts [format "gated branches of clk at %s (ns): latest rising arrival" $::env(CORNER)]
+puts [format "%-64s %6s %8s %8s %8s" branch pins earliest mean latest]
+set branches [dict create]
+foreach pin [clock_sinks clk] {
+  set arrival [get_property $pin arrival_max_rise]
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$arrival eq "" || $iterm eq "NULL"} {
+    continue
+  }
+  dict lappend branches [string map {\\ ""} [clock_branch [$iterm getNet]]] $arrival
+}
+foreach branch [lsort [dict keys $branches]] {
+  set arrivals [dict get $branches $branch]
+  puts [format "%-64s %6d %8.3f %8.3f %8.3f" $branch [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+    [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
 }
 exit 0
