@@ -8,7 +8,8 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 # The SRAM clock pins are sinks of the same tree as the flops.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter \
+  -sink_clustering_buffer $cts_leaf_buffer
 set_propagated_clock [all_clocks]
 detailed_placement
 

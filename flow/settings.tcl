@@ -101,11 +101,13 @@ set conb_padding 1
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
 set cts_max_skew 0.15
-# Sink clusters of up to 48 registers and 120 um halve the depth of the tree
-# (12 to 16 levels and about 5 ns at ss, against 19 to 23 and 7 ns with the
-# defaults), which the macros otherwise fill with one-child branch levels.
-set cts_cluster_size 48
-set cts_cluster_diameter 120
+# Sink clusters of up to 24 registers within 60 um, each driven by a
+# clkbuf_8, keep the clock slew at the registers near 100 ps at tt (sign-off
+# allows 150). Clusters of 48 within 120 um on a clkbuf_4 reached 214 ps, and
+# clusters of 16 deepened the tree to 23 to 28 levels.
+set cts_cluster_size 24
+set cts_cluster_diameter 60
+set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set hold_margin 0.05
 set setup_margin 0.0
 
