@@ -859,15 +859,18 @@ module road_finder_tb;
     run_case("heavy");
 
     poll_queue = 1'b1;
+    // One process, so that poll_finished rises only after the last read is answered.
     fork
-      while (poll_queue) begin
-        read_register(ADDR_L2_QUEUE_ROADS, value);
-        if (value > 512)
-          error($sformatf("L2_QUEUE_ROADS reads %0d", value));
-        if (int'(value) > queue_roads_max)
-          queue_roads_max = int'(value);
+      begin
+        while (poll_queue) begin
+          read_register(ADDR_L2_QUEUE_ROADS, value);
+          if (value > 512)
+            error($sformatf("L2_QUEUE_ROADS reads %0d", value));
+          if (int'(value) > queue_roads_max)
+            queue_roads_max = int'(value);
+        end
+        poll_finished = 1'b1;
       end
-      poll_finished = 1'b1;
     join_none
 
     stalled = 0;
