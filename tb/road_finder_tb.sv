@@ -10,8 +10,8 @@ module road_finder_tb;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic axi_rst_n = 1'b0;
+  logic rst_n = 1'b1;
+  logic axi_rst_n = 1'b1;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -39,7 +39,7 @@ module road_finder_tb;
 
   // design under test
   logic         scan_en = 1'b0;
-  logic         test_mode = 1'b0;
+  logic         test_mode = 1'b1;
   logic [15:0]  scan_in = '0;
   wire  [15:0]  scan_out;
   logic [127:0] hit_data = '0;
@@ -1732,8 +1732,21 @@ module road_finder_tb;
       error("bench model fails the straight-track example");
   endfunction
 
+  // Both resets fall 1 ns after time zero, in test mode, where each comes straight from its
+  // port. A two-state simulator clears a flop with asynchronous reset only on a falling reset
+  // edge or a clock edge, and a synchronized reset that powers up at 0 never falls, so without
+  // this the map flops behind closed clock gates would keep their power-up values.
+  initial begin
+    #1.0;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    #1.0;
+    test_mode = 1'b0;
+  end
+
   // main
   initial begin
+    #2.0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     $display("run %s, core clock %0.2f ns", test_name, period_ns);
