@@ -83,8 +83,17 @@ with that reason.
 
 Gate-level simulation: the ``heavy_queues`` run stopped on its watchdog
 from one random start (seed 2) on both netlists, after every expected word
-had come out. It passes from the other starts and on the RTL. The cause is
-being traced.
+had come out. The fault was in the testbench. Its register poll and the
+flag that marks the poll's end were two forked processes, so the flag rose
+at once, and with the delays of seed 2 the poll and the counter check
+started a read in the same cycle, which left the check waiting for an
+answer that had gone to the poll. The poll is now one process. Running the
+RTL from ten random starts showed a second testbench fault: both resets
+were low from time zero, so a two-state simulator never saw a falling
+reset edge and flops behind closed clock gates kept their random bits. The
+testbench now gives both resets a falling edge before the first clock
+edge. All twelve runs then passed from ten random starts on the RTL and
+from six on the synthesized netlist, in our own runs.
 
 Record: ``runs/signoff.csv`` had no row yet. It is written by a run with
 ``--record`` once the layout is final.
