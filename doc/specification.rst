@@ -785,6 +785,36 @@ measured cell area, and extra width at 16 lanes goes to the spine.
 Utilization is measured as standard-cell area at the floorplan stage (scan
 flops in, tap cells out) over core area less macro area.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 38cb003 with ``LANES`` = 16. From then on an RTL
+change needs a reason from a report, a review or a failing test. The
+measured figures at the floorplan stage are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Measured
+   * - Synthesized cells
+     - 57,446
+   * - Standard-cell area at the floorplan, scan flops in, taps out
+     - 0.750 mm2
+   * - Core at 58% utilization, width 1.3 times height
+     - 2475.3 x 1904.0 um (4.713 mm2)
+   * - Die at 58% utilization
+     - 2495.5 x 1925.8 um (4.806 mm2)
+   * - Die of the routed layout, at 33% utilization
+     - 2739.3 x 2113.4 um (5.789 mm2)
+
+The 58% outline is the one that the specification's rule gives. No
+placement of it routed, because the SRAMs block met1 to met4 and the five
+corridors carry too few horizontal tracks for the nets that cross each
+column, so the layout uses the smallest outline that routed, at 33%. The
+floorplan document gives the runs and their figures.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 70
