@@ -32,6 +32,15 @@ the row says otherwise.
 | Router DRC, pin access at macro pins | 0 | 0 | met |
 | KLayout DRC, LVS | clean | clean | met |
 
+## RTL freeze
+
+The RTL is frozen at commit 38cb003 (`LANES` = 16, 57,446 synthesized
+cells, 0.750 mm2 of standard cells at the floorplan with scan flops). At the
+specification's 58 % and width 1.3 times height that gives a die of
+2495.5 x 1925.8 um (4.806 mm2). That outline does not route, and the layout
+uses 2739.3 x 2113.4 um (5.789 mm2, 33 %). The specification's floorplan
+section has the figures.
+
 ## What is closed and what is open
 
 Closed: the RTL at `LANES` = 16, its testbench (twelve runs, coverage 98.9 %
