@@ -10,6 +10,13 @@ use is set in ``flow/settings.tcl``, grouped by stage, and every stage
 leaves a database and a DEF in ``build/flow/``. The tool that runs each stage
 is named in ``tools/README.rst``.
 
+A stage is redone when the content of its sources changes, not their dates,
+so that a fresh checkout reuses what ``build/`` already holds. Each stage
+depends on a stamp in ``build/flow/stamps/`` with the hash of its scripts,
+the settings and the constraints (the floorplan's also holds the netlist),
+and the stamp is rewritten only when the hash differs. Synthesis has the
+same kind of stamp in ``build/synth/``.
+
 Outline
 -------
 
@@ -186,10 +193,11 @@ Clock tree and routing
 
 The clock tree is built for ``clk`` and ``axi_clk`` with the SRAM clock
 pins as sinks of the same tree as the flops, at a skew limit of 150 ps. Its
-sink clusters hold up to 48 registers within 120 um. With the tree
-builder's smaller clusters the macros filled the tree with branch levels of
-a single child, 19 to 23 levels and 7 ns at ss, and the 5 % derates on that
-latency cost hold buffers on every shift path. The constraints are read
+sink clusters hold up to 24 registers within 60 um, each driven by a
+``clkbuf_8``, which keeps the clock slew at the registers near 100 ps at the
+typical corner, where sign-off allows 150 ps. Clusters of 48 within 120 um
+on the tree builder's ``clkbuf_4`` gave a shallower tree but 214 ps of slew,
+and clusters of 16 deepened it to 23 to 28 levels. The constraints are read
 again once the tree is built, so that the port budgets count from the built
 tree, and setup and then hold are repaired with both corners loaded (ss
 1.60 V 100 C and ff 1.95 V -40 C), hold with a margin of 0.05 ns above the
@@ -198,9 +206,12 @@ corners use with the derate of the constraints, so every SRAM figure is an
 estimate.
 
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on the routed
-design at ss and at ff. It gives, for each clock, the earliest and latest
-arrival at the register and SRAM clock pins with derates included and the
-global skew between them, and lists every SRAM clock pin.
+design at ss, tt and ff, with the wires extracted by the rules of that
+corner. It gives, for each clock, the earliest and latest arrival at the
+register and SRAM clock pins with derates included and the global skew
+between them, the worst clock slew and the pins over 120 and 150 ps, and
+the earliest, mean and latest arrival behind each clock gate next to those
+of the registers that no gate reaches.
 
 Signals route on met1 to met4 and clocks on met3 and met4. Global routing
 keeps 45%, 35%, 10% and 10% of met1 to met4 in reserve for detailed routing,
@@ -210,6 +221,54 @@ after global routing with a 30% margin below the ratio, against a run-time
 copy of the SRAM's abstract that gives each input pin an antenna gate area
 of 0.06 um2. Detailed routing is started only from a global route without
 overflow.
+
+After detailed routing, timing is repaired on the extracted wires in
+rounds that are routed again, each kept only if it gains, and slew and load
+with a 10 % margin where a round breaks the library's limits. A separate
+slew repair with its own reroute was tried and dropped, because its detours
+cost 1.7 ns of slack (layout run 7).
+
+Wire values
+-----------
+
+Estimates and extraction follow the rules that sign-off extracts with, the
+kit's calibre rules (max at ss, min at ff). The flow used the platform's
+extraction rules before, and a routed design that met timing by them missed
+by 1.25 ns at sign-off. On that design our extraction with the calibre max
+rules gave -1.29 ns against sign-off's -1.25 ns, and the platform's rules
+-0.97 ns.
+
+The estimates take a capacitance per micron for each layer, fitted by least
+squares to the net capacitances of sign-off's extraction of that design
+against each net's routed length per layer (92,206 nets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Layer
+     - ss (max rules), fF/um
+     - ff (min rules), fF/um
+     - platform, fF/um
+   * - met1
+     - 0.173
+     - 0.148
+     - 0.172
+   * - met2
+     - 0.203
+     - 0.156
+     - 0.136
+   * - met3
+     - 0.201
+     - 0.168
+     - 0.215
+   * - met4
+     - 0.216
+     - 0.175
+     - 0.148
+
+Placement estimates use met2 for signals and met3 for clocks. The
+resistances are the platform's at ss and the rules' min values at ff.
 
 ``make corridor-traffic`` counts the nets that cross the middle of column A
 and of column B on the placed design, by corridor and by the units at the
