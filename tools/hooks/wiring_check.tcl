@@ -1,0 +1,2 @@
+# Wiring check on the routed database, with laypnr's own command
+check_wiring
