@@ -49,7 +49,7 @@ $(STAMPS)/1_floorplan.sha256: | $(FLOW_NETLIST)
 $(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/scan.tcl
 $(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl
 $(STAMPS)/4_groute.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/global_route.tcl
-$(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl
+$(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
 $(STAMPS)/6_finish.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/finish.tcl
 $(STAMPS)/7_gds.sha256: STAMP_INPUTS = flow/merge_gds.py
 $(STAMPS)/picture.sha256: STAMP_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl
