@@ -154,7 +154,7 @@ ci-bench:
 # The routed layout: unrouted nets, router DRC, slack, unconstrained endpoints,
 # constraints that match nothing, macros and supplies. A miss passes only where
 # signoff/pending lists it.
-ci-layout:
+ci-layout: finish
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --only routing,slack,constrained,sdc,macros,grid --out build/signoff_ci_layout
 
 ci-synth: synth
