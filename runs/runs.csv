@@ -17,3 +17,4 @@ layout_7_slew_reroute,detailed route,-3.13,-379.40,0.07,0,0,
 signoff_2,sign-off,-3.08,-421.7,0.067,0,0,
 layout_7,detailed route,-0.55,-1.62,0.07,0,0,1016005
 signoff_3,sign-off,-0.64,-2.36,0.067,0,0,
+signoff_2,sign-off,-0.64,-2.36,0.067,0,0,1016496
