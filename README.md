@@ -11,26 +11,33 @@ one event every 32 cycles, and is laid out as one flat level.
 
 ![Routed layout](doc/layout.png)
 
-The design is **not signed off**. The figures below come from sign-off
-run 1 (`runs/signoff_1.rst`) on the layout of commit 38cb003's RTL, unless
-the row says otherwise.
+The design is **not signed off**: the last whole sign-off (run 2,
+`runs/signoff_2.rst`, on the layout of the RTL frozen at commit 38cb003)
+ends SIGNOFF OPEN, with 27 checks passed and setup slack and the slew and
+load limits open. Every figure below comes from that run unless the row
+says otherwise, and every SRAM figure rests on its typical-only view.
 
 | Target (specification) | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns setup uncertainty | 10 ns, slack >= 0 | -1.25 ns (188 endpoints) | open |
-| Hold at ff, 50 ps uncertainty | slack >= 0 | +0.059 ns | met |
-| Scan shift, both clocks at 25 MHz | slack >= 0 | +1.23 ns setup, +0.059 ns hold | met |
-| Hit ports, input and output delay | 4.0 ns | in the SDC, timed with the core | with the core |
-| Road port, output delay | 4.5 ns | in the SDC, timed with the core | with the core |
-| AXI4-Lite, input and output delay | 10 ns of 20 | met at every corner | met |
+| Core clock at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns setup uncertainty | 10 ns, slack >= 0 | -0.64 ns on 22 of 26,726 endpoints | open |
+| Core clock at tt and ff | slack >= 0 | +1.37 ns, +2.32 ns | met |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.067 ns (ff) | met |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | +2.83 ns setup, +0.088 ns hold | met |
+| Hit ports, input and output delay | 4.0 ns | budgets held in the SDC (sign-off `sdc`), port paths met | met |
+| Road port, input and output delay | 4.5 ns | budgets held in the SDC, port paths met | met |
+| AXI4-Lite, input and output delay | 10 ns of 20 | budgets held in the SDC, port paths met | met |
+| Skew of port registers, clk at ss | 0.5 ns | 0.44 ns | met |
+| Slew 0.5 ns and Liberty's load limits | 0 over | 204 pins over slew, 2 over load | open |
+| Clock pin slew at tt | 150 ps | 82 ps | met |
 | Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % | met |
-| Starting utilization | 58 % | 33 % (three placements at 58 % did not route) | missed |
+| Starting utilization | 58 % | 33 %: no placement at 58 % routed | missed |
 | Outline | under 7 mm2, width 1.3 x height | 2739.3 x 2113.4 um, 5.79 mm2 | met |
 | Signals on met1 to met4, met5 free | | no signal wire on met5 | met |
 | Throughput, 16 hits a plane | 32 cycles an event | 23.97 cycles (testbench workload) | met |
-| Synthesized cells, about 85,000 | ceiling 170,000 | 57,446 (87,503 placed, with buffers and scan) | met |
+| Cells, about 85,000 | ceiling 170,000 | 57,446 synthesized, 93,122 placed | met |
 | Router DRC, pin access at macro pins | 0 | 0 | met |
-| KLayout DRC, LVS | clean | clean | met |
+| KLayout DRC, LVS, antennas | clean | clean | met |
+| Gate-level simulation, four starts | pass | 24 of 24 | met |
 
 ## RTL freeze
 
@@ -44,18 +51,21 @@ section has the figures.
 ## What is closed and what is open
 
 Closed: the RTL at `LANES` = 16, its testbench (twelve runs, coverage 98.9 %
-of lines, mutants 28 of 30 and 19 of 20), equivalence of the layout's
-netlist with the RTL, crossings, routing, antennas, DRC, LVS and IR drop.
+of lines and 99.0 % of branches, mutants 28 of 30 and 19 of 20), gate-level
+simulation, equivalence of the layout's netlist with the RTL, crossings,
+hold, clocks, constraints, routing, antennas, DRC, LVS, power and IR drop.
+Our own checks pass: the floorplan and scan check (but for utilization),
+the scan shift simulation through all 16 chains, the four-state reset check
+and the clock report.
 
 Open, each with its figure in `signoff/pending`:
 
-- Setup at ss and the slew, load and clock-slew limits, which the next
-  layout run addresses (`runs/signoff_1.rst`).
+- Setup at ss (-0.64 ns on 22 endpoints, from the level-2 queue's SRAM read
+  data across the spine) and the slew and load limits on long nets.
 - The 58 % starting utilization. Three placements at 58 % failed global
   route because the SRAMs block met1 to met4 and the five corridors carry
   too few horizontal tracks. The layout runs at 33 % (`runs/layout_6.rst`,
   `doc/floorplan.rst`).
-- One random start of the gate-level simulation.
 - Revision B (the functional ECO) is not started.
 
 ## Building
@@ -65,7 +75,8 @@ it). It runs the testbench with coverage and mutants, the four-state reset
 check, synthesis, the layout through detailed routing, the sign-off checks
 of the routed layout, the equivalence check, the scan shift check and the
 early constraint check. `make signoff` rebuilds everything and runs the
-whole sign-off and our own checks; it takes about 80 minutes.
+whole sign-off and our own checks; it takes about 90 minutes. `.ci/run`
+takes about 50 minutes on this machine.
 
 | Target | Does |
 |---|---|
