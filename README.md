@@ -23,9 +23,9 @@ says otherwise, and every SRAM figure rests on its typical-only view.
 | Core clock at tt and ff | slack >= 0 | +1.37 ns, +2.32 ns | met |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.067 ns (ff) | met |
 | Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | +2.83 ns setup, +0.088 ns hold | met |
-| Hit ports, input and output delay | 4.0 ns | budgets held in the SDC (sign-off `sdc`), port paths met | met |
-| Road port, input and output delay | 4.5 ns | budgets held in the SDC, port paths met | met |
-| AXI4-Lite, input and output delay | 10 ns of 20 | budgets held in the SDC, port paths met | met |
+| Hit ports, input and output delay | 4.0 ns | budgets held in the SDC (sign-off `sdc` passes); output paths met, input paths are in the setup row | met in the SDC |
+| Road port, input and output delay | 4.5 ns | as for the hit ports | met in the SDC |
+| AXI4-Lite, input and output delay | 10 ns of 20 | as for the hit ports | met in the SDC |
 | Skew of port registers, clk at ss | 0.5 ns | 0.44 ns | met |
 | Slew 0.5 ns and Liberty's load limits | 0 over | 204 pins over slew, 2 over load | open |
 | Clock pin slew at tt | 150 ps | 82 ps | met |
