@@ -76,7 +76,7 @@ check, synthesis, the layout through detailed routing, the sign-off checks
 of the routed layout, the equivalence check, the scan shift check and the
 early constraint check. `make signoff` rebuilds everything and runs the
 whole sign-off and our own checks; it takes about 90 minutes. `.ci/run`
-takes about 50 minutes on this machine.
+takes about 65 minutes on this machine.
 
 | Target | Does |
 |---|---|
