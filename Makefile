@@ -41,6 +41,8 @@ CI_FLOW_STEPS ?=
 SIGNOFF_INPUTS ?=
 
 -include flow/flow.mk
+-include flow/eco.mk
+-include flow/views.mk
 
 .PHONY: all lint rtl bench synth early signoff ci ci-bench ci-synth ci-early clean
 .PHONY: equiv equiv-final equiv-layout layout-netlist scan-check xcheck ci-equiv ci-scan ci-xcheck ci-layout

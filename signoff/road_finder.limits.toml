@@ -79,3 +79,15 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_event"
 max = 32
+
+# Full-load run: 16 hits a plane and 32 level-2 plus level-3 map fetches in
+# every event, printed by the testbench as FIGURE full_load_cycles_per_event
+[[goal]]
+figure = "bench_full_load_cycles_per_event"
+max = 32
+
+# Outline fixed at RTL freeze: 58 % starting utilization of the frozen RTL's
+# 0.750 mm2 of standard cells, width 1.3 times height, die 2495.5 x 1925.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 4806000
