@@ -355,7 +355,10 @@ searched across a change can mix the old and new values.
 ``STATUS.tag_error`` is set by every tag error and stays set until written
 with 1 or a core reset. ``STATUS.level2_priority`` (revision B) is set in each
 cycle in which level 2 was granted the map read ports over a level-3 request
-because ``L2_QUEUE_ROADS`` was above 384.
+because ``L2_QUEUE_ROADS`` was above 384. It is cleared by writing 1 to bit 1
+with ``s_axi_wstrb[0]`` set, or by a core reset, and a new override in the
+cycle of the clearing write wins. An AXI reset alone leaves both bits of
+``STATUS`` as they are, because the register sits in the ``clk`` domain.
 
 The counters count as events happen inside the block, so ``EVENTS`` and
 ``ROADS`` count words written into the output FIFO and can run ahead of the

@@ -904,10 +904,19 @@ keeps a 10-bit road-only count (``L2_QUEUE_ROADS``), so a full queue of 512
 never reads as 0. A sticky status bit (``STATUS.level2_priority``) is set in
 every cycle in which the rule overrode a level-3 request, and the revision
 field of ``VERSION`` reads 1. The bit is cleared by a core reset or by
-writing 1. The base reserves both fields (read as 0), so the ECO adds a
-comparator on the count, changes the grant decision, adds one flop that joins
-an existing clock leaf and scan chain, and feeds the read multiplexer. Output
-order does not change with the revision.
+writing 1 to it, and a clearing write in a cycle with an override leaves it
+set. The bit sits in the ``clk`` domain with the other registers, so an AXI
+reset alone leaves it unchanged. The base reserves both fields (read as 0), so
+the ECO adds a comparator on the count, changes the grant decision, adds one
+flop that joins an existing clock leaf and scan chain, and feeds the read
+multiplexer. Output order does not change with the revision, so the reference
+model serves both.
+
+The base RTL is never edited for revision B. Its change stands as a patch in
+``eco/revb.patch``, which ``make revb-rtl`` applies to a copy of ``rtl/`` in
+``build/revb/rtl`` beside a ``design.json`` that names the copy and the same
+testbench. The testbench reads ``VERSION`` and expects the behaviour of the
+revision it finds.
 
 Reference model and cases
 -------------------------
