@@ -1,7 +1,7 @@
 # Synthesis of road_finder at the slow corner
-#   gatesyn tools/synth.tcl out=DIR [lanes=N] [sdc=FILE] SOURCES
+#   gatesyn tools/synth.tcl out=DIR [lanes=N] [sdc=FILE] [threads=N] SOURCES
 
-set options [dict create out build/synth lanes "" sdc constraints/func.sdc]
+set options [dict create out build/synth lanes "" sdc constraints/func.sdc threads 8]
 set sources {}
 foreach word $argv {
     if {[regexp {^(\w+)=(.*)$} $word -> key value]} {
@@ -44,7 +44,7 @@ lappend barred sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__macro_sparecell
 set_dont_use $barred
 
 # Design rules
-set_thread_count 8
+set_thread_count [dict get $options threads]
 set_design_rules -same_polarity -no_loops
 set_register_policy keep
 set_keep_registers
