@@ -12,9 +12,9 @@ layout_6_util_40,global route,0.20,0,0.06,6.3 % of die,,978670
 layout_6_util_36,global route,0.04,0,0.07,5.4 % of die,,969794
 layout_6_util_33,detailed route,-0.54,-18.85,0.10,0,0,967336
 layout_6,detailed route,-0.05,-0.05,0.08,0,0,955056
-signoff_1,sign-off,-1.25,-96.97,0.059,0,0,954329
-layout_7_slew_reroute,detailed route,-3.13,-379.40,0.07,0,0,
-signoff_2,sign-off,-3.08,-421.7,0.067,0,0,
-layout_7,detailed route,-0.55,-1.62,0.07,0,0,1016005
-signoff_3,sign-off,-0.64,-2.36,0.067,0,0,
-signoff_2,sign-off,-0.64,-2.36,0.067,0,0,1016496
+signoff_1,sign-off,-1.25,-96.97,0.059,,0,
+layout_7_snapshot_2,detailed route,-3.13,,,,,
+signoff_snapshot_2,sign-off,-3.08,,0.067,,,
+layout_7,detailed route,-0.55,-1.62,0.07,2909 tracks after repair,0,
+signoff_snapshot_3,sign-off,-0.64,-2.36,0.067,,,
+signoff_2,sign-off,-0.64,-2.36,0.067,,0,1016496
