@@ -169,17 +169,57 @@ ci-equiv: equiv-layout
 
 ci-scan: scan-check
 
+# Steps run side by side, each in a make of its own with its log in
+# build/ci. The testbench step (SIGNOFF_JOBS threads) and the four-state check
+# start at once beside the layout chain, whose synthesis and flow take 8
+# threads, so CI needs about 13 of the machine's threads at any time.
+CI_DIR ?= build/ci
+CI_MAKE ?= $(MAKE) -j1 --no-print-directory
+CI_RUNS = $(addprefix ci-run-,$(CI_STEPS))
+.PHONY: $(CI_RUNS)
+
+# Layout chain, each step after the one before and only if it passed
+ci_chain = $(if $(word 2,$(1)),$(eval ci-run-$(word 2,$(1)): ci-run-$(word 1,$(1)))$(eval \
+    CI_NEEDS_$(word 2,$(1)) := $(word 1,$(1)))$(call ci_chain,$(wordlist 2,$(words $(1)),$(1))))
+$(call ci_chain,ci-synth $(CI_FLOW_STEPS) ci-layout)
+
+# Checks of the layout. The early check reads only the placed design, so it
+# runs beside the sign-off of the routed one. The equivalence and scan steps
+# wait until that step has finished the layout, and run one after the other
+# because both write the layout's netlist.
+CI_LAYOUT := $(lastword ci-synth $(CI_FLOW_STEPS))
+ci-run-ci-early: ci-run-$(CI_LAYOUT)
+ci-run-ci-equiv: ci-run-ci-layout
+ci-run-ci-scan: ci-run-ci-equiv
+CI_NEEDS_ci-early := $(CI_LAYOUT)
+CI_NEEDS_ci-equiv := $(CI_LAYOUT)
+CI_NEEDS_ci-scan := $(CI_LAYOUT)
+
+$(CI_RUNS): ci-run-%:
+	+@start=$$(date +%s); result=pass; \
+	for need in $(CI_NEEDS_$*); do \
+	    grep -q '^pass' $(CI_DIR)/$$need.status 2>/dev/null || result="FAIL, not run as $$need failed"; \
+	done; \
+	if [ "$$result" = pass ]; then \
+	    $(CI_MAKE) $* > $(CI_DIR)/$*.log 2>&1 || result=FAIL; \
+	else \
+	    echo "$$result" > $(CI_DIR)/$*.log; \
+	fi; \
+	echo "$$result, $$(( $$(date +%s) - start )) s" > $(CI_DIR)/$*.status; \
+	echo "== $* $$(cat $(CI_DIR)/$*.status)"; \
+	if [ "$$result" = FAIL ]; then tail -30 $(CI_DIR)/$*.log; fi
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR); mkdir -p $(CI_DIR); start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j$(words $(CI_STEPS)) --output-sync=target $(CI_RUNS); \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "== $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); \
-	    else \
-	        failed=$$((failed + 1)); echo "== $$step failed"; \
-	    fi; \
+	    status=$$(cat $(CI_DIR)/$$step.status 2>/dev/null || echo "FAIL, no result"); \
+	    printf '%-12s %s\n' $$step "$$status"; \
+	    case $$status in pass*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
+	echo "CI took $$(( $$(date +%s) - start )) s, logs in $(CI_DIR)"; \
 	test $$failed -eq 0
 
 clean:
