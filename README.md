@@ -70,13 +70,23 @@ Open, each with its figure in `signoff/pending`:
 
 ## Building
 
-The test command is `make ci` (`.ci/run` installs the packages and calls
-it). It runs the testbench with coverage and mutants, the four-state reset
-check, synthesis, the layout through detailed routing, the sign-off checks
-of the routed layout, the equivalence check, the scan shift check and the
-early constraint check. `make signoff` rebuilds everything and runs the
-whole sign-off and our own checks; it takes about 90 minutes. `.ci/run`
-takes about 65 minutes on this machine.
+The test command is `make ci`, which `.ci/run` calls after installing the
+packages. CI runs three groups of steps side by side: the testbench with
+coverage and mutants (4 threads), the four-state reset check, and a chain
+of synthesis, the layout through detailed routing (8 threads) and the
+checks of the layout. In that chain the sign-off checks of the routed
+layout and the early constraint check run together once the layout is
+routed, and the equivalence check and the scan shift check follow. Each
+step writes its log to `build/ci/`, and a step that fails prints the end of
+its log. A step whose input failed is reported as failed without being run.
+The run ends with the list of steps and the count of those passed and
+failed, and fails if any step did.
+
+With the steps run one after the other, a dry run of `.ci/run` from a fresh
+clone took about 65 minutes, and the last CI run in that form took 3528 s. The
+time of the parallel run has not been measured yet. `make signoff` rebuilds
+everything and runs the whole sign-off and our own checks, which takes
+about 90 minutes.
 
 | Target | Does |
 |---|---|
