@@ -380,8 +380,22 @@ module refine_engine
   assign first_push = push && source.first && !source.token;
   assign dropped = d_valid && !d_parent.end_token && pass == 4'd0;
 
+  // In test mode a reset pulse can fall between two edges, where disable iff
+  // never sees it, and $past would still hold a pop that the reset cancelled.
+  // The check therefore waits for two edges after every reset. Only the
+  // assertion reads this register, so synthesis removes it.
+  logic [1:0] since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_reset <= '0;
+    end else begin
+      since_reset <= {since_reset[0], 1'b1};
+    end
+  end
+
   a_first_child: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(fetch_pop && first_try, 2) && pending_count == 2'd0 |-> first_push || dropped)
+    since_reset[1] && $past(fetch_pop && first_try, 2) && pending_count == 2'd0 |-> first_push || dropped)
     else $error("refine_engine: first child later than five cycles after the pop");
 
   a_slots: assert property (@(posedge clk) disable iff (!rst_n) pending_count_next <= 2'(SLOTS))
