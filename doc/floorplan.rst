@@ -40,6 +40,137 @@ the steps tried that routed (40 % and 36 % did not), which gives a core of
 sides (22 sites and 4 rows), which leaves room for the pins and keeps the
 rows and tracks on the die's own grid.
 
+Wire budget
+-----------
+
+The SRAMs block met1 to met4 over their whole area, so every east-west wire
+crosses a macro column inside one of the five corridors, and every
+north-south wire runs in a vertical zone or channel. The budget below counts,
+for each cut, the nets that the RTL's interfaces put across it and the
+tracks that the cut offers. It is the reference against which each layout
+attempt is measured with ``scripts/corridor_traffic.tcl``.
+
+Tracks per micron
+~~~~~~~~~~~~~~~~~
+
+Horizontal routing uses met1 (0.34 um pitch) and met3 (0.68 um), vertical
+routing met2 (0.46 um) and met4 (0.92 um). The cell rails take a quarter of
+the met1 tracks, the met4 straps (1.6 um every 54.4 um) about 5 % of met4,
+and the global router keeps back the adjustments of ``flow/settings.tcl``
+for detailed routing and pin access (met1 0.45, met2 0.35, met3 and met4
+0.1). The halos do not reduce routing, and the SRAMs' own pins are reached
+from the corridor or zone that faces them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Cut
+     - Layer
+     - Tracks per um
+     - Note
+   * - Across a corridor (east-west)
+     - met1
+     - 1.21
+     - 2.94 a um, less rails and adjustment
+   * - Across a corridor (east-west)
+     - met3
+     - 1.32
+     - 1.47 a um, less adjustment
+   * - Along a zone (north-south)
+     - met2
+     - 1.41
+     - 2.17 a um, less adjustment
+   * - Along a zone (north-south)
+     - met4
+     - 0.93
+     - 1.09 a um, less straps and adjustment
+
+At the specification's outline (core 2475.3 x 1904.0 um) the four macro
+rows leave 237.8 um of corridor height and the three columns 426.2 um of
+zone width. The middle of a column therefore offers about 600 horizontal
+tracks in all five corridors together (2.53 a um), and a vertical zone
+offers 2.34 tracks for each um of its width.
+
+Nets across each cut
+~~~~~~~~~~~~~~~~~~~~
+
+Each plane puts these nets between its own logic (binner, level-1 map and
+the SRAM wrapper's glue, beside its port 0) and the shared logic:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 15 40
+
+   * - Interface, per plane
+     - Nets
+     - Ends
+   * - Hit port (data, valid, ready)
+     - 18
+     - West pins to the binner
+   * - Map read port 1 with its read slice at the macro (addresses and grants of levels 2 and 3 in, four bits and a level flag out)
+     - 30
+     - Engines and arbiter to the port-1 end
+   * - Level-1 read (tile, buffer, valid in, four bits out)
+     - 13
+     - Level-1 engine to the plane's level-1 map
+   * - Level-0 update (set, buffer, index, clears, select)
+     - 11
+     - Binner to the level-0 map beside the seed lanes
+   * - Shared control (clears, search start and release, counts)
+     - about 20
+     - For all planes together
+
+Each queue's read port (address, enable and 32 bits of data) adds 42 nets
+between the queue's port-1 end and the queue logic. With the level-0 maps
+beside the seed lanes, the 64 search bits of each plane stay inside the
+spine. Where they sit with the plane logic, they add 64 nets a plane to
+every cut between the plane and the spine.
+
+For the plan's arrangement (column A with planes 0 to 3, column B with
+planes 4 to 7, the spine between B and the queue column C, every macro R0
+or MX), a plane's port-1 traffic, level-1 read and level-0 update come to
+54 nets:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 34 16 16
+
+   * - Cut
+     - Traffic
+     - Nets
+     - Tracks
+   * - Middle of column A
+     - Planes 0 to 3, hits of planes 4 to 7, shared control
+     - 308
+     - 600
+   * - Middle of column B
+     - Planes 0 to 7, shared control
+     - 452
+     - 600
+   * - Middle of column C
+     - Read ports of the four queues
+     - 168
+     - 600
+   * - Spine, at mid-height
+     - Half the planes' traffic and the queue links between rows
+     - about 400
+     - 2.34 a um of spine
+
+With the map columns outside and the queues between them (column B
+mirrored, so that both map columns turn their port 1 towards the queues),
+the cuts are 308 (column A), 476 (the queue column: planes 4 to 7, their
+hits and the queue read ports) and 202 (column B: the level-1 and level-0
+traffic and the hits of planes 4 to 7, and the road output).
+
+These counts hold only while no plane's own logic straddles a column
+middle. A plane's binner and level-1 map hold about 4,000 cells and 1,000
+flops, and a placement that spreads them along a corridor puts a few
+hundred of their own nets across the cut (layout run 3 measured up to 870
+nets in all against 605 tracks). The budget therefore gives each plane a
+region that ends at the middle of its column, and sizes the zones so that
+those regions hold the plane logic at about 72 % density.
+
 Macros
 ------
 
