@@ -30,10 +30,12 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Transition limit
-# The SRAM view asks for 0.04 ns on its address and mask pins, which no cell
-# can drive. Those pins are held to this limit instead, the view's own limit on
-# its other inputs. The timer takes it for the whole design, not per pin.
-set_max_transition 0.5 [current_design]
+# Two thirds of the cells' own 1.5 ns at ss. The SRAM view keeps 0.5 ns on
+# its inputs, and asks for 0.04 ns on its address and mask pins, which no cell
+# can drive: the flow's copy of the view holds those to 0.5 ns as well, and
+# sign-off holds them to this limit. A limit of 0.5 ns on every net filled the
+# free rows with buffers at the specification's outline.
+set_max_transition 1.0 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

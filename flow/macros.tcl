@@ -41,6 +41,14 @@ set corridor_rows [expr {($spare_y - 8 * $macro_halo) * $sram_width}]
 set zone_plane [expr {($plane_area / 2.0 / $mean_density - $corridor_rows) / $core_height + $macro_halo}]
 set zone_west $zone_plane
 set zone_ab [expr {$zone_plane + $macro_halo}]
+# With fenced plane regions, column A's planes have their zone and the west
+# halves of their corridors, and column B's planes the A-B channel with the
+# corridors of the halves of A and B that face it.
+if {$plane_density > 0} {
+  set plane_need [expr {$plane_area / 2.0 / $plane_density}]
+  set zone_west [expr {($plane_need - 0.5 * $corridor_rows) / $core_height + $macro_halo}]
+  set zone_ab [expr {($plane_need - $corridor_rows) / $core_height + 2 * $macro_halo}]
+}
 set zone_spine [expr {$spare_x - $zone_west - $zone_ab - $east_strip}]
 puts [format "floorplan: mean density %.1f %%, west zone %.1f um, A-B channel %.1f um, spine %.1f um, east strip %.1f um" \
   [expr {100 * $mean_density}] $zone_west $zone_ab $zone_spine $east_strip]
@@ -48,6 +56,24 @@ set column_x [list \
   [expr {$core_x0 + $zone_west}] \
   [expr {$core_x0 + $zone_west + $sram_width + $zone_ab}] \
   [expr {$core_x0 + $zone_west + 2 * $sram_width + $zone_ab + $zone_spine}]]
+set column_orient {{R0 MX} {R0 MX} {R0 MX}}
+set spine_center [expr {[lindex $column_x 1] + $sram_width + $zone_spine / 2.0}]
+
+# Map columns outside, queues in the middle: column B is mirrored so that
+# its port 1 faces the queues as column A's does, and each column's plane
+# logic has the zone at the outer edge beside its port 0. The shared logic
+# sits in the two gaps on either side of the queues.
+if {$macro_arrangement eq "maps_outside"} {
+  set zone_east $zone_west
+  set zone_gap [expr {($spare_x - $zone_west - $zone_east) / 2.0}]
+  puts [format "floorplan: maps outside, west and east zones %.1f um, gaps beside the queues %.1f um" $zone_west $zone_gap]
+  set column_x [list \
+    [expr {$core_x0 + $zone_west}] \
+    [expr {$core_x0 + $zone_west + 2 * ($sram_width + $zone_gap)}] \
+    [expr {$core_x0 + $zone_west + $sram_width + $zone_gap}]]
+  set column_orient {{R0 MX} {MY R180} {R0 MX}}
+  set spine_center [expr {[lindex $column_x 0] + $sram_width + $zone_gap / 2.0}]
+}
 
 # Corridor heights share the spare height by corridor_units
 set unit_y [expr {$spare_y / double([tcl::mathop::+ {*}$corridor_units])}]
@@ -77,7 +103,7 @@ foreach column {0 1 2} {
     set role [lindex $columns $column $row]
     set inst [dict get $sram_insts $role]
     set y [snap_macro_y [lindex $row_y $row]]
-    set orient [expr {$row % 2 ? "MX" : "R0"}]
+    set orient [lindex $column_orient $column [expr {$row % 2}]]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     set placed_y($row) $y
     set placed_x($column) $x

@@ -50,7 +50,6 @@ set pins [concat [bus road_data 31] road_valid road_ready]
 place_edge_pins $pins east $fifo_y $pin_pitch_horizontal
 
 # AXI4-Lite, north edge, over the spine
-set spine_center [expr {[lindex $column_x 1] + $sram_width + $zone_spine / 2.0}]
 set pins [concat \
   [bus s_axi_awaddr 11] s_axi_awvalid s_axi_awready \
   [bus s_axi_wdata 31] [bus s_axi_wstrb 3] s_axi_wvalid s_axi_wready \

@@ -12,23 +12,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -righ
 
 # Plane regions
 # The binner and level-1 map of each plane, with the glue logic of its SRAM
-# wrapper, start beside their own macro: in the vertical zone at its west
-# end (west zone for column A, A-B channel for column B), between the middles
-# of the corridors above and below, and in the west part of the corridor at
-# its port-0 face, where the port-0 data pins are.
+# wrapper, are held in the band of rows around their own macro: the zone at
+# the macro's port-0 end and the corridors above and below it, from that end
+# to the middle of the column, so that no plane's own wires cross a column
+# middle. Where the column across the zone has no port-0 end of its own
+# facing it, its half corridors join the region too. The level-0 maps are
+# held in the spine beside the seed lanes, which read all of their bits.
 set core [$block getCoreArea]
 set map_macros {}
 foreach plane {0 1 2 3 4 5 6 7} {
   lappend map_macros [$block findInst "u_map_ram_$plane.u_macro"]
 }
-set band_edges [list [$core yMin]]
-foreach row {0 1 2} {
-  set below [[[lindex $map_macros $row] getBBox] yMax]
-  set above [[[lindex $map_macros [expr {$row + 1}]] getBBox] yMin]
-  lappend band_edges [expr {($below + $above) / 2}]
-}
-lappend band_edges [$core yMax]
-
 set members [dict create]
 set spine_members {}
 foreach inst [$block getInsts] {
@@ -40,22 +34,98 @@ foreach inst [$block getInsts] {
   }
 }
 
+proc port0_west {inst} {
+  return [expr {[$inst getOrient] in {R0 MX}}]
+}
+
+# Macro columns by x, with the side of each that a plane's port 0 uses
+set column_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend column_boxes [list [$box xMin] [$box xMax]]
+  }
+}
+set column_boxes [lsort -unique -integer -index 0 $column_boxes]
+set claimed {}
+foreach macro $map_macros {
+  set box [$macro getBBox]
+  lappend claimed [list [$box xMin] [expr {[port0_west $macro] ? "west" : "east"}]]
+}
+
+# Spine: the gap on the west side of the queue column
+set queue_box [[$block findInst u_queue_ram_1.u_macro] getBBox]
+set spine_x0 [$core xMin]
+foreach column $column_boxes {
+  if {[lindex $column 1] <= [$queue_box xMin] && [lindex $column 1] > $spine_x0} {
+    set spine_x0 [lindex $column 1]
+  }
+}
+set spine_box [list [expr {$spine_x0 / double($dbu)}] [expr {[$queue_box xMin] / double($dbu)}]]
+
 if {$plane_regions} {
-  set face_length [expr {round($plane_face_length * $dbu)}]
   foreach plane {0 1 2 3 4 5 6 7} {
-    set column [expr {$plane / 4}]
-    set row [expr {$plane % 4}]
-    set macro [[lindex $map_macros $plane] getBBox]
-    set zone_x0 [expr {$column ? [[[lindex $map_macros 0] getBBox] xMax] : [$core xMin]}]
-    set y0 [lindex $band_edges $row]
-    set y1 [lindex $band_edges [expr {$row + 1}]]
+    set macro [lindex $map_macros $plane]
+    set box [$macro getBBox]
+    set x_mid [expr {([$box xMin] + [$box xMax]) / 2}]
+    set west [port0_west $macro]
+
+    # Band: from the middle of the corridor below to the middle of the one above
+    set y0 [$core yMin]
+    set y1 [$core yMax]
+    foreach other $map_macros {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] != [$box xMin] || $other eq $macro} {
+        continue
+      }
+      if {[$other_box yMax] <= [$box yMin]} {
+        set y0 [expr {max($y0, ([$other_box yMax] + [$box yMin]) / 2)}]
+      } elseif {[$other_box yMin] >= [$box yMax]} {
+        set y1 [expr {min($y1, ([$box yMax] + [$other_box yMin]) / 2)}]
+      }
+    }
+
+    # Zone at the port-0 end, up to the next column or the core edge
+    set zone_x0 [$core xMin]
+    set zone_x1 [$core xMax]
+    set across ""
+    foreach column $column_boxes {
+      lassign $column c0 c1
+      if {$west && $c1 <= [$box xMin] && $c1 > $zone_x0} {
+        set zone_x0 $c1
+        set across $column
+      }
+      if {!$west && $c0 >= [$box xMax] && $c0 < $zone_x1} {
+        set zone_x1 $c0
+        set across $column
+      }
+    }
+    if {$west} {
+      set zone_x1 [$box xMin]
+      set half [list [$box xMin] $x_mid]
+    } else {
+      set zone_x0 [$box xMax]
+      set half [list $x_mid [$box xMax]]
+    }
+    set boxes [list [list $zone_x0 $y0 $zone_x1 $y1]]
+    lappend boxes [list [lindex $half 0] $y0 [lindex $half 1] [$box yMin]]
+    lappend boxes [list [lindex $half 0] [$box yMax] [lindex $half 1] $y1]
+
+    # Half corridors of the column across the zone, unless a port-0 end faces this way there
+    if {$plane_neighbour_halves && $across ne ""} {
+      lassign $across c0 c1
+      set facing [expr {$west ? "east" : "west"}]
+      if {[lsearch -exact $claimed [list $c0 $facing]] < 0} {
+        set c_mid [expr {($c0 + $c1) / 2}]
+        set near [expr {$west ? [list $c_mid $c1] : [list $c0 $c_mid]}]
+        lappend boxes [list [lindex $near 0] $y0 [lindex $near 1] $y1]
+      }
+    }
+
     set region [odb::dbRegion_create $block "plane_$plane"]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region $zone_x0 $y0 [$macro xMin] $y1
-    if {$row % 2} {
-      odb::dbBox_create $region [$macro xMin] [$macro yMax] [expr {[$macro xMin] + $face_length}] $y1
-    } else {
-      odb::dbBox_create $region [$macro xMin] $y0 [expr {[$macro xMin] + $face_length}] [$macro yMin]
+    foreach area $boxes {
+      odb::dbBox_create $region {*}$area
     }
     set group [odb::dbGroup_create $region "plane_$plane"]
     set cell_area 0.0
@@ -64,21 +134,27 @@ if {$plane_regions} {
       set master [$inst getMaster]
       set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
     }
-    set free [expr {double([$macro xMin] - $zone_x0) * ($y1 - $y0) + double($face_length) * abs($row % 2 ? $y1 - [$macro yMax] : [$macro yMin] - $y0)}]
-    puts [format "region plane_%d: %d cells, %.0f um2, %.1f %% of the region" \
-      $plane [llength [dict get $members $plane]] [expr {$cell_area / $dbu / $dbu}] [expr {100 * $cell_area / $free}]]
+    puts [format "region plane_%d: %d cells, %.0f um2, boxes %s" $plane [llength [dict get $members $plane]] \
+      [expr {$cell_area / $dbu / $dbu}] [lmap area $boxes {lmap v $area {expr {$v / $dbu}}}]]
   }
 
-  # Level-0 maps and seed logic in the spine
+  # Level-0 maps in a strip down the middle of the spine, at the density
+  # of the plane regions, since a region is closed to every other cell
+  set cell_area 0.0
+  foreach inst $spine_members {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set strip [expr {$cell_area / $plane_density / ([$core yMax] - [$core yMin])}]
+  set spine_mid [expr {([lindex $spine_box 0] + [lindex $spine_box 1]) / 2.0 * $dbu}]
   set region [odb::dbRegion_create $block spine]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [[[lindex $map_macros 4] getBBox] xMax] [$core yMin] \
-    [[[$block findInst u_queue_ram_1.u_macro] getBBox] xMin] [$core yMax]
+  odb::dbBox_create $region [expr {round($spine_mid - $strip / 2)}] [$core yMin] [expr {round($spine_mid + $strip / 2)}] [$core yMax]
   set group [odb::dbGroup_create $region spine]
   foreach inst $spine_members {
     $group addInst $inst
   }
-  puts "region spine: [llength $spine_members] cells"
+  puts [format "region spine: %d cells in a strip %.1f um wide" [llength $spine_members] [expr {$strip / $dbu}]]
 }
 
 # First placement, only to order the scan chains by location
@@ -88,16 +164,94 @@ set chains [stitch_scan_chains $scan_clk_chains $scan_axi_chains $scan_bin]
 set clk_pin [[$block findBTerm clk] getBBox]
 place_scan_pins $chains [expr {([$clk_pin xMin] + [$clk_pin xMax]) / 2.0 / $dbu}] 20
 
+# High-fanout nets
+# A net with hundreds of loads spread over several zones and corridors
+# (resets, scan enable, the level-1 maps' clears and buffer selects) gets one
+# buffer for each tile of its loads, placed at their centre, so that the
+# repair buffers each tile locally and only the trunk crosses a column.
+if {$cluster_min_loads > 0} {
+  set tile [expr {round($cluster_tile * $dbu)}]
+  set cluster_master [[ord::get_db] findMaster $cluster_buffer]
+  set clustered_nets 0
+  set cluster_buffers {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getIoType}] OUTPUT] >= 0} {
+      continue
+    }
+    set groups [dict create]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        set loads -1
+        break
+      }
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] isBlock]} {
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      dict lappend groups "[expr {$x / $tile}] [expr {$y / $tile}]" $iterm
+      incr loads
+    }
+    if {$loads < $cluster_min_loads || [dict size $groups] < 2} {
+      continue
+    }
+    incr clustered_nets
+    foreach key [dict keys $groups] {
+      set iterms [dict get $groups $key]
+      if {[llength $iterms] < $cluster_min_tile_loads} {
+        continue
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set index [llength $cluster_buffers]
+      set buffer [odb::dbInst_create $block $cluster_master "cluster_buffer_$index"]
+      set branch [odb::dbNet_create $block "cluster_net_$index"]
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $buffer setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+      $buffer setPlacementStatus PLACED
+      lappend cluster_buffers $buffer
+    }
+  }
+  foreach buffer $cluster_buffers {
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+  puts "high-fanout nets: $clustered_nets nets of $cluster_min_loads loads or more, [llength $cluster_buffers] tile buffers"
+}
+
 # Placement for timing, from the places of the first placement, with the
-# chains in. The regions are taken off first: held as fences they leave the
-# shared logic too little room, so they only guide where each plane starts.
+# chains in. Unless plane_fences is set, the regions are taken off first and
+# only guide where each plane starts.
+if {!$plane_fences} {
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+}
+global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
+
+# Fences end with global placement: buffers, clock cells and repairs
+# belong to no region and must be free to sit beside the cells they serve
 foreach group [$block getGroups] {
   odb::dbGroup_destroy $group
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
-global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
 # Port buffers and electrical repair
 estimate_parasitics -placement

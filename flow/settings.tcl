@@ -52,6 +52,7 @@ set core_margin_x 10.12
 set core_margin_y 10.88
 set plane_units {binner level1}
 set east_strip 30.0
+set macro_arrangement spine_east
 # Corridor heights follow the nets that cross the middle of column A or B
 # in each corridor, south to north, the larger of the two, as measured by
 # scripts/corridor_traffic.tcl on the placement of layout run 2. A corridor
@@ -60,6 +61,9 @@ set corridor_units {81 161 201 160 74}
 set sram_grid_step 6.9
 set sram_top_offset 1.15
 set macro_halo 6.0
+# Target density of the plane regions, which sizes the zones when the
+# regions are kept as fences
+set plane_density 0.0
 set mouth_depth 20.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -87,7 +91,8 @@ set scan_bin 40.0
 # Placement
 set place_density 0.62
 set plane_regions 0
-set plane_face_length 300.0
+set plane_fences 0
+set plane_neighbour_halves 0
 set spine_pattern {^u_map_frontend\.g_plane\[\d\]\.u_level0\.}
 set dont_use {
   sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
@@ -96,6 +101,12 @@ set dont_use {
   sky130_fd_sc_hd__dfrbp_* sky130_fd_sc_hd__dfxbp_* sky130_fd_sc_hd__dfsbp_*
 }
 set conb_padding 1
+# High-fanout nets are split by tiles of their loads before placement for
+# timing (0 turns this off)
+set cluster_min_loads 0
+set cluster_min_tile_loads 16
+set cluster_tile 300.0
+set cluster_buffer sky130_fd_sc_hd__buf_8
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

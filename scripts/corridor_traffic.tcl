@@ -1,5 +1,5 @@
-# Through traffic of the corridors: nets that cross the middle of column A
-# or B, by corridor and by the units at their ends
+# Through traffic of the corridors: nets that cross the middle of column A,
+# B or C, by corridor and by the units at their ends
 
 source flow/settings.tcl
 
@@ -20,6 +20,8 @@ set cut(A) [expr {([$macro(map_ram_0) xMin] + [$macro(map_ram_0) xMax]) / 2}]
 set cut(B) [expr {([$macro(map_ram_4) xMin] + [$macro(map_ram_4) xMax]) / 2}]
 set span(A) [list [$macro(map_ram_0) xMin] [$macro(map_ram_0) xMax]]
 set span(B) [list [$macro(map_ram_4) xMin] [$macro(map_ram_4) xMax]]
+set cut(C) [expr {([$macro(queue_ram_1) xMin] + [$macro(queue_ram_1) xMax]) / 2}]
+set span(C) [list [$macro(queue_ram_1) xMin] [$macro(queue_ram_1) xMax]]
 set row_edges {}
 foreach role {map_ram_0 map_ram_1 map_ram_2 map_ram_3} {
   lappend row_edges [$macro($role) yMin] [$macro($role) yMax]
@@ -203,7 +205,7 @@ foreach net [$block getNets] {
   }
   set x0 [tcl::mathfunc::min {*}$xs]
   set x1 [tcl::mathfunc::max {*}$xs]
-  foreach column {A B} {
+  foreach column {A B C} {
     if {$x0 >= $cut($column) || $x1 <= $cut($column)} {
       continue
     }
@@ -234,8 +236,9 @@ proc count {table key} {
 }
 puts "nets across the middle of each column, by corridor, all and through:"
 foreach corridor $corridors {
-  puts [format "  %-16s A %5d %5d   B %5d %5d" $corridor \
-    [count $totals "A $corridor"] [count $through "A $corridor"] [count $totals "B $corridor"] [count $through "B $corridor"]]
+  puts [format "  %-16s A %5d %5d   B %5d %5d   C %5d %5d" $corridor \
+    [count $totals "A $corridor"] [count $through "A $corridor"] [count $totals "B $corridor"] [count $through "B $corridor"] \
+    [count $totals "C $corridor"] [count $through "C $corridor"]]
 }
 set limit [expr {[info exists ::env(TRAFFIC_MIN)] ? $::env(TRAFFIC_MIN) : 8}]
 puts "groups of at least $limit nets:"

@@ -32,7 +32,7 @@ lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_*_ram_*.u_macro/addr0", "u_*_ram_*.u_macro/addr1", "u_*_ram_*.u_macro/wmask0"]
-reason = "The SRAM view limits address and mask pins to 0.04 ns, which no cell of the library drives; they are held to the 0.5 ns of the SDC, the view's limit on its other inputs"
+reason = "The SRAM view limits address and mask pins to 0.04 ns, which no cell of the library drives; they are held to the SDC's limit, and the layout flow repairs them to 0.5 ns, the view's limit on its other inputs"
 
 # Scan
 [[inserted]]
