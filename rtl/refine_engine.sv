@@ -58,15 +58,6 @@ module refine_engine
     logic [3:0][7:0] planes;
   } pending_t;
 
-  function automatic logic [3:0] popcount8(input logic [7:0] bits);
-    logic [3:0] sum;
-    sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + 4'(bits[i]);
-    end
-    return sum;
-  endfunction
-
   // reservations
   logic       credit_ok;
   logic [5:0] reserved;

@@ -86,4 +86,14 @@ package road_finder_pkg;
     return {column[4] | column[3], column[2:0]};
   endfunction
 
+  // Planes set in an 8-bit mask
+  function automatic logic [3:0] popcount8(input logic [7:0] bits);
+    logic [3:0] sum;
+    sum = '0;
+    for (int i = 0; i < 8; i++) begin
+      sum = sum + 4'(bits[i]);
+    end
+    return sum;
+  endfunction
+
 endpackage

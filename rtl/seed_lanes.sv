@@ -59,16 +59,6 @@ module seed_lanes
     result_last <= group == 4'(GROUPS - 1);
   end
 
-  // plane count per tile
-  function automatic logic [3:0] popcount8(input logic [7:0] bits);
-    logic [3:0] sum;
-    sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + 4'(bits[i]);
-    end
-    return sum;
-  endfunction
-
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       logic [3:0]        threshold_q;

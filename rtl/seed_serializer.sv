@@ -125,15 +125,6 @@ module seed_serializer
     return index;
   endfunction
 
-  function automatic logic [3:0] popcount8(input logic [7:0] bits);
-    logic [3:0] sum;
-    sum = '0;
-    for (int i = 0; i < 8; i++) begin
-      sum = sum + 4'(bits[i]);
-    end
-    return sum;
-  endfunction
-
   assign full = queue_count >= 10'(QUEUE_DEPTH);
   assign search_ready = !busy;
 
