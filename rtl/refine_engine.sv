@@ -26,10 +26,7 @@ module refine_engine
   output logic              fetch_request,
   input  logic              fetch_grant,
   output logic              fetch_valid,
-  output logic              fetch_buffer,
-  output logic [7:0][6:0]   fetch_tile,
-  output logic [1:0]        fetch_c1,
-  output logic [1:0]        fetch_c2,
+  output map_fetch_t        fetch,
   input  logic [7:0][3:0]   fetch_bits,
   output logic              fetch_taken,
 
@@ -106,18 +103,28 @@ module refine_engine
   assign pop = taking && (head.end_token || granted);
 
   // tile of the popped road in every plane
-  logic [7:0][6:0] head_tile;
+  map_fetch_t head_fetch;
 
   always_comb begin
+    head_fetch.buffer = head.buffer;
+    head_fetch.c1 = head.c1;
+    head_fetch.c2 = head.c2;
     for (int p = 0; p < 8; p++) begin
       logic [3:0] column;
       column = plane_column(head.seed[2:0], head.bin, 3'(p));
-      head_tile[p] = {column[3], head.seed[5:3], column[2:0]};
+      head_fetch.tile[p] = {column[3], head.seed[5:3], column[2:0]};
     end
   end
 
   // Level 1 registers its tile request because the level-1 maps sit at the far
   // end of the map columns. The SRAM ports of levels 2 and 3 take it directly.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic            fetch_buffer;
+  logic [7:0][6:0] fetch_tile;
+  logic [1:0]      fetch_c1;
+  logic [1:0]      fetch_c2;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   generate
     if (LEVEL == 1) begin : g_registered_fetch
       always_ff @(posedge clk or negedge rst_n) begin
@@ -129,17 +136,16 @@ module refine_engine
       end
 
       always_ff @(posedge clk) begin
-        fetch_buffer <= head.buffer;
-        fetch_tile <= head_tile;
-        fetch_c1 <= head.c1;
-        fetch_c2 <= head.c2;
+        fetch_buffer <= head_fetch.buffer;
+        fetch_tile <= head_fetch.tile;
+        fetch_c1 <= head_fetch.c1;
+        fetch_c2 <= head_fetch.c2;
       end
+
+      assign fetch = {fetch_buffer, fetch_tile, fetch_c1, fetch_c2};
     end else begin : g_direct_fetch
       assign fetch_valid = fetch_request && fetch_grant;
-      assign fetch_buffer = head.buffer;
-      assign fetch_tile = head_tile;
-      assign fetch_c1 = head.c1;
-      assign fetch_c2 = head.c2;
+      assign fetch = head_fetch;
     end
   endgenerate
 

@@ -62,6 +62,15 @@ package road_finder_pkg;
     logic [3:0] zero;
   } road_word_t;
 
+  // Fetch of the sub-tile bits under a road: the level-0 tile in every plane
+  // (bit 6 set where it falls off the map) and the child path so far
+  typedef struct packed {
+    logic            buffer;
+    logic [7:0][6:0] tile;
+    logic [1:0]      c1;
+    logic [1:0]      c2;
+  } map_fetch_t;
+
   localparam int QUEUE_DEPTH = 512;
   localparam int ROAD_COUNT_BITS = 16;
 

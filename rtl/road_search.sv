@@ -124,11 +124,10 @@ module road_search
   /* verilator lint_off UNUSEDSIGNAL */
   logic       level1_fetch_request;
   logic       level1_fetch_taken;
-  logic [1:0] level1_fetch_c1;
-  logic [1:0] level1_fetch_c2;
+  map_fetch_t level1_fetch;
   logic       level1_release_valid;
   logic       level1_release_buffer;
-  logic [1:0] level2_c2;
+  map_fetch_t level2_fetch;
   logic       level2_release_valid;
   logic       level2_release_buffer;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -145,10 +144,7 @@ module road_search
     .fetch_request    (level1_fetch_request),
     .fetch_grant      (1'b1),
     .fetch_valid      (l1_read_valid),
-    .fetch_buffer     (l1_read_buffer),
-    .fetch_tile       (l1_read_tile),
-    .fetch_c1         (level1_fetch_c1),
-    .fetch_c2         (level1_fetch_c2),
+    .fetch            (level1_fetch),
     .fetch_bits       (l1_read_bits),
     .fetch_taken      (level1_fetch_taken),
     .downstream_count (queue_count[1]),
@@ -158,22 +154,19 @@ module road_search
     .release_buffer   (level1_release_buffer)
   );
 
+  assign l1_read_buffer = level1_fetch.buffer;
+  assign l1_read_tile = level1_fetch.tile;
+
   // levels 2 and 3 on the map SRAM read ports
   logic            level2_request;
   logic            level2_grant;
   logic            level2_fetch_valid;
-  logic            level2_buffer;
-  logic [7:0][6:0] level2_tile;
-  logic [1:0]      level2_c1;
   logic            level2_taken;
 
   logic            level3_request;
   logic            level3_grant;
   logic            level3_fetch_valid;
-  logic            level3_buffer;
-  logic [7:0][6:0] level3_tile;
-  logic [1:0]      level3_c1;
-  logic [1:0]      level3_c2;
+  map_fetch_t      level3_fetch;
   logic            level3_taken;
 
   logic [7:0][3:0] capture_bits;
@@ -191,10 +184,7 @@ module road_search
     .fetch_request    (level2_request),
     .fetch_grant      (level2_grant),
     .fetch_valid      (level2_fetch_valid),
-    .fetch_buffer     (level2_buffer),
-    .fetch_tile       (level2_tile),
-    .fetch_c1         (level2_c1),
-    .fetch_c2         (level2_c2),
+    .fetch            (level2_fetch),
     .fetch_bits       (capture_bits),
     .fetch_taken      (level2_taken),
     .downstream_count (queue_count[2]),
@@ -216,10 +206,7 @@ module road_search
     .fetch_request    (level3_request),
     .fetch_grant      (level3_grant),
     .fetch_valid      (level3_fetch_valid),
-    .fetch_buffer     (level3_buffer),
-    .fetch_tile       (level3_tile),
-    .fetch_c1         (level3_c1),
-    .fetch_c2         (level3_c2),
+    .fetch            (level3_fetch),
     .fetch_bits       (capture_bits),
     .fetch_taken      (level3_taken),
     .downstream_count (queue_count[3]),
@@ -239,24 +226,24 @@ module road_search
 
   // Word address {buffer, level-1 tile}: the level-1 tile is the level-0 tile
   // of the plane with c1 appended to y and x.
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [8:0] word_address(input map_fetch_t fetch, input int plane);
+    return {fetch.buffer, fetch.tile[plane][5:3], fetch.c1[1], fetch.tile[plane][2:0], fetch.c1[0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
   generate
     for (genvar p = 0; p < 8; p++) begin : g_plane
-      logic [8:0] level2_address;
-      logic [8:0] level3_address;
-
-      assign level2_address = {level2_buffer, level2_tile[p][5:3], level2_c1[1], level2_tile[p][2:0], level2_c1[0]};
-      assign level3_address = {level3_buffer, level3_tile[p][5:3], level3_c1[1], level3_tile[p][2:0], level3_c1[0]};
-
       map_read_slice u_slice (
         .clk            (clk),
         .rst_n          (rst_n),
         .level2_grant   (level2_fetch_valid),
-        .level2_read    (!level2_tile[p][6]),
-        .level2_address (level2_address),
+        .level2_read    (!level2_fetch.tile[p][6]),
+        .level2_address (word_address(level2_fetch, p)),
         .level3_grant   (level3_fetch_valid),
-        .level3_read    (!level3_tile[p][6]),
-        .level3_address (level3_address),
-        .level3_nibble  (level3_c2),
+        .level3_read    (!level3_fetch.tile[p][6]),
+        .level3_address (word_address(level3_fetch, p)),
+        .level3_nibble  (level3_fetch.c2),
         .ram_p1_en      (map_p1_en[p]),
         .ram_p1_addr    (map_p1_addr[p]),
         .ram_p1_rdata   (map_p1_rdata[p]),
