@@ -977,3 +977,12 @@ end-of-event words alone, which alignment drops, and continues with tags 0,
 The heavy case fills every queue from a single event: its events reach 575
 seeds, 740 level-1 roads, 594 level-2 roads and 1112 output roads, against
 512 entries a queue.
+
+Changes after the freeze
+------------------------
+
+The RTL has since been tidied without a change of function. The plane count
+function and the engines' fetch type (``map_fetch_t``) moved into the
+package, and each engine's pop-to-push assertion now waits two clock edges
+after every reset. Synthesis of the tidied RTL still gives the frozen netlist,
+byte for byte.
