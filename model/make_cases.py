@@ -15,6 +15,9 @@ WORKLOAD_EVENTS = 64
 WORKLOAD_HITS = 16
 WORKLOAD_FETCH_LIMIT = 24
 
+FULL_LOAD_EVENTS = 64
+FULL_LOAD_FETCHES = 32
+
 
 class Stream:
     """Words of eight planes, starting with the event that alignment drops."""
@@ -387,6 +390,45 @@ def latency():
     return stream, [], description
 
 
+def full_load_event(generator, settings):
+    """Template tracks until the event has exactly 32 fetches, then noise up to 16 hits a plane."""
+    while True:
+        plane_hits = empty()
+        fetches = 0
+        while fetches < FULL_LOAD_FETCHES and len(plane_hits[0]) < WORKLOAD_HITS:
+            add_track(plane_hits, random_template_track(generator))
+            fetches = run_one(plane_hits, settings).fetches
+        if fetches != FULL_LOAD_FETCHES:
+            continue
+        tracks = len(plane_hits[0])
+        for _ in range(4):
+            filled = []
+            for hits in plane_hits:
+                hits = hits + [random_hit(generator) for _ in range(WORKLOAD_HITS - len(hits))]
+                generator.shuffle(hits)
+                filled.append(hits)
+            if run_one(filled, settings).fetches == FULL_LOAD_FETCHES:
+                return filled, tracks
+
+
+def full_load():
+    generator = random.Random(1007)
+    stream = Stream()
+    settings = Settings()
+    while len(stream.notes) < FULL_LOAD_EVENTS:
+        plane_hits, tracks = full_load_event(generator, settings)
+        assert all(len(hits) == WORKLOAD_HITS for hits in plane_hits)
+        stream.event(plane_hits, f"{tracks} template tracks and noise")
+    description = [
+        "Full load: 16 hits in every plane of every event and exactly 32 level-2 plus",
+        "level-3 map fetches in every event, the most that the two-buffer budget allows.",
+        "Template tracks in random bins are added until the event reaches 32 fetches, and",
+        "uniform noise fills each plane up to 16 hits; an event whose noise changes the",
+        "count is filled again, or drawn again.",
+    ]
+    return stream, [], description
+
+
 CASES = {
     "workload": workload,
     "tracks": tracks,
@@ -394,6 +436,7 @@ CASES = {
     "heavy": heavy,
     "tags": tags,
     "latency": latency,
+    "full_load": full_load,
 }
 
 
