@@ -1,5 +1,5 @@
 # Routed repair and wiring check, with laypnr's own commands
-# Sourced by flow/route.tcl after detailed routing, with its variables.
+# Sourced by flow/fix.tcl on the routed database, with its variables.
 
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $extraction_rules(ss)] \
