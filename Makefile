@@ -104,7 +104,7 @@ equiv-layout: layout-netlist
 
 # Netlist of the newest layout database from placement on. The database is
 # not a prerequisite, so that a check never starts a layout stage.
-LAYOUT_STAGES := 2_place 3_cts 4_groute 5_route final
+LAYOUT_STAGES := 2_place 3_cts 4_groute 5_route 5_fix final
 LAYOUT_DBS = $(wildcard $(foreach stage,$(LAYOUT_STAGES),$(FLOW_BUILD)/$(stage).odb))
 LAYOUT_DB = $(if $(LAYOUT_DBS),$(firstword $(shell ls -t $(LAYOUT_DBS))))
 LAYOUT_NETLIST = build/layout_netlist/$(basename $(notdir $(LAYOUT_DB))).v

@@ -30,12 +30,15 @@ width of 1.3 times the height::
     width     = 1.3 x height, rounded to whole sites (0.46 um)
 
 The specification asks for 58 %. With the netlist at 16 lanes (0.750 mm2
-of cells with scan flops) that gives a core of 2475.3 x 1904.0 um, and no
-placement of it routed: at 58 % the five corridors carry about 605
-horizontal tracks across a column, fewer than the nets that cross (layout
-runs 3 to 5). The flow therefore sizes the outline at 33 %, the first of
-the steps tried that routed (40 % and 36 % did not), which gives a core of
-2719.1 x 2091.7 um and a die of 2739.3 x 2113.4 um (5.79 mm2). The die adds
+of cells with scan flops) that gives a core of 2475.3 x 1904.0 um (die
+2495.5 x 1925.8 um, 4.806 mm2), the outline that the RTL freeze fixed. No
+placement of it routed: six attempts at that outline (layout runs 3 to 5
+and 8 to 10) changed the arrangement, the regions and the wire demand, and
+each needed more tracks across the macro columns than the corridors offer.
+The flow therefore sizes the outline at 36 %, found by the outline search
+of layout run 11, which gives a core of 2673.1 x 2056.3 um and a die of
+2693.3 x 2078.1 um (5.597 mm2). This is a miss against the specification's
+utilization, listed as open in ``signoff/pending``. The die adds
 10.12 um on the east and west sides and 10.88 um on the north and south
 sides (22 sites and 4 rows), which leaves room for the pins and keeps the
 rows and tracks on the die's own grid.
@@ -252,7 +255,11 @@ Pins
    * - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
      - north, met2
      - centred over the spine, 1.84 um apart
-   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+   * - ``clk``
+     - south, met2
+     - at the middle of the south edge, where the clock tree's trunk
+       starts towards the middle of the die
+   * - ``rst_n``, ``scan_en``, ``test_mode``
      - south, met2
      - under the middle of the spine, 7.36 um apart
    * - ``scan_in[15:0]``, ``scan_out[15:0]``

@@ -841,7 +841,7 @@ floorplan document gives the runs and their figures.
 Hit ports are on the west edge in plane order from south to north, the road
 output on the east edge beside the output FIFO, AXI4-Lite on the north edge,
 and ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and the scan ports on the
-south edge, where the clock enters under the spine. Signals route on met1 to
+south edge, where the clock enters at the middle of the edge. Signals route on met1 to
 met4. met4 vertical straps cover the logic regions and stop short of the
 macro faces between pin columns, so every met3 and met4 macro pin keeps its
 access. met5 horizontal straps cross the whole block, macros included, drop

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 5_route 1
+load_stage 5_fix 1
 
 filler_placement $fill_cells
 global_connect

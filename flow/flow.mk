@@ -22,7 +22,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
     $(FLOW_ENV) $(PNR_RUN) $(1) > $(FLOW_BUILD)/logs/$(2).log 2>&1 \
     || (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
-.PHONY: flow floorplan place cts groute route finish gds picture check-floorplan check-route ci-flow \
+.PHONY: flow floorplan place cts groute route fix finish gds picture check-floorplan check-route ci-flow \
     clock-report corridor-traffic
 
 flow: gds picture check-floorplan check-route clock-report
@@ -49,7 +49,8 @@ $(STAMPS)/1_floorplan.sha256: | $(FLOW_NETLIST)
 $(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/scan.tcl
 $(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl
 $(STAMPS)/4_groute.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/global_route.tcl
-$(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
+$(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl
+$(STAMPS)/5_fix.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/fix.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
 $(STAMPS)/6_finish.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/finish.tcl
 $(STAMPS)/7_gds.sha256: STAMP_INPUTS = flow/merge_gds.py
 $(STAMPS)/picture.sha256: STAMP_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl
@@ -72,7 +73,11 @@ $(FLOW_BUILD)/4_groute.odb: $(FLOW_BUILD)/3_cts.odb $(STAMPS)/4_groute.sha256
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_groute.odb $(STAMPS)/5_route.sha256
 	$(call flow_stage,flow/route.tcl,5_route)
 
-$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/5_route.odb $(STAMPS)/6_finish.sha256
+# Timing ECO on the routed database
+$(FLOW_BUILD)/5_fix.odb: $(FLOW_BUILD)/5_route.odb $(STAMPS)/5_fix.sha256
+	$(call flow_stage,flow/fix.tcl,5_fix)
+
+$(FLOW_BUILD)/final.def: $(FLOW_BUILD)/5_fix.odb $(STAMPS)/6_finish.sha256
 	$(call flow_stage,flow/finish.tcl,6_finish)
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.def $(STAMPS)/7_gds.sha256
@@ -94,6 +99,7 @@ place: $(FLOW_BUILD)/2_place.odb
 cts: $(FLOW_BUILD)/3_cts.odb
 groute: $(FLOW_BUILD)/4_groute.odb
 route: $(FLOW_BUILD)/5_route.odb
+fix: $(FLOW_BUILD)/5_fix.odb
 finish: $(FLOW_BUILD)/final.def
 gds: $(FLOW_BUILD)/final.gds
 picture: $(FLOW_BUILD)/road_finder.png
@@ -109,27 +115,27 @@ check-floorplan: $(FLOW_BUILD)/2_place.def
 	( $(call check_layout,$(FLOW_BUILD)/2_place.def,0,check_place) ) || status=1; \
 	exit $$status
 
-check-route: $(FLOW_BUILD)/5_route.def
-	$(call check_layout,$(FLOW_BUILD)/5_route.def,0,check_route)
+check-route: $(FLOW_BUILD)/5_fix.def
+	$(call check_layout,$(FLOW_BUILD)/5_fix.def,0,check_route)
 
-$(FLOW_BUILD)/5_route.def: $(FLOW_BUILD)/5_route.odb
+$(FLOW_BUILD)/5_fix.def: $(FLOW_BUILD)/5_fix.odb
 	@test -f $@
 
 # Insertion delay, skew and slew per clock, SRAM clock pins included, on the
 # routed design at the three corners
-clock-report: $(FLOW_BUILD)/5_route.def
+clock-report: $(FLOW_BUILD)/5_fix.def
 	@for corner in ss tt ff; do \
 	    $(FLOW_ENV) DEF=$< CORNER=$$corner ROUTED=1 $(OPENROAD) -no_init -exit scripts/clock_report.tcl \
 	        > $(FLOW_BUILD)/reports/clock_$$corner.rpt 2>&1 || exit 1; \
 	    sed -n '/^clock insertion/,/^clk .*all/p;/^clock slew/,/^clk /p' $(FLOW_BUILD)/reports/clock_$$corner.rpt; \
 	done
 
-# Nets across the middle of columns A and B, by corridor and unit
+# Nets across the middle of columns A, B and C, by corridor and unit
 corridor-traffic: $(FLOW_BUILD)/2_place.def
 	$(FLOW_ENV) DEF=$< $(OPENROAD) -no_init -exit scripts/corridor_traffic.tcl > $(FLOW_BUILD)/reports/corridor_traffic.rpt 2>&1
 	sed -n '/^nets across/,/^groups/p' $(FLOW_BUILD)/reports/corridor_traffic.rpt
 
-ci-flow: route check-floorplan check-route
+ci-flow: fix check-floorplan check-route
 
 CI_FLOW_STEPS += ci-flow
 EARLY_INPUT := $(FLOW_BUILD)/2_place.def

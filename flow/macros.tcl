@@ -44,7 +44,7 @@ set zone_ab [expr {$zone_plane + $macro_halo}]
 # With fenced plane regions, column A's planes have their zone and the west
 # halves of their corridors, and column B's planes the A-B channel with the
 # corridors of the halves of A and B that face it.
-if {$plane_density > 0} {
+if {$plane_density > 0 && $plane_fences} {
   set plane_need [expr {$plane_area / 2.0 / $plane_density}]
   set zone_west [expr {($plane_need - 0.5 * $corridor_rows) / $core_height + $macro_halo}]
   set zone_ab [expr {($plane_need - $corridor_rows) / $core_height + 2 * $macro_halo}]

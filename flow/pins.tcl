@@ -59,16 +59,20 @@ set pins [concat \
   [bus s_axi_rdata 31] [bus s_axi_rresp 1] s_axi_rvalid s_axi_rready]
 place_edge_pins $pins north $spine_center $pin_pitch_vertical
 
-# Clock, resets and test, south edge, clock under the spine
-place_edge_pins {rst_n scan_en clk test_mode} south $spine_center [expr {4 * $pin_pitch_vertical}]
+# Clock at the middle of the south edge, where the tree's trunk starts
+# towards the middle of the die; resets and test under the spine
+place_edge_pins {clk} south [expr {$core_x0 + $core_width / 2.0}] $pin_pitch_vertical
+place_edge_pins {rst_n scan_en test_mode} south $spine_center [expr {4 * $pin_pitch_vertical}]
 
 # Scan ports are spread along the south edge here and moved next to their
 # chains once the chains are stitched.
 set slot [expr {$core_width / 16.0}]
 for {set chain 0} {$chain < 16} {incr chain} {
   set center [expr {$core_x0 + ($chain + 0.5) * $slot}]
-  if {abs($center - $spine_center) < 20} {
-    set center [expr {$center + 40}]
+  foreach taken [list $spine_center [expr {$core_x0 + $core_width / 2.0}]] {
+    if {abs($center - $taken) < 20} {
+      set center [expr {$center + 40}]
+    }
   }
   place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south $center [expr {4 * $pin_pitch_vertical}]
 }

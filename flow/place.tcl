@@ -242,6 +242,105 @@ if {!$plane_fences} {
     odb::dbRegion_destroy $region
   }
 }
+
+# Capture registers at the SRAMs' read ports
+# Read data leaves an SRAM after the falling edge, so the registers that
+# capture it (the queues' output registers, the map read slices) and the few
+# gates before them are held in a strip of the corridor in front of the
+# macro's port-1 data pins through placement for timing.
+if {$capture_regions} {
+  set capture_depth [expr {round($capture_strip * $dbu)}]
+  foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} {
+      continue
+    }
+    set found {}
+    set pin_box {}
+    set frontier {}
+    foreach iterm [$macro getITerms] {
+      if {![regexp {^dout1\[} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set pin_box [expr {[llength $pin_box] ? [list [expr {min([lindex $pin_box 0], [$box xMin])}] [expr {min([lindex $pin_box 1], [$box yMin])}] \
+        [expr {max([lindex $pin_box 2], [$box xMax])}] [expr {max([lindex $pin_box 3], [$box yMax])}]] : [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]}]
+      lappend frontier [$iterm getNet]
+    }
+    if {![llength $frontier]} {
+      continue
+    }
+    # Forward from the read data through at most capture_levels gates to the first registers
+    for {set level 0} {$level <= $capture_levels && [llength $frontier]} {incr level} {
+      set next {}
+      foreach net $frontier {
+        foreach load [$net getITerms] {
+          set inst [$load getInst]
+          if {![$load isInputSignal] || [[$inst getMaster] isBlock] || [lsearch -exact $found $inst] >= 0} {
+            continue
+          }
+          if {[[$inst getMaster] getType] ne "CORE"} {
+            continue
+          }
+          lappend found $inst
+          if {[is_sequential [$inst getMaster]]} {
+            continue
+          }
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+    set box [$macro getBBox]
+    if {[lindex $pin_box 1] > ([$box yMin] + [$box yMax]) / 2} {
+      set strip [list [lindex $pin_box 0] [$box yMax] [lindex $pin_box 2] [expr {[$box yMax] + $capture_depth}]]
+    } else {
+      set strip [list [lindex $pin_box 0] [expr {[$box yMin] - $capture_depth}] [lindex $pin_box 2] [$box yMin]]
+    }
+    set region [odb::dbRegion_create $block "capture_[$macro getName]"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}$strip
+    set group [odb::dbGroup_create $region "capture_[$macro getName]"]
+    foreach inst $found {
+      if {[$inst getGroup] eq "NULL"} {
+        $group addInst $inst
+      }
+    }
+    puts "capture strip of [$macro getName]: [llength $found] cells"
+  }
+}
+
+# Seed logic at the south end of the spine
+# The seed serializer and the seed lanes are the largest shared units, and
+# their wide internal buses spread into the corridors on both sides of the
+# spine unless they are held together, next to the level-1 queue's write
+# port at the spine's south end.
+if {$seed_region_density > 0} {
+  set seed_members {}
+  set seed_area 0.0
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_road_search\.u_seed_(serializer|lanes)\.} [string map {\\ ""} [$inst getName]]] && [$inst getGroup] eq "NULL"} {
+      lappend seed_members $inst
+      set master [$inst getMaster]
+      set seed_area [expr {$seed_area + [$master getWidth] * double([$master getHeight])}]
+    }
+  }
+  set x0 [expr {round([lindex $spine_box 0] * $dbu)}]
+  set x1 [expr {round([lindex $spine_box 1] * $dbu)}]
+  set height [expr {round($seed_area / $seed_region_density / ($x1 - $x0))}]
+  set region [odb::dbRegion_create $block seed]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 [$core yMin] $x1 [expr {[$core yMin] + $height}]
+  set group [odb::dbGroup_create $region seed]
+  foreach inst $seed_members {
+    $group addInst $inst
+  }
+  puts [format "region seed: %d cells, %.0f um of the spine's height" [llength $seed_members] [expr {$height / double($dbu)}]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place
 
 # Fences end with global placement: buffers, clock cells and repairs

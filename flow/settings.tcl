@@ -42,11 +42,11 @@ set clock_wire_layer met3
 set site unithd
 set row_height 2.72
 set site_width 0.46
-# The specification asks for 58 %, at which no placement routed (layout
-# runs 3 to 5). The outline is sized at 33 %, the first of the steps tried
-# below it that routed (layout run 6).
+# The specification asks for 58 %, at which none of three arrangements
+# routed (layout runs 8 to 10). The outline is sized at 36 %, which routed in
+# the search that followed, where 37 %, 39 % and 40 % did not (layout run 11).
 set spec_utilization 0.58
-set utilization 0.33
+set utilization 0.36
 set aspect_ratio 1.3
 set core_margin_x 10.12
 set core_margin_y 10.88
@@ -63,7 +63,7 @@ set sram_top_offset 1.15
 set macro_halo 6.0
 # Target density of the plane regions, which sizes the zones when the
 # regions are kept as fences
-set plane_density 0.0
+set plane_density 0.72
 set mouth_depth 20.0
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
@@ -90,7 +90,7 @@ set scan_bin 40.0
 
 # Placement
 set place_density 0.62
-set plane_regions 0
+set plane_regions 1
 set plane_fences 0
 set plane_neighbour_halves 0
 set spine_pattern {^u_map_frontend\.g_plane\[\d\]\.u_level0\.}
@@ -103,10 +103,19 @@ set dont_use {
 set conb_padding 1
 # High-fanout nets are split by tiles of their loads before placement for
 # timing (0 turns this off)
-set cluster_min_loads 0
+set cluster_min_loads 200
 set cluster_min_tile_loads 16
 set cluster_tile 300.0
 set cluster_buffer sky130_fd_sc_hd__buf_8
+# Registers that capture SRAM read data, and the gates before them, are held
+# in a strip this deep in front of the read data pins through placement for
+# timing (0 turns this off)
+set capture_regions 0
+set capture_strip 24.0
+set capture_levels 2
+# The seed serializer and lanes are held at this density at the spine's
+# south end through placement for timing (0 turns this off)
+set seed_region_density 0
 
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
