@@ -1,0 +1,637 @@
+#!/usr/bin/env python3
+"""Logic patch that turns the base layout's netlist into the function of a
+revised netlist.
+
+No tool computes a functional patch, so we find one by simulation. Both
+netlists are simulated with the same random values on ports, registers and
+memory outputs (register names match, gate and net names do not). Endpoints
+whose function differs are mended by rewiring gate pins of the base onto nets
+built from the revised netlist, chosen greedily where the rewire removes
+mismatching patterns and breaks none. Whatever is left is mended by copying
+the endpoint's fan-in cone, and every new gate reuses a base net of the same
+function where one exists. The result is a candidate only: the equivalence
+check of the patched netlist is the proof.
+
+    find_patch.py --base BASE.v --revised NEW.v --liberty LIB... --out PATCH.json
+"""
+
+import argparse
+import copy
+import json
+import sys
+from collections import Counter
+
+import numpy as np
+
+import netlist as netlist_module
+from netlist import (compile_expression, constant, endpoint_pins, endpoints, read_liberty, read_verilog,
+                     signature, Simulation)
+
+HELD = {'scan_en': 0}
+
+
+def popcount(value):
+    return int(np.unpackbits(value.view(np.uint8)).sum())
+
+
+class Patch:
+    def __init__(self, base, revised, base_sim, revised_sim, log):
+        self.base = base
+        self.revised = revised
+        self.base_sim = base_sim
+        self.revised_sim = revised_sim
+        self.log = log
+        self.values = dict(base_sim.values)
+        self.order = {name: index for index, name in enumerate(base_sim.order)}
+        self.net_rank = {}
+        for net, (instance, pin) in base.driver.items():
+            self.net_rank[net] = self.order.get(instance, -1)
+        self.loads = {net: list(loads) for net, loads in base.loads.items()}
+        self.rewires = {}
+        self.new_cells = []
+        self.new_nets = {}
+        self.built = {}
+        self.new_flops = []
+        self.functions = {}
+        self.find_scan_nets()
+        self.index_nets()
+
+    # base nets by function, earliest in topological order first
+    def index_nets(self):
+        self.by_signature = {}
+        for net, value in self.values.items():
+            if net in self.scan_nets:
+                continue
+            key = signature(value)
+            rank = self.rank_of(net)
+            known = self.by_signature.get(key)
+            if known is None or rank < self.rank_of(known):
+                self.by_signature[key] = net
+
+    # Nets that scan_en reaches through gates are 0 only in functional mode,
+    # so no new logic may take them for a constant.
+    def find_scan_nets(self):
+        self.scan_nets = set()
+        stack = [port for port in HELD]
+        while stack:
+            net = stack.pop()
+            if net in self.scan_nets:
+                continue
+            self.scan_nets.add(net)
+            for instance_name, pin in self.base.loads.get(net, []):
+                if instance_name == '':
+                    continue
+                instance = self.base.instances[instance_name]
+                if instance.cell.sequential or instance.cell.buses:
+                    continue
+                for output_pin in instance.cell.outputs:
+                    if instance.pins.get(output_pin):
+                        stack.append(instance.pins[output_pin])
+
+    def base_value(self, net):
+        value = constant(net)
+        if value is not None:
+            return value
+        return self.values.get(net, np.zeros(netlist_module.WORDS, dtype=np.uint64))
+
+    def function(self, cell, pin):
+        key = (cell.name, pin)
+        if key not in self.functions:
+            self.functions[key] = compile_expression(cell.outputs[pin])
+        return self.functions[key]
+
+    def pin_net(self, instance_name, pin):
+        if (instance_name, pin) in self.rewires:
+            return self.rewires[(instance_name, pin)]
+        return self.base.instances[instance_name].pins.get(pin)
+
+    # Cost and leaves of building a revised net in the base
+    def plan(self, net, gates, leaves):
+        if constant(net) is not None:
+            return
+        value = self.revised_sim.net(net)
+        if signature(value) in self.by_signature:
+            leaves.add(self.by_signature[signature(value)])
+            return
+        if signature(~value) in self.by_signature:
+            gates.add(('inverter', net))
+            leaves.add(self.by_signature[signature(~value)])
+            return
+        if net in self.built:
+            leaves.add(self.built[net])
+            return
+        instance_name, pin = self.revised.driver[net]
+        instance = self.revised.instances[instance_name]
+        if instance.cell.sequential or instance.cell.buses:
+            raise KeyError(f'{net} comes from {instance_name}, which the base lacks')
+        if instance.cell.outputs[pin] in instance.cell.inputs:
+            self.plan(instance.pins[instance.cell.outputs[pin]], gates, leaves)
+            return
+        if ('gate', net) in gates:
+            return
+        gates.add(('gate', net))
+        for input_pin in instance.cell.inputs:
+            if input_pin in instance.pins:
+                self.plan(instance.pins[input_pin], gates, leaves)
+
+    def rank_of(self, net):
+        if net in self.new_nets:
+            return self.new_nets[net]
+        return self.net_rank.get(net, -1)
+
+    # Build a revised net in the base and return the base net that carries it
+    def build(self, net):
+        if constant(net) is not None:
+            return net
+        value = self.revised_sim.net(net)
+        key = signature(value)
+        if key in self.by_signature:
+            return self.by_signature[key]
+        if net in self.built:
+            return self.built[net]
+        if signature(~value) in self.by_signature:
+            source = self.by_signature[signature(~value)]
+            output = self.add_cell('sky130_fd_sc_hd__inv_1', {'A': source}, 'Y', value)
+            self.built[net] = output
+            return output
+        instance_name, pin = self.revised.driver[net]
+        instance = self.revised.instances[instance_name]
+        if instance.cell.outputs[pin] in instance.cell.inputs:
+            return self.build(instance.pins[instance.cell.outputs[pin]])
+        inputs = {}
+        for input_pin in instance.cell.inputs:
+            if input_pin in instance.pins:
+                inputs[input_pin] = self.build(instance.pins[input_pin])
+        output = self.add_cell(instance.cell.name, inputs, pin, value, origin=instance_name)
+        self.built[net] = output
+        return output
+
+    def add_cell(self, master, inputs, output_pin, value, origin=None):
+        # A clock buffer carries data here, so it becomes a plain buffer
+        master = master.replace('__clkbuf_', '__buf_').replace('__clkinv_', '__inv_')
+        index = len(self.new_cells)
+        output = f'eco_net_{index}'
+        connections = dict(inputs)
+        connections[output_pin] = output
+        self.new_cells.append({'name': f'eco_cell_{index}', 'master': master, 'pins': connections,
+                               'output': output_pin, 'origin': origin})
+        rank = max([self.rank_of(n) for n in inputs.values() if constant(n) is None] + [-1]) + 0.5
+        self.new_nets[output] = rank
+        self.values[output] = value
+        self.by_signature.setdefault(signature(value), output)
+        return output
+
+    # Fan-out of a changed pin, re-evaluated as events
+    def propagate(self, instance_name, pin, value, commit=False):
+        changed = {}
+        touched_endpoints = {instance_name} if instance_name else set()
+        overlay = {(instance_name, pin): value}
+        if instance_name == '':
+            return changed, touched_endpoints, overlay
+        queue = [(self.order.get(instance_name, 0), instance_name)]
+        seen = set()
+        import heapq
+        heapq.heapify(queue)
+        while queue:
+            _, name = heapq.heappop(queue)
+            if name in seen:
+                continue
+            seen.add(name)
+            instance = self.base.instances[name]
+            cell = instance.cell
+            if cell.sequential or cell.buses or not cell.outputs:
+                touched_endpoints.add(name)
+                continue
+            pins = {}
+            for input_pin in cell.inputs:
+                if (name, input_pin) in overlay:
+                    pins[input_pin] = overlay[(name, input_pin)]
+                    continue
+                net = self.pin_net(name, input_pin)
+                if net is None:
+                    pins[input_pin] = np.zeros(netlist_module.WORDS, dtype=np.uint64)
+                else:
+                    pins[input_pin] = changed.get(net, self.base_value(net))
+            for output_pin in cell.outputs:
+                net = instance.pins.get(output_pin)
+                if net is None:
+                    continue
+                result = self.function(cell, output_pin)(pins)
+                if not isinstance(result, np.ndarray):
+                    result = np.full(netlist_module.WORDS, result, dtype=np.uint64)
+                if np.array_equal(result, self.base_value(net)):
+                    continue
+                changed[net] = result
+                for load, load_pin in self.loads.get(net, []):
+                    if (load, load_pin) in self.rewires:
+                        continue
+                    if load == '':
+                        touched_endpoints.add(('port', load_pin))
+                        continue
+                    heapq.heappush(queue, (self.order.get(load, 1 << 30), load))
+        return changed, touched_endpoints, overlay
+
+
+def endpoint_value(patch, key, changed, overlay):
+    kind, name = key
+    base = patch.base
+    if kind == 'port':
+        return changed.get(name, patch.base_value(name))
+    if kind == 'macro':
+        instance_name, pin = name.rsplit('/', 1)
+        if (instance_name, pin) in overlay:
+            return overlay[(instance_name, pin)]
+        net = patch.pin_net(instance_name, pin)
+        return changed.get(net, patch.base_value(net))
+    instance = base.instances[name]
+    cell = instance.cell
+    pins = {}
+    for pin in cell.inputs:
+        if (name, pin) in overlay:
+            pins[pin] = overlay[(name, pin)]
+        else:
+            net = patch.pin_net(name, pin)
+            pins[pin] = np.zeros(netlist_module.WORDS, dtype=np.uint64) if net is None else changed.get(net, patch.base_value(net))
+    if kind == 'enable':
+        value = np.zeros(netlist_module.WORDS, dtype=np.uint64)
+        for pin in cell.gate_enable:
+            value = value | pins[pin]
+        return value
+    text = {'next': cell.next_state, 'clear': cell.clear, 'preset': cell.preset}[kind]
+    return compile_expression(text)(pins)
+
+
+def keys_of(patch, touched):
+    keys = []
+    for item in touched:
+        if isinstance(item, tuple):
+            keys.append(item)
+            continue
+        cell = patch.base.instances[item].cell
+        if cell.next_state is not None:
+            keys.append(('next', item))
+            if cell.clear:
+                keys.append(('clear', item))
+            if cell.preset:
+                keys.append(('preset', item))
+        elif cell.gate_enable is not None:
+            keys.append(('enable', item))
+        elif cell.buses:
+            for pin in patch.base.instances[item].pins:
+                keys.append(('macro', f'{item}/{pin}'))
+    return keys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument('--base', required=True)
+    parser.add_argument('--revised', required=True)
+    parser.add_argument('--liberty', nargs='+', required=True)
+    parser.add_argument('--out', required=True)
+    parser.add_argument('--tcl', help='the patch as Tcl lists for the layout stage')
+    parser.add_argument('--rounds', type=int, default=400)
+    arguments = parser.parse_args()
+
+    log = sys.stdout
+    library = read_liberty(arguments.liberty)
+    base = read_verilog(arguments.base, library)
+    revised = read_verilog(arguments.revised, library)
+
+    # A patch that fails on fresh values was fitted to too few patterns, so
+    # the search starts again with those added.
+    salts = ['']
+    for attempt in range(4):
+        netlist_module.use_salts(salts)
+        print(f'search with {netlist_module.WORDS * 64} patterns', file=log)
+        result = search(library, base, revised, arguments.rounds, log)
+        if result is None:
+            return 1
+        check = f'check{attempt}:'
+        netlist_module.use_salts([check])
+        failures = verify(library, base, revised, result['patch'], result['removed'])
+        print(f'check with fresh values: {len(failures)} endpoints differ', file=log)
+        for key in failures[:20]:
+            print(f'  differs: {key}', file=log)
+        if not failures:
+            break
+        salts.append(check)
+    patch = result.pop('patch')
+    result['verified'] = not failures
+    json.dump(result, open(arguments.out, 'w'), indent=1)
+    if arguments.tcl:
+        write_tcl(arguments.tcl, result)
+    masters = Counter(c['master'] for c in patch.new_cells)
+    print(f'patch: {len(patch.new_cells)} gates, {len(patch.new_flops)} registers, '
+          f'{len(patch.rewires)} pins rewired, {len(result["removed"])} gates removed; {dict(masters)}', file=log)
+    return 0 if not failures else 1
+
+
+def search(library, base, revised, rounds, log):
+    base_sim = Simulation(base, HELD)
+    revised_sim = Simulation(revised, HELD)
+    base_ends = endpoints(base_sim)
+    revised_ends = endpoints(revised_sim)
+    print(f'base: {len(base.instances)} cells, {len(base_ends)} endpoints; '
+          f'revised: {len(revised.instances)} cells, {len(revised_ends)} endpoints', file=log)
+
+    def ignored(key):
+        return key[0] == 'port' and key[1].startswith('scan_out')
+
+    changed = {k for k in revised_ends if k in base_ends and not ignored(k)
+               and not np.array_equal(revised_ends[k], base_ends[k])}
+    added = sorted(k for k in revised_ends if k not in base_ends)
+    dropped = sorted(k for k in base_ends if k not in revised_ends and not ignored(k))
+    print(f'changed endpoints: {len(changed)}, new: {len(added)}, gone: {len(dropped)}', file=log)
+    if dropped:
+        print('endpoints of the base that the revision lacks:', dropped[:10], file=log)
+        return None
+
+    patch = Patch(base, revised, base_sim, revised_sim, log)
+
+    # New registers take their revised names, and their outputs keep their
+    # random values, so that logic reading them matches in both netlists.
+    new_registers = sorted({name for kind, name in added if kind in ('next', 'clear', 'preset')})
+    for name in new_registers:
+        instance = revised.instances[name]
+        output_pins = {}
+        for pin, revised_net in instance.pins.items():
+            if pin not in instance.cell.outputs:
+                continue
+            # Net names of the two netlists mean different things, so the new
+            # output gets a name of its own.
+            net = f'eco_register_{len(patch.new_flops)}_{pin.lower()}'
+            output_pins[pin] = net
+            patch.values[net] = revised_sim.values[revised_net]
+            patch.net_rank[net] = -1
+            patch.by_signature[signature(revised_sim.values[revised_net])] = net
+        patch.new_flops.append({'name': name, 'master': instance.cell.name, 'outputs': output_pins,
+                                'inputs': {}})
+
+    # Mismatch of each endpoint, in patterns
+    target = {k: revised_ends[k] for k in changed}
+    current = {k: base_ends[k] for k in changed}
+    mismatch = {k: popcount(target[k] ^ current[k]) for k in changed}
+    difference = np.zeros(netlist_module.WORDS, dtype=np.uint64)
+    for k in changed:
+        difference |= target[k] ^ current[k]
+    keep = ~difference
+    print(f'mismatching patterns: {sum(mismatch.values())}, differing in {popcount(difference)} '
+          f'of {netlist_module.WORDS * 64} patterns', file=log)
+
+    # Revised nets that the base lacks, in the fan-in of changed endpoints
+    wanted = set()
+    stack = []
+    for key in changed:
+        for instance_name, pin, net in endpoint_pins(revised, key):
+            if net is not None:
+                stack.append(net)
+    while stack:
+        net = stack.pop()
+        if net in wanted or constant(net) is not None:
+            continue
+        value = revised_sim.net(net)
+        if signature(value) in patch.by_signature:
+            continue
+        wanted.add(net)
+        driver = revised.driver.get(net)
+        if driver is None or driver[0] == '':
+            continue
+        instance = revised.instances[driver[0]]
+        if instance.cell.sequential or instance.cell.buses:
+            continue
+        for pin in instance.cell.inputs:
+            if pin in instance.pins:
+                stack.append(instance.pins[pin])
+    candidates = {}
+    for net in wanted:
+        value = revised_sim.net(net)
+        for polarity, shown in ((net, value), ):
+            candidates.setdefault(signature(shown & keep), []).append(polarity)
+    print(f'revised nets missing in the base: {len(wanted)}', file=log)
+
+    # Base pins in the fan-in of changed endpoints
+    def fan_in_pins():
+        pins = []
+        seen = set()
+        stack = []
+        for key in changed:
+            if mismatch.get(key, 0) == 0:
+                continue
+            for instance_name, pin, net in endpoint_pins(base, key):
+                stack.append((instance_name, pin))
+        while stack:
+            item = stack.pop()
+            if item in seen:
+                continue
+            seen.add(item)
+            pins.append(item)
+            net = patch.pin_net(*item) if item[0] else item[1]
+            if net is None or constant(net) is not None:
+                continue
+            driver = base.driver.get(net)
+            if driver is None or driver[0] == '':
+                continue
+            instance = base.instances[driver[0]]
+            if instance.cell.sequential or instance.cell.buses:
+                continue
+            for pin in instance.cell.inputs:
+                stack.append((driver[0], pin))
+        return pins
+
+    for round_number in range(rounds):
+        remaining = sum(mismatch.values())
+        if remaining == 0:
+            break
+        best = None
+        for instance_name, pin in fan_in_pins():
+            if instance_name == '':
+                continue
+            net = patch.pin_net(instance_name, pin)
+            if net is None or constant(net) is not None:
+                continue
+            value = patch.base_value(net)
+            for option in candidates.get(signature(value & keep), []):
+                option_value = revised_sim.net(option)
+                if np.array_equal(option_value, value):
+                    continue
+                gates, leaves = set(), set()
+                try:
+                    patch.plan(option, gates, leaves)
+                except KeyError:
+                    continue
+                limit = patch.order.get(instance_name, 1 << 30)
+                if any(patch.rank_of(leaf) >= limit for leaf in leaves):
+                    continue
+                changed_nets, touched, overlay = patch.propagate(instance_name, pin, option_value)
+                gain = 0
+                worse = False
+                for key in keys_of(patch, touched):
+                    if ignored(key):
+                        continue
+                    after = endpoint_value(patch, key, changed_nets, overlay)
+                    if key in target:
+                        before_bits = mismatch[key]
+                        after_bits = popcount(after ^ target[key])
+                        if after_bits > before_bits:
+                            worse = True
+                            break
+                        gain += before_bits - after_bits
+                    elif key in base_ends and not np.array_equal(after, base_ends[key]):
+                        worse = True
+                        break
+                if worse or gain == 0:
+                    continue
+                score = (gain, -len(gates))
+                if best is None or score > best[0]:
+                    best = (score, instance_name, pin, option, changed_nets, touched, overlay)
+        if best is None:
+            break
+        (gain, cost), instance_name, pin, option, changed_nets, touched, overlay = best
+        new_net = patch.build(option)
+        patch.rewires[(instance_name, pin)] = new_net
+        net_before = base.instances[instance_name].pins.get(pin)
+        patch.loads[net_before] = [l for l in patch.loads.get(net_before, []) if l != (instance_name, pin)]
+        patch.loads.setdefault(new_net, []).append((instance_name, pin))
+        for net, value in changed_nets.items():
+            patch.values[net] = value
+        for key in keys_of(patch, touched):
+            if key in target:
+                current[key] = endpoint_value(patch, key, {}, {})
+                mismatch[key] = popcount(current[key] ^ target[key])
+        patch.index_nets()
+        print(f'round {round_number}: {instance_name}/{pin} onto {new_net} ({option}), {gain} patterns mended, '
+              f'{-cost} gates, {sum(mismatch.values())} left', file=log)
+
+    # Cone copies for what is left, and the inputs of new registers
+    for key in sorted(k for k in changed if mismatch[k] > 0):
+        for instance_name, pin, net in endpoint_pins(revised, key):
+            if instance_name == '':
+                raise SystemExit(f'port {pin} needs a cone copy, which this script does not do')
+            base_net = patch.build(net) if net is not None else None
+            if base_net != patch.pin_net(instance_name, pin):
+                patch.rewires[(instance_name, pin)] = base_net
+        print(f'cone copy for {key}', file=log)
+    for flop in patch.new_flops:
+        instance = revised.instances[flop['name']]
+        for pin in instance.cell.inputs:
+            net = instance.pins.get(pin)
+            if net is None:
+                continue
+            if pin in instance.cell.clock_pins:
+                flop['inputs'][pin] = {'clock': net}
+            else:
+                flop['inputs'][pin] = patch.build(net)
+
+    # Gates whose loads have all moved away
+    load_count = {net: len(loads) for net, loads in base.loads.items()}
+    for instance_name, pin in patch.rewires:
+        net = base.instances[instance_name].pins.get(pin)
+        load_count[net] -= 1
+    for (instance_name, pin), net in patch.rewires.items():
+        load_count[net] = load_count.get(net, 0) + 1
+    for cell in patch.new_cells:
+        for pin, net in cell['pins'].items():
+            if pin != cell['output']:
+                load_count[net] = load_count.get(net, 0) + 1
+    for flop in patch.new_flops:
+        for pin, net in flop['inputs'].items():
+            if not isinstance(net, dict):
+                load_count[net] = load_count.get(net, 0) + 1
+    removed = []
+    stack = [base.instances[i].pins.get(p) for i, p in patch.rewires]
+    while stack:
+        net = stack.pop()
+        if net is None or load_count.get(net, 0) > 0 or net in base.outputs:
+            continue
+        driver = base.driver.get(net)
+        if driver is None or driver[0] == '' or driver[0] in removed:
+            continue
+        instance = base.instances[driver[0]]
+        if instance.cell.sequential or instance.cell.buses:
+            continue
+        if any(load_count.get(instance.pins.get(p), 0) > 0 for p in instance.cell.outputs if instance.pins.get(p)):
+            continue
+        removed.append(driver[0])
+        for pin in instance.cell.inputs:
+            input_net = instance.pins.get(pin)
+            if input_net is not None and constant(input_net) is None:
+                load_count[input_net] -= 1
+                stack.append(input_net)
+
+    return {
+        'patch': patch,
+        'changed_endpoints': sorted('/'.join(k) for k in changed),
+        'new_endpoints': ['/'.join(k) for k in added],
+        'cells': patch.new_cells,
+        'flops': patch.new_flops,
+        'rewires': [{'instance': i, 'pin': p, 'net': n,
+                     'was': base.instances[i].pins.get(p)} for (i, p), n in sorted(patch.rewires.items())],
+        'removed': removed,
+    }
+
+
+def verify(library, base, revised, patch, removed):
+    patched = copy.copy(base)
+    patched.instances = dict(base.instances)
+    for name in removed:
+        del patched.instances[name]
+    for (instance_name, pin), net in patch.rewires.items():
+        instance = copy.copy(patched.instances[instance_name])
+        instance.pins = dict(instance.pins)
+        instance.pins[pin] = net
+        patched.instances[instance_name] = instance
+    for cell in patch.new_cells + [dict(flop, pins={**flop['outputs'], **{p: (n['clock'] if isinstance(n, dict) else n)
+                                                                          for p, n in flop['inputs'].items()}})
+                                   for flop in patch.new_flops]:
+        instance = netlist_module.Instance(library[cell['master']], cell['name'])
+        instance.pins = dict(cell['pins'])
+        patched.instances[instance.name] = instance
+    patched.driver = {}
+    patched.loads = {}
+    for instance in patched.instances.values():
+        for pin, net in instance.pins.items():
+            if pin.split('[')[0] in instance.cell.outputs:
+                patched.driver[net] = (instance.name, pin)
+            else:
+                patched.loads.setdefault(net, []).append((instance.name, pin))
+    for port in patched.inputs:
+        patched.driver[port] = ('', port)
+    patched_ends = endpoints(Simulation(patched, HELD))
+    revised_ends = endpoints(Simulation(revised, HELD))
+    return sorted('/'.join(k) for k in revised_ends
+                  if not (k[0] == 'port' and k[1].startswith('scan_out'))
+                  and (k not in patched_ends or not np.array_equal(patched_ends[k], revised_ends[k])))
+
+
+def word(text):
+    return '{' + text + '}'
+
+
+def write_tcl(path, result):
+    with open(path, 'w') as out:
+        out.write('# Logic patch, written by eco/find_patch.py\n\n')
+        out.write('set eco_cells {\n')
+        for cell in result['cells']:
+            pins = ' '.join(f'{pin} {word(net)}' for pin, net in cell['pins'].items())
+            out.write(f'  {{{word(cell["name"])} {cell["master"]} {{{pins}}}}}\n')
+        out.write('}\n\nset eco_registers {\n')
+        for flop in result['flops']:
+            pins = []
+            clock = ''
+            for pin, net in list(flop['inputs'].items()) + list(flop['outputs'].items()):
+                if isinstance(net, dict):
+                    clock = f'{pin} {word(net["clock"])}'
+                else:
+                    pins.append(f'{pin} {word(net)}')
+            out.write(f'  {{{word(flop["name"])} {flop["master"]} {{{" ".join(pins)}}} {{{clock}}}}}\n')
+        out.write('}\n\nset eco_rewires {\n')
+        for rewire in result['rewires']:
+            out.write(f'  {{{word(rewire["instance"])} {word(rewire["pin"])} {word(rewire["net"])}}}\n')
+        out.write('}\n\nset eco_removed {\n')
+        for name in result['removed']:
+            out.write(f'  {word(name)}\n')
+        out.write('}\n')
+
+
+if __name__ == '__main__':
+    sys.exit(main())

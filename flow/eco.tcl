@@ -1,0 +1,434 @@
+# Revision B as an ECO on the routed base layout
+
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+set base_dir $::env(BASE)
+set_thread_count $::env(ECO_THREADS)
+
+read_corners
+read_db $base_dir/5_route.odb
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Netlist of the base, for the patch search
+if {$::env(ECO_STEP) eq "netlist"} {
+  write_verilog $build_dir/base.v
+  exit
+}
+
+read_constraints 1
+set_wire_values
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $groute_adjustment {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+source $build_dir/patch.tcl
+
+set report [open $build_dir/reports/eco.rpt w]
+proc note {text} {
+  puts $text
+  puts $::report $text
+}
+
+# Places of the cells and names of the nets before the change
+set start_places [dict create]
+foreach inst [$block getInsts] {
+  dict set start_places [$inst getName] [$inst getLocation]
+}
+set start_nets [dict create]
+foreach net [$block getNets] {
+  dict set start_nets [$net getName] 1
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    dict set ::touched $name 1
+  }
+  return $net
+}
+
+proc touch_net {net} {
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+global_route -start_incremental
+set touched [dict create]
+
+# Gates that the change leaves without loads
+set removed_names {}
+foreach name $eco_removed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name to remove"
+  }
+  foreach iterm [$inst getITerms] {
+    touch_net [$iterm getNet]
+  }
+  lappend removed_names "$name [[$inst getMaster] getName]"
+  odb::dbInst_destroy $inst
+}
+
+# New gates and nets
+set added {}
+foreach cell $eco_cells {
+  lassign $cell name master_name pins
+  set master [$db findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [find_net $net_name]
+    touch_net [$block findNet $net_name]
+  }
+  lappend added $inst
+}
+
+# New registers, as scan flops like every other register. The clock and the
+# scan pins are joined after placement.
+set new_registers {}
+foreach register $eco_registers {
+  lassign $register name master_name pins clock
+  set master [$db findMaster [scan_twin $master_name]]
+  set inst [odb::dbInst_create $block $master $name]
+  foreach {pin net_name} $pins {
+    [$inst findITerm $pin] connect [find_net $net_name]
+    touch_net [$block findNet $net_name]
+  }
+  lappend added $inst
+  lappend new_registers [list $inst [lindex $clock 1]]
+}
+
+# Rewired pins of existing cells
+foreach rewire $eco_rewires {
+  lassign $rewire name pin net_name
+  set iterm [[$block findInst $name] findITerm $pin]
+  touch_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net $net_name]
+  touch_net [$block findNet $net_name]
+}
+
+# Nets left without any pin
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched $name
+  }
+}
+global_connect
+note "logic: [llength $added] cells added, [llength $removed_names] removed, [llength $eco_rewires] pins rewired"
+save_stage eco_1_logic
+
+# Placement
+# Each new cell starts at the centre of the cells that it connects to, and
+# cells that connect only to new cells follow in later passes. Every other
+# cell is locked, so that detailed placement moves the new ones alone.
+proc centre_of {inst} {
+  set x 0
+  set y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+        continue
+      }
+      lassign [$other_inst getLocation] other_x other_y
+      incr x $other_x
+      incr y $other_y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$x / $count}] [expr {$y / $count}]]
+}
+
+foreach pass {1 2 3 4} {
+  foreach inst $added {
+    if {[$inst isPlaced]} {
+      continue
+    }
+    set centre [centre_of $inst]
+    if {$centre ne ""} {
+      $inst setLocation {*}$centre
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+foreach inst $added {
+  if {![$inst isPlaced]} {
+    error "no place for [$inst getName]: it connects to nothing placed"
+  }
+}
+
+# Cells of the base are locked while the new ones are legalized
+proc legalize_new_cells {} {
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_places [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $::conb_padding -right $::conb_padding
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # The padding is checked by the legalizer for the new cells only: tie
+  # cells that the routed repair of the base placed sit closer.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement
+}
+
+legalize_new_cells
+
+# Clock of each new register: the nearest leaf buffer of its clock port's
+# own tree, so that no clock buffer is added
+proc ungated_leaf {inst port} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  if {![string match clknet_leaf_* [[$output getNet] getName]]} {
+    return 0
+  }
+  return [expr {[clock_branch [[$inst findITerm A] getNet]] eq $port}]
+}
+
+set clock_nets {}
+foreach register $new_registers {
+  lassign $register flop port
+  lassign [$flop getLocation] flop_x flop_y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[ungated_leaf $inst $port]} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf buffer of $port for [$flop getName]"
+  }
+  set leaf_net [[$best getFirstOutput] getNet]
+  set sinks [expr {[llength [$leaf_net getITerms]] - 1}]
+  [$flop findITerm CLK] connect $leaf_net
+  touch_net $leaf_net
+  lappend clock_nets $leaf_net
+  note "clock: [$flop getName] on leaf buffer [$best getName] ([[$best getMaster] getName]),\
+    net [$leaf_net getName], [format %.1f [expr {$best_distance / 1000.0}]] um away, $sinks to [expr {$sinks + 1}] sinks"
+}
+
+# Scan
+# Each new flop goes into the clk chain between the nearest scan flop whose
+# Q feeds the next flop's SCD directly and that next flop.
+proc next_scan_flop {q_net} {
+  set found {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+
+# Chain of every scan flop of the base, as scripts/scan_chains.tcl traced it
+set chain_table [open $build_dir/base_chains.tsv]
+gets $chain_table
+while {[gets $chain_table line] >= 0} {
+  lassign [split $line \t] chain position name
+  set base_chain($name) $chain
+}
+close $chain_table
+
+foreach register $new_registers {
+  lassign $register flop port
+  lassign [$flop getLocation] flop_x flop_y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $flop || ![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best ne "" && $distance >= $best_distance} {
+      continue
+    }
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne $port} {
+      continue
+    }
+    set next [next_scan_flop [[$inst findITerm Q] getNet]]
+    if {[llength $next] != 1} {
+      continue
+    }
+    set best $inst
+    set best_distance $distance
+  }
+  if {$best eq ""} {
+    error "no scan flop of $port to follow [$flop getName]"
+  }
+  set q_net [[$best findITerm Q] getNet]
+  set next [next_scan_flop $q_net]
+  set next_scd [$next findITerm SCD]
+  set chain $base_chain([$best getName])
+  $next_scd disconnect
+  $next_scd connect [[$flop findITerm Q] getNet]
+  [$flop findITerm SCD] connect $q_net
+  [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
+  touch_net $q_net
+  touch_net [[$flop findITerm Q] getNet]
+  touch_net [[$best findITerm SCE] getNet]
+  note "scan: [$flop getName] after [$best getName] and before [$next getName] in chain $chain,\
+    [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set chain_of([$flop getName]) $chain
+}
+
+# Repair of the new logic
+# Cells and nets that the change leaves alone are held, so that the repair
+# sizes and buffers only the new cells and the nets whose pins changed.
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $start_places [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+foreach net [$block getNets] {
+  if {(![dict exists $touched [$net getName]] || [lsearch -exact $clock_nets $net] >= 0) && ![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+estimate_parasitics -placement
+repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+
+# Setup is repaired by sizes and pin swaps alone. Buffering took the new
+# cells past the 250 that the ECO may add (75 buffers for 0.7 ns).
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+foreach object $held {
+  $object setDoNotTouch 0
+}
+legalize_new_cells
+
+# Chain lengths of the base, and the one that grew
+set place_log [open $base_dir/logs/2_place.log]
+set lengths {}
+while {[gets $place_log line] >= 0} {
+  if {[regexp {^scan: (\d+) chains, lengths ([\d ]+)$} $line -> count lengths]} {
+    break
+  }
+}
+close $place_log
+if {$lengths eq ""} {
+  error "no chain lengths in $base_dir/logs/2_place.log"
+}
+foreach {name chain} [array get chain_of] {
+  lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
+  note "scan: chain $chain grows to [lindex $lengths $chain] flops"
+}
+note "scan: [llength $lengths] chains, lengths $lengths"
+save_stage eco_2_place
+
+# Routing
+# Wires of every net whose pins changed are removed, so that global routing
+# gives them new guides and detailed routing routes them alone.
+foreach net [$block getNets] {
+  if {![dict exists $start_nets [$net getName]]} {
+    dict set touched [$net getName] 1
+  }
+}
+set rerouted 0
+foreach name [lsort [dict keys $touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+global_route -end_incremental -congestion_report_file $build_dir/reports/eco_congestion.rpt
+note "routing: $rerouted nets with changed pins rerouted"
+save_stage eco_3_groute
+
+detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+save_stage eco_4_route
+
+# Fill and hand-off files
+filler_placement $fill_cells
+global_connect
+check_placement
+check_power_grid -net $power_net
+check_power_grid -net $ground_net
+
+# Cells added, removed and moved, fill aside
+set moved 0
+set added {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} {
+    if {![string match *__fill_* [[$inst getMaster] getName]]} {
+      lappend added $inst
+    }
+  } elseif {[dict get $start_places $name] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+note "cells: [llength $added] added, [llength $removed_names] removed, $moved moved"
+note "added:"
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  note [format "  %-28s %-28s %9.2f %9.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+note "removed:"
+foreach item $removed_names {
+  note "  $item"
+}
+close $report
+
+foreach corner $corners {
+  extract_parasitics -ext_model_file $extraction_rules($corner)
+  write_spef $build_dir/final_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -corner ss -group_path_count 10 -format end
+report_checks -path_delay min -corner ff -group_path_count 10 -format end
+
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog $build_dir/final.v
+file copy -force $build_dir/final_ss.spef $build_dir/final.spef
