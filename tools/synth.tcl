@@ -65,8 +65,11 @@ link_design road_finder
 # Instantiated clock gates stay, also where the enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
-# Constraints
+# Constraints. Synthesis keeps the 0.5 ns transition target with which the
+# RTL was frozen, so that the frozen netlist, and the outline sized from it,
+# stay as they were when layout took a looser limit of its own.
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
+set_max_transition 0.5 [current_design]
 
 synthesize -stages $out/stages
 
