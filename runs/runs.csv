@@ -18,3 +18,4 @@ signoff_snapshot_2,sign-off,-3.08,,0.067,,,
 layout_7,detailed route,-0.55,-1.62,0.07,2909 tracks after repair,0,
 signoff_snapshot_3,sign-off,-0.64,-2.36,0.067,,,
 signoff_2,sign-off,-0.64,-2.36,0.067,,0,1016496
+rtl_cleanup,synthesis,0.18,0,,,,667801
