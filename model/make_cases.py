@@ -429,6 +429,77 @@ def full_load():
     return stream, [], description
 
 
+# level-2 priority: tiles of one template road in every plane
+
+def full_tile(plane_hits, column, row):
+    """Every fine tile of a straight road's level-0 tile: 64 level-3 roads at every threshold."""
+    for plane in range(PLANES):
+        plane_hits[plane] += [(column * 8 + x, row * 8 + y) for y in range(8) for x in range(8)]
+
+
+def split_tile(plane_hits, column, row):
+    """One hit in every level-2 tile, at fine offset 0 in planes 0 to 3 and 1 in planes 4 to 7,
+    so that all 16 level-2 roads pass and no level-3 child has more than four planes."""
+    for plane in range(PLANES):
+        offset = 0 if plane < 4 else 1
+        plane_hits[plane] += [(column * 8 + 2 * x + offset, row * 8 + 2 * y + offset)
+                              for y in range(4) for x in range(4)]
+
+
+def quarter_hits(plane_hits, column, row, children=4):
+    """One hit in each of the first children level-1 tiles of a straight road's level-0 tile."""
+    for plane in range(PLANES):
+        plane_hits[plane] += [(column * 8 + 4 * (child & 1) + 1, row * 8 + 4 * (child >> 1) + 2)
+                              for child in range(children)]
+
+
+def backlog_event():
+    """Eight full tiles in rows 0 and 1 come first in search order and give 512 level-3 roads,
+    which fill the output FIFO while the fitter is stopped. Split tiles in rows 2 to 6 then
+    give 480 level-2 roads after them, with no level-3 child, which stay in the level-3 queue."""
+    plane_hits = empty()
+    for row in range(2):
+        for column in (0, 2, 4, 6):
+            full_tile(plane_hits, column, row)
+    for row in range(2, 7):
+        for column in (0, 1, 4, 6):
+            split_tile(plane_hits, column, row)
+    return plane_hits
+
+
+def queue_event(roads):
+    """384 level-1 roads from a full row of quarter tiles (352) and two rows of four
+    separate ones (32), and one more road from a lone quarter for 385."""
+    plane_hits = empty()
+    for column in range(8):
+        quarter_hits(plane_hits, column, 0)
+    for row in (2, 4):
+        for column in (0, 2, 4, 6):
+            quarter_hits(plane_hits, column, row)
+    if roads > 384:
+        quarter_hits(plane_hits, 3, 6, roads - 384)
+    return plane_hits
+
+
+def level2_priority():
+    settings = Settings()
+    stream = Stream()
+    backlog = run_one(backlog_event(), settings)
+    assert backlog.roads == 512 and backlog.level1_roads <= 384
+    for roads in (384, 385, 385):
+        stream.event(backlog_event(), "output FIFO filled, level-2 roads without children behind")
+        event = run_one(queue_event(roads), settings)
+        assert event.level1_roads == roads, event
+        stream.event(queue_event(roads), f"{roads} level-1 roads into the level-2 queue")
+    description = [
+        "Level-2 priority at the boundary of 384 roads. Each pair of events first fills the",
+        "output FIFO and the level-3 queue while the fitter is stopped, then pushes exactly",
+        "384 or 385 roads into the level-2 queue while the level-3 engine requests the map",
+        "read ports in every cycle.",
+    ]
+    return stream, [], description
+
+
 CASES = {
     "workload": workload,
     "tracks": tracks,
@@ -437,6 +508,7 @@ CASES = {
     "tags": tags,
     "latency": latency,
     "full_load": full_load,
+    "level2_priority": level2_priority,
 }
 
 
