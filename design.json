@@ -65,14 +65,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=full_load",
       "+test=random_backpressure",
       "+test=heavy_queues",
+      "+test=level2_priority",
       "+test=latency",
-      "+test=buffer_reuse",
-      "+test=tracks",
+      "+test=cases",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=tags",
       "+test=csr",
       "+test=merge_cache",
       "+test=test_mode_reset"

@@ -104,6 +104,13 @@ module road_finder_tb;
   int errors = 0;
   string test_name = "";
 
+  // Revision from VERSION[7:4], read at the start of every run. Revision B sets
+  // STATUS.level2_priority, so runs whose queues may pass 384 roads leave that bit unchecked.
+  int        revision = 0;
+  bit [31:0] version_value = VERSION_BASE;
+  bit        level2_priority_expected = 1'b0;
+  bit        level2_priority_unknown = 1'b0;
+
   function automatic void error(string message);
     errors++;
     $display("ERROR %0t ps, cycle %0d: %s", $realtime, cycle, message);
@@ -130,9 +137,17 @@ module road_finder_tb;
   int        gap_percent = 0;
   bit        feeding = 1'b0;
 
+  // cycles at which each plane took the first word and the end-of-event word of an event
+  longint    open_cycle[8][$];
+  longint    close_cycle[8][$];
+
   always @(negedge clk) begin
     for (int p = 0; p < 8; p++) begin
       if (hit_valid[p] && ready_seen[p]) begin
+        if (open_cycle[p].size() == close_cycle[p].size())
+          open_cycle[p].push_back(cycle);
+        if (hit_data[16*p + 15])
+          close_cycle[p].push_back(cycle);
         accepted[p]++;
         last_accept_cycle[p] = cycle;
         last_progress = cycle;
@@ -560,6 +575,21 @@ module road_finder_tb;
     repeat (6) @(posedge axi_clk);
   endtask
 
+  task automatic read_version();
+    bit [31:0] value;
+    power_up();
+    read_register(ADDR_VERSION, value);
+    if (value == VERSION_BASE || value == VERSION_REVISION_B) begin
+      version_value = value;
+      revision = int'(value[7:4]);
+    end
+    else begin
+      error($sformatf("VERSION reads %08h, expected %08h or %08h", value, VERSION_BASE,
+                      VERSION_REVISION_B));
+    end
+    $display("VERSION %08h, revision %0d", value, revision);
+  endtask
+
   // reference and traffic
   road_model        model = new();
   traffic_generator generator = new();
@@ -573,6 +603,33 @@ module road_finder_tb;
       accepted[p] = 0;
     end
   endfunction
+
+  // Back to an idle bench between two sequences of one run. The core reset drops the
+  // word on offer, which the block would otherwise take after the next power-up.
+  task automatic restart();
+    feeding = 1'b0;
+    core_reset_assert();
+    @(negedge clk);
+    hit_valid = '0;
+    for (int p = 0; p < 8; p++) begin
+      ready_seen[p] = 1'b0;
+      offer_limit[p] = 1 << 30;
+      last_accept_cycle[p] = 0;
+    end
+    clear_streams();
+    for (int p = 0; p < 8; p++) begin
+      open_cycle[p].delete();
+      close_cycle[p].delete();
+    end
+    got_words.delete();
+    got_cycle.delete();
+    expected_words.delete();
+    csr_writes.delete();
+    gap_percent = 0;
+    ready_percent = 100;
+    ready_hold_low = 1'b0;
+    model.continue_tag = -1;
+  endtask
 
   function automatic void add_sacrificial_event();
     for (int p = 0; p < 8; p++)
@@ -751,7 +808,17 @@ module road_finder_tb;
     expect_register(ADDR_FETCHES, 32'(fetches), {what, " FETCHES"});
     expect_register(ADDR_TAG_ERRORS, 32'(tag_errors), {what, " TAG_ERRORS"});
     expect_register(ADDR_L2_QUEUE_ROADS, 32'h0, {what, " L2_QUEUE_ROADS when idle"});
-    expect_register(ADDR_STATUS, {31'h0, tag_errors != 0}, {what, " STATUS"});
+    expect_status(tag_errors != 0, {what, " STATUS"});
+  endtask
+
+  task automatic expect_status(bit tag_error, string what);
+    bit [31:0] value;
+    bit [31:0] mask;
+    mask = (revision == 1 && level2_priority_unknown) ? 32'hFFFF_FFFD : 32'hFFFF_FFFF;
+    read_register(ADDR_STATUS, value);
+    if ((value & mask) !== ({30'h0, level2_priority_expected, tag_error} & mask))
+      error($sformatf("%s: STATUS reads %08h, expected %08h", what, value,
+                      {30'h0, level2_priority_expected, tag_error}));
   endtask
 
   task automatic check_model_counters(string what);
@@ -838,9 +905,83 @@ module road_finder_tb;
   endtask
 
   task automatic test_plain_case(string name);
-    watchdog_cycles = 60000;
+    watchdog_cycles = cycle + 60000;
     run_case(name);
     finish_case(name);
+  endtask
+
+  task automatic test_cases();
+    string names[3] = '{"tracks", "buffer_reuse", "tags"};
+    foreach (names[i]) begin
+      if (i > 0)
+        restart();
+      test_plain_case(names[i]);
+    end
+  endtask
+
+  // Every event has 16 hits a plane and exactly 32 map fetches, hits are offered in every
+  // cycle and the fitter never stalls.
+  task automatic test_full_load();
+    int ends[$];
+    int first;
+    int last;
+    real cycles_per_event;
+    bit [31:0] fetch_count;
+    bit [31:0] event_count;
+    watchdog_cycles = cycle + 40000;
+    run_case("full_load");
+    finish_case("full_load");
+
+    for (int i = 0; i < got_words.size(); i++)
+      if (got_words[i][31])
+        ends.push_back(i);
+    if (ends.size() < 8) begin
+      error($sformatf("full load gave only %0d events", ends.size()));
+      return;
+    end
+    // Steady state: the middle half of the end-of-event words, after the first events
+    // have filled both buffers and before the last ones drain without hits behind them.
+    first = ends.size() / 4;
+    last = (3 * ends.size()) / 4;
+    cycles_per_event = real'(got_cycle[ends[last]] - got_cycle[ends[first]]) / real'(last - first);
+    read_register(ADDR_FETCHES, fetch_count);
+    read_register(ADDR_EVENTS, event_count);
+    $display("FIGURE full_load_cycles_per_event %0.2f", cycles_per_event);
+    if (event_count != 0)
+      $display("FIGURE full_load_fetches_per_event %0.2f", real'(fetch_count) / real'(event_count));
+
+    // Where the cycles go, over the same window. Event n (the dropped event is the first
+    // close) opens when its first word is taken in any plane and closes when the last plane
+    // takes its end-of-event word. Its hits wait while event n-2 still holds the buffer.
+    begin
+      real binning;
+      real waiting;
+      real latency;
+      for (int n = first; n < last; n++) begin
+        longint opened;
+        longint closed;
+        longint previous;
+        opened = 1 << 40;
+        closed = 0;
+        previous = 0;
+        for (int p = 0; p < 8; p++) begin
+          if (open_cycle[p][n + 1] < opened)
+            opened = open_cycle[p][n + 1];
+          if (close_cycle[p][n + 1] > closed)
+            closed = close_cycle[p][n + 1];
+          if (close_cycle[p][n] > previous)
+            previous = close_cycle[p][n];
+        end
+        binning += real'(closed - opened + 1);
+        waiting += real'(opened - previous - 1);
+        latency += real'(got_cycle[ends[n]] - closed);
+      end
+      $display("full load per event: binning %0.2f cycles, hits held off %0.2f, close to end-of-event word %0.2f",
+               binning / real'(last - first), waiting / real'(last - first),
+               latency / real'(last - first));
+    end
+    if (cycles_per_event > 32.0)
+      error($sformatf("full load: %0.2f cycles per event, more than 32", cycles_per_event));
   endtask
 
   // The fitter stops until the hit ports have been held off for a while, so that every
@@ -855,6 +996,7 @@ module road_finder_tb;
     bit moved;
     bit [31:0] value;
     watchdog_cycles = 150000;
+    level2_priority_unknown = 1'b1;
     ready_hold_low = 1'b1;
     run_case("heavy");
 
@@ -1175,7 +1317,7 @@ module road_finder_tb;
     axi_reset_release();
     axi_read_start(ADDR_VERSION);
     axi_read_finish();
-    if (read_lost || read_resp != RESP_OKAY || read_data != VERSION_VALUE)
+    if (read_lost || read_resp != RESP_OKAY || read_data != version_value)
       error($sformatf("read in the first cycle after AXI reset: response %0d data %08h",
                       read_resp, read_data));
 
@@ -1209,7 +1351,7 @@ module road_finder_tb;
       error($sformatf("THRESHOLDS %08h after a write cut by AXI reset", value));
     expect_register(ADDR_BIN_ENABLE, BIN_ENABLE_RESET, "BIN_ENABLE after a write cut by AXI reset");
     expect_register(ADDR_EVENTS, 32'(model.events), "EVENTS after a write cut by AXI reset");
-    expect_register(ADDR_VERSION, VERSION_VALUE, "VERSION after a write cut by AXI reset");
+    expect_register(ADDR_VERSION, version_value, "VERSION after a write cut by AXI reset");
 
     // An AXI reset one cycle before the response is due: the core has taken the write.
     axi_write_start(ADDR_THRESHOLDS, new_thresholds, 4'hF);
@@ -1281,7 +1423,7 @@ module road_finder_tb;
 
   function automatic bit [31:0] register_value(bit [11:0] address);
     case ({address[11:2], 2'b00})
-      ADDR_VERSION:        return VERSION_VALUE;
+      ADDR_VERSION:        return version_value;
       ADDR_CONFIG:         return shadow_config;
       ADDR_THRESHOLDS:     return shadow_thresholds;
       ADDR_BIN_ENABLE:     return shadow_bin_enable;
@@ -1487,6 +1629,142 @@ module road_finder_tb;
       shadow_counter[ADDR_STATUS] = {31'h0, shadow_counter[ADDR_TAG_ERRORS] != 0};
       check_all_registers("counters after the second batch");
     end
+
+    // Counter byte carries. At a seed threshold of 0 every seed of every bin passes, 1024
+    // an event, and a level-1 threshold of 15 stops them all, so 65 events of 128 hits a
+    // plane take SEEDS and HITS to 66,560, past the carry into their third byte.
+    restart();
+    watchdog_cycles = cycle + 100000;
+    power_up();
+    write_register(ADDR_THRESHOLDS, 32'h0F0F_0F00);
+    add_sacrificial_event();
+    for (int n = 0; n < 65; n++)
+      for (int p = 0; p < 8; p++) begin
+        repeat (128)
+          stream[p].push_back({1'b0, 3'(n), 12'($urandom())});
+        stream[p].push_back({1'b1, 3'(n), 12'($urandom())});
+      end
+    run_model_all(32'h0F0F_0F00, BIN_ENABLE_RESET);
+    if (model.seeds <= 65536 || model.hits <= 65536)
+      error($sformatf("carry traffic gives %0d seeds and %0d hits", model.seeds, model.hits));
+    expected_words = model.words;
+    feeding = 1'b1;
+    wait_drain(0, expected_words.size());
+    compare_words("counter carry", 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters("counter carry");
+  endtask
+
+  // Level-2 priority at exactly 384 and 385 roads in the level-2 queue, and the sticky
+  // STATUS.level2_priority bit. In each phase the fitter is stopped while the first event
+  // of a pair fills the output FIFO and leaves 480 level-2 roads without children in the
+  // level-3 queue, and the second event is binned but for one end-of-event word. Once the
+  // fitter runs again, the level-3 engine requests the read ports in every cycle while it
+  // empties its queue, and the held word lets the second event push its 384 or 385 level-1
+  // roads into the level-2 queue during that time. The base grants level 3 throughout, so
+  // the count climbs to the last road; revision B grants level 2 at 385.
+  task automatic wait_search_still();
+    bit [31:0] previous;
+    bit [31:0] value;
+    int same;
+    same = 0;
+    read_register(ADDR_FETCHES, previous);
+    for (int polls = 0; polls < 200 && same < 3; polls++) begin
+      read_register(ADDR_FETCHES, value);
+      same = (value == previous) ? same + 1 : 0;
+      previous = value;
+    end
+    if (same < 3)
+      error("search still fetching with the fitter stopped");
+  endtask
+
+  task automatic test_level2_priority();
+    int event_end[8][$];
+    int phase_roads[3] = '{384, 385, 385};
+    bit [31:0] value;
+    bit [31:0] set_value;
+    int queue_max;
+    int polls;
+    watchdog_cycles = 150000;
+    load_case("level2_priority");
+    power_up();
+    run_model_all(THRESHOLDS_RESET, BIN_ENABLE_RESET);
+    compare_model_with_case();
+    for (int p = 0; p < 8; p++) begin
+      foreach (stream[p][i])
+        if (stream[p][i][15])
+          event_end[p].push_back(i + 1);
+      offer_limit[p] = 0;
+    end
+    feeding = 1'b1;
+
+    for (int phase = 0; phase < 3; phase++) begin
+      ready_hold_low = 1'b1;
+      for (int p = 0; p < 8; p++)
+        offer_limit[p] = event_end[p][2 * phase + 2] - int'(p == 7);
+      for (int p = 0; p < 8; p++)
+        while (accepted[p] < offer_limit[p])
+          @(posedge clk);
+      wait_search_still();
+      expect_register(ADDR_L2_QUEUE_ROADS, 32'h0, "L2_QUEUE_ROADS with the fitter stopped");
+
+      ready_hold_low = 1'b0;
+      repeat (8) @(posedge clk);
+      offer_limit[7]++;
+      queue_max = 0;
+      polls = 0;
+      do begin
+        read_register(ADDR_L2_QUEUE_ROADS, value);
+        if (int'(value) > queue_max)
+          queue_max = int'(value);
+        polls++;
+      end while (!(queue_max > 0 && int'(value) + 2 <= queue_max) && polls < 200);
+      wait_drain(0, model.event_end_index[2 * phase + 1] + 1);
+      read_register(ADDR_STATUS, value);
+      $display("phase %0d: %0d roads pushed, L2_QUEUE_ROADS up to %0d, STATUS %08h", phase,
+               phase_roads[phase], queue_max, value);
+
+      level2_priority_expected = revision == 1 && phase_roads[phase] > 384;
+      if (revision == 1 && phase_roads[phase] > 384) begin
+        if (queue_max != 384 && queue_max != 385)
+          error($sformatf("L2_QUEUE_ROADS up to %0d at %0d roads, 384 or 385 expected", queue_max,
+                          phase_roads[phase]));
+      end
+      else if (queue_max != phase_roads[phase]) begin
+        error($sformatf("L2_QUEUE_ROADS up to %0d, not %0d: level 2 was granted while level 3 requested",
+                        queue_max, phase_roads[phase]));
+      end
+      if (value != {30'h0, level2_priority_expected, 1'b0})
+        error($sformatf("STATUS %08h after %0d roads in the level-2 queue", value, phase_roads[phase]));
+
+      // The sticky bit is left by reads, by writes of 0 and by a 1 outside its byte lane,
+      // and cleared by writing 1 to it.
+      if (phase == 1) begin
+        set_value = {30'h0, level2_priority_expected, 1'b0};
+        expect_register(ADDR_STATUS, set_value, "STATUS read again");
+        write_register(ADDR_STATUS, 32'h0);
+        expect_register(ADDR_STATUS, set_value, "STATUS after writing 0");
+        write_register(ADDR_STATUS, 32'h0000_0001);
+        expect_register(ADDR_STATUS, set_value, "STATUS after writing 1 to tag_error");
+        write_register(ADDR_STATUS, 32'h0000_0002, 4'b1110);
+        expect_register(ADDR_STATUS, set_value, "STATUS after writing 1 without its strobe");
+        write_register(ADDR_STATUS, 32'h0000_0002);
+        level2_priority_expected = 1'b0;
+        expect_register(ADDR_STATUS, 32'h0, "STATUS after writing 1 to level2_priority");
+      end
+    end
+    compare_words("level2_priority", 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters("level2_priority");
+
+    // An AXI reset leaves the bit, a core reset clears it.
+    axi_reset_assert();
+    repeat (10) @(posedge axi_clk);
+    axi_reset_release();
+    expect_register(ADDR_STATUS, {30'h0, level2_priority_expected, 1'b0}, "STATUS after an AXI reset");
+    core_reset_assert();
+    repeat (8) @(posedge clk);
+    core_reset_release();
+    level2_priority_expected = 1'b0;
+    expect_register(ADDR_STATUS, 32'h0, "STATUS after a core reset");
   endtask
 
   // Two hits to one map word, the second found in the merge cache, for every cache entry
@@ -1751,9 +2029,13 @@ module road_finder_tb;
       test_name = "workload";
     $display("run %s, core clock %0.2f ns", test_name, period_ns);
     check_bench_model();
+    read_version();
     case (test_name)
       "workload":            test_workload();
+      "full_load":           test_full_load();
       "latency":             test_latency();
+      "cases":               test_cases();
+      "level2_priority":     test_level2_priority();
       "tracks":              test_plain_case("tracks");
       "buffer_reuse":        test_plain_case("buffer_reuse");
       "tags":                test_plain_case("tags");

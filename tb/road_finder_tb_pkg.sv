@@ -15,12 +15,13 @@ package road_finder_tb_pkg;
   localparam bit [11:0] ADDR_TAG_ERRORS     = 12'h044;
   localparam bit [11:0] ADDR_L2_QUEUE_ROADS = 12'h048;
 
-  localparam bit [31:0] VERSION_VALUE     = 32'h5246_0100;
-  localparam bit [31:0] THRESHOLDS_RESET  = 32'h0606_0606;
-  localparam bit [31:0] THRESHOLDS_MASK   = 32'h0F0F_0F0F;
-  localparam bit [31:0] BIN_ENABLE_RESET  = 32'h0000_FFFF;
-  localparam bit [31:0] BIN_ENABLE_MASK   = 32'h0000_FFFF;
-  localparam int        LANES_DEFAULT     = 16;
+  localparam bit [31:0] VERSION_BASE       = 32'h5246_0100;
+  localparam bit [31:0] VERSION_REVISION_B = 32'h5246_0110;
+  localparam bit [31:0] THRESHOLDS_RESET   = 32'h0606_0606;
+  localparam bit [31:0] THRESHOLDS_MASK    = 32'h0F0F_0F0F;
+  localparam bit [31:0] BIN_ENABLE_RESET   = 32'h0000_FFFF;
+  localparam bit [31:0] BIN_ENABLE_MASK    = 32'h0000_FFFF;
+  localparam int        LANES_DEFAULT      = 16;
 
   localparam bit [1:0] RESP_OKAY   = 2'b00;
   localparam bit [1:0] RESP_SLVERR = 2'b10;
