@@ -484,6 +484,19 @@ def queue_event(roads):
 def level2_priority():
     settings = Settings()
     stream = Stream()
+
+    fill = empty()
+    for row in range(2):
+        for column in (0, 2, 4, 6):
+            full_tile(fill, column, row)
+    stream.event(fill, "output FIFO filled while the fitter is stopped")
+    deep = empty()
+    for row in (2, 3):
+        for column in range(8):
+            split_tile(deep, column, row)
+    assert run_one(deep, settings).level1_roads == 704
+    stream.event(deep, "704 level-1 roads of four level-2 children each, held in the level-2 queue")
+
     backlog = run_one(backlog_event(), settings)
     assert backlog.roads == 512 and backlog.level1_roads <= 384
     for roads in (384, 385, 385):
@@ -492,10 +505,11 @@ def level2_priority():
         assert event.level1_roads == roads, event
         stream.event(queue_event(roads), f"{roads} level-1 roads into the level-2 queue")
     description = [
-        "Level-2 priority at the boundary of 384 roads. Each pair of events first fills the",
-        "output FIFO and the level-3 queue while the fitter is stopped, then pushes exactly",
-        "384 or 385 roads into the level-2 queue while the level-3 engine requests the map",
-        "read ports in every cycle.",
+        "Level-2 priority. The first pair of events fills the level-2 queue beyond 384 roads",
+        "while the level-3 engine waits on a full output FIFO and requests nothing. Each",
+        "further pair first fills the output FIFO and the level-3 queue while the fitter is",
+        "stopped, then pushes exactly 384 or 385 roads into the level-2 queue while the",
+        "level-3 engine requests the map read ports in every cycle.",
     ]
     return stream, [], description
 

@@ -1684,6 +1684,9 @@ module road_finder_tb;
     bit [31:0] set_value;
     int queue_max;
     int polls;
+    int reads_full;
+    int reads_384;
+    string trace;
     watchdog_cycles = 150000;
     load_case("level2_priority");
     power_up();
@@ -1697,10 +1700,35 @@ module road_finder_tb;
     end
     feeding = 1'b1;
 
+    // Above 384 roads with level 3 waiting on the stopped fitter: level 2 takes the ports
+    // without overriding a request, so the bit stays clear.
+    ready_hold_low = 1'b1;
+    for (int p = 0; p < 8; p++)
+      offer_limit[p] = event_end[p][2];
+    for (int p = 0; p < 8; p++)
+      while (accepted[p] < offer_limit[p])
+        @(posedge clk);
+    wait_search_still();
+    read_register(ADDR_L2_QUEUE_ROADS, value);
+    $display("level 3 blocked: L2_QUEUE_ROADS %0d", value);
+    if (value <= 384)
+      error($sformatf("L2_QUEUE_ROADS %0d with level 3 blocked, more than 384 expected", value));
+    expect_register(ADDR_STATUS, 32'h0, "STATUS above 384 roads with level 3 blocked");
+    ready_hold_low = 1'b0;
+    // level 3 then takes about 2,800 fetches with no word out, so the reads keep the
+    // watchdog fed
+    while (got_words.size() <= model.event_end_index[1])
+      read_register(ADDR_FETCHES, value);
+    wait_drain(0, model.event_end_index[1] + 1);
+    read_register(ADDR_STATUS, value);
+    if (revision == 0 && value != 32'h0)
+      error($sformatf("STATUS %08h in the base revision", value));
+    write_register(ADDR_STATUS, 32'h0000_0002);
+
     for (int phase = 0; phase < 3; phase++) begin
       ready_hold_low = 1'b1;
       for (int p = 0; p < 8; p++)
-        offer_limit[p] = event_end[p][2 * phase + 2] - int'(p == 7);
+        offer_limit[p] = event_end[p][2 * phase + 4] - int'(p == 7);
       for (int p = 0; p < 8; p++)
         while (accepted[p] < offer_limit[p])
           @(posedge clk);
@@ -1710,28 +1738,37 @@ module road_finder_tb;
       ready_hold_low = 1'b0;
       repeat (8) @(posedge clk);
       offer_limit[7]++;
+      // Polls until the count falls, after the level-3 queue has emptied. While level 3
+      // holds the ports the count stays at its top, so several reads land there.
       queue_max = 0;
       polls = 0;
+      reads_full = 0;
+      reads_384 = 0;
+      trace = "";
       do begin
         read_register(ADDR_L2_QUEUE_ROADS, value);
         if (int'(value) > queue_max)
           queue_max = int'(value);
+        reads_full += int'(value == 32'(phase_roads[phase]));
+        reads_384 += int'(value == 32'd384);
+        trace = $sformatf("%s %0d", trace, value);
         polls++;
       end while (!(queue_max > 0 && int'(value) + 2 <= queue_max) && polls < 200);
-      wait_drain(0, model.event_end_index[2 * phase + 1] + 1);
+      wait_drain(0, model.event_end_index[2 * phase + 3] + 1);
       read_register(ADDR_STATUS, value);
-      $display("phase %0d: %0d roads pushed, L2_QUEUE_ROADS up to %0d, STATUS %08h", phase,
-               phase_roads[phase], queue_max, value);
+      $display("phase %0d: %0d roads pushed, L2_QUEUE_ROADS read%s, STATUS %08h", phase,
+               phase_roads[phase], trace, value);
 
+      // Revision B grants level 2 once at 385, so the count settles at 384.
       level2_priority_expected = revision == 1 && phase_roads[phase] > 384;
-      if (revision == 1 && phase_roads[phase] > 384) begin
-        if (queue_max != 384 && queue_max != 385)
-          error($sformatf("L2_QUEUE_ROADS up to %0d at %0d roads, 384 or 385 expected", queue_max,
-                          phase_roads[phase]));
+      if (level2_priority_expected) begin
+        if (queue_max > 385 || reads_full > 1 || reads_384 < 2)
+          error($sformatf("L2_QUEUE_ROADS up to %0d and %0d reads at 385: no single override at 385 roads",
+                          queue_max, reads_full));
       end
-      else if (queue_max != phase_roads[phase]) begin
-        error($sformatf("L2_QUEUE_ROADS up to %0d, not %0d: level 2 was granted while level 3 requested",
-                        queue_max, phase_roads[phase]));
+      else if (queue_max != phase_roads[phase] || reads_full < 2) begin
+        error($sformatf("L2_QUEUE_ROADS up to %0d, %0d reads at %0d: level 2 was granted while level 3 requested",
+                        queue_max, reads_full, phase_roads[phase]));
       end
       if (value != {30'h0, level2_priority_expected, 1'b0})
         error($sformatf("STATUS %08h after %0d roads in the level-2 queue", value, phase_roads[phase]));
