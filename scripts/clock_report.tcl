@@ -33,9 +33,11 @@ proc clock_sinks {clock} {
 }
 
 # Arrivals are rising edges, latest for the launch and earliest for the
-# capture, derates included, so the skew is the global one with OCV
+# capture, derates included, so the skew is the global one with OCV. The
+# cost of OCV is the mean gap between a pin's late and early arrival: what
+# the derates take from a path whose launch and capture share only the root.
 puts [format "clock insertion delay and skew at %s (ns)" $::env(CORNER)]
-puts [format "%-10s %-8s %6s %8s %8s %8s" clock sinks count earliest latest skew]
+puts [format "%-10s %-8s %6s %8s %8s %8s %8s" clock sinks count earliest latest skew ocv]
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   set groups [dict create registers {} srams {}]
   foreach pin [clock_sinks $clock] {
@@ -57,12 +59,14 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     lappend all {*}$rows
     set earliest [tcl::mathfunc::min {*}[lmap row $rows {lindex $row 1}]]
     set latest [tcl::mathfunc::max {*}[lmap row $rows {lindex $row 2}]]
-    puts [format "%-10s %-8s %6d %8.3f %8.3f %8.3f" $clock $kind [llength $rows] $earliest $latest [expr {$latest - $earliest}]]
+    set ocv [expr {[tcl::mathop::+ {*}[lmap row $rows {expr {[lindex $row 2] - [lindex $row 1]}}]] / [llength $rows]}]
+    puts [format "%-10s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock $kind [llength $rows] $earliest $latest [expr {$latest - $earliest}] $ocv]
   }
   if {[llength $all]} {
     set earliest [tcl::mathfunc::min {*}[lmap row $all {lindex $row 1}]]
     set latest [tcl::mathfunc::max {*}[lmap row $all {lindex $row 2}]]
-    puts [format "%-10s %-8s %6d %8.3f %8.3f %8.3f" $clock all [llength $all] $earliest $latest [expr {$latest - $earliest}]]
+    set ocv [expr {[tcl::mathop::+ {*}[lmap row $all {expr {[lindex $row 2] - [lindex $row 1]}}]] / [llength $all]}]
+    puts [format "%-10s %-8s %6d %8.3f %8.3f %8.3f %8.3f" $clock all [llength $all] $earliest $latest [expr {$latest - $earliest}] $ocv]
   }
   foreach row [lsort -index 0 [dict get $groups srams]] {
     puts [format "  %-40s %8.3f %8.3f" {*}$row]
