@@ -100,15 +100,19 @@ testbench on the RTL and of the layout and sign-off runs in runs/.
      - 100 um for the middle binning corridor and 50 um for the other four,
        per-plane storage allowed into its macro's west zone, and the separate
        valid vector removed (DR-4).
-     - first placement
-     - 58 % did not route, layout runs 3 to 6; outline at 33 %
+     - layout run 11 (routed at 36 %)
+     - middle binning corridor 121.7 um high, 43.3 % of it filled in
+       column A and 51.2 % in column B after routing; 58 % did not route in
+       layout runs 3 to 5 and 8 to 10
    * - DR-10
      - At 16 lanes the spine holds 0.56 mm2 of cells in 0.63 mm2.
      - medium
      - Queue control moves to column C's corridor segments, and the extra
        core width at 16 lanes goes to the spine.
-     - first placement
-     - 58 % did not route, layout runs 3 to 6; outline at 33 %
+     - layout run 11 (routed at 36 %)
+     - spine 284.7 um wide with 0.274 mm2 of cells in 0.585 mm2 (46.8 %)
+       after routing, west zone 57.7 % and A-B channel 54.4 %; 58 % did not
+       route
    * - SR-1
      - Two map buffers miss 32 cycles per event when hits return to earlier
        words. With hits A, B, A, B, every return misses the merge register
