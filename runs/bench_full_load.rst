@@ -1,0 +1,156 @@
+Testbench at full load
+======================
+
+The ``full_load`` run feeds the ``full_load`` case (64 events after the
+dropped one, 16 hits in every plane and exactly 32 level-2 plus level-3 map
+fetches in every event) with a hit offered in every cycle and the fitter
+always ready. It prints ``FIGURE full_load_cycles_per_event`` as the mean
+interval between end-of-event words from the 16th to the 48th event, and
+fails above 32. The output words and counters match the reference model.
+
+Result
+------
+
+The run fails on the frozen RTL with the tidy-up applied, in both
+revisions:
+
+::
+
+    FIGURE full_load_cycles_per_event 37.88
+    FIGURE full_load_fetches_per_event 32.00
+    full load per event: binning 38.00 cycles, hits held off 0.00, close to end-of-event word 62.56
+    ERROR 30047300 ps, cycle 3005: full load: 37.88 cycles per event, more than 32
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Run
+     - Fetches per event
+     - Cycles per event
+     - Limit
+   * - ``workload`` (specification's sustained workload)
+     - 9.25
+     - 23.97
+     - 32, met
+   * - ``full_load``
+     - 32.00
+     - 37.88
+     - 32, missed by 5.88
+
+The port-level line is misleading for binning: the ingress takes the first
+word of an event as soon as the previous one closes, and the rest waits
+there, so the 38 cycles of binning include the wait for a free buffer.
+
+Where the cycles go
+-------------------
+
+We measured the search of each event from ``search_start`` of the buffer
+control with a probe bound into a local copy of the testbench (it reaches
+inside the design, which the testbench may not, so it is not committed).
+Means over events 16 to 47, in cycles after the search starts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step
+     - Cycle
+   * - First seed into the level-1 queue
+     - 5.0
+   * - First level-2 fetch
+     - 11.0
+   * - First level-3 fetch
+     - 14.1
+   * - End token into the level-1 queue, after every seed
+     - 35.3
+   * - Level-2 engine pops the end token
+     - 44.8
+   * - Level-3 engine pops the end token
+     - 47.8
+   * - Buffer released
+     - 48.8
+   * - Next search starts (start to start)
+     - 37.8
+
+An event has 30.6 seeds on average (68 at most), and the serializer pushes
+one per cycle, so the end token reaches the level-1 queue about 35 cycles
+after the search starts, and the buffer is free only after it has passed
+levels 2 and 3. The search latency L is therefore 48.8 cycles, not the
+specification's 44. From the release of event n to the start of the search
+of event n+2, which bins into that buffer, takes another 26.8 cycles: 17
+for the 16 hits and the end-of-event word, and about 10 for clearing the
+flops, the ingress and the close. Two events then take 75.6 cycles, 37.8
+each, against 64.
+
+The read ports are the other bound. Over the window they granted 1033
+fetches in 1218 cycles (level 2 and level 3 requesting together in 385,
+level 2 alone in 540, level 3 alone in 108) and stood idle in 185, about
+5.8 cycles an event. At 32 fetches an event the ports must be busy in
+every cycle to reach 32, so every idle cycle at the start of a search, while
+the seeds and the level-1 step fill the level-2 queue, costs throughput.
+The RTL has not been changed for this. The fallback that the specification
+names (release the flop levels when the level-1 engine pops the end token
+and hold the next event's hits until the SRAM half is free) shortens L by
+about 13 cycles. Seeds sent two per cycle, or a release that does not wait
+for the last seed, would cut the 30 cycles of serialization.
+
+Revision B
+----------
+
+The testbench reads ``VERSION`` first and takes revision B from 0x5246_0110.
+The same ``full_load`` run on revision B gives the same 37.88 cycles,
+because the level-2 queue never holds more than a few roads at full load,
+and ``heavy_queues`` reads at most 222 roads in it. The ``level2_priority``
+run gives, on revision B::
+
+    level 3 blocked: L2_QUEUE_ROADS 455
+    phase 0: 384 roads pushed, L2_QUEUE_ROADS read 0 13 31 ... 377 384 384 384 384 384 378, STATUS 00000000
+    phase 1: 385 roads pushed, L2_QUEUE_ROADS read 0 15 31 ... 371 384 384 384 384 384 384 376, STATUS 00000002
+    phase 2: 385 roads pushed, L2_QUEUE_ROADS read 0 13 29 ... 381 384 384 384 384 384 381, STATUS 00000002
+
+and on the base the 385-road phases stay at 385 until the level-3 queue is
+empty, with ``STATUS`` at 0. We checked the changed lines with a local copy of
+revision B in which a run argument selects one fault at a time:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Fault in the revision-B lines
+     - Result
+   * - Threshold at 383 or at 385, or the comparator stuck at 0 or 1
+     - caught
+   * - Level 3 granted together with an override
+     - caught
+   * - Grant left as in the base while the flag is set
+     - caught
+   * - Flag not reset, cleared without its strobe, cleared by data bit 0
+     - caught
+   * - ``VERSION`` revision field 3
+     - caught
+   * - Flag set whenever level 2 requests above 384, with no level-3 request
+     - survives
+
+The survivor needs level 2 to request above 384 roads while level 3
+requests nothing. Level 3 stops requesting only on a full output FIFO, and
+then the level-3 queue fills before the level-2 queue passes 384, so level
+2 has stopped too (the first phase reads 455 roads with both engines
+waiting). A test for it must first starve level 2 behind a level-3 engine
+that requests in every cycle, with fewer than 385 roads, and then block
+level 3 on the output FIFO while level 2 still has room downstream.
+
+Byte carries
+------------
+
+The ``csr`` run now
+ends with 65 events at a seed threshold of 0 and a level-1 threshold of 15,
+which take ``SEEDS`` and ``HITS`` to exactly 66,560 and back the reads
+against the model. This adds 67,000 cycles and 3.3 s to the run.
+
+Not checked
+-----------
+
+The carry into the fourth byte of a counter (past 16,777,216) is not
+reached, because ``HITS`` gains at most 8 a cycle and would need about
+2,100,000 cycles.
