@@ -143,9 +143,16 @@ early: $(EARLY_INPUT) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --early $(EARLY_INPUT) --out build/signoff_early
 
 # The whole sign-off, then our own checks of what it does not judge
+# Both revisions: the base layout, then revision B's ECO on it. Each whole
+# sign-off needs about 30 GB, so they run one after the other.
+REVB_CONFIG := signoff/road_finder_revb.toml
+
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(SRAM_LEF)
 	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff_full
 	$(MAKE) --no-print-directory xcheck scan-check equiv-final check-floorplan check-route clock-report
+	$(MAKE) --no-print-directory eco
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(REVB_CONFIG) --out build/signoff_revb
+	$(MAKE) --no-print-directory eco-equiv eco-scan-check
 
 # Continuous integration
 CI_STEPS = ci-bench ci-xcheck ci-synth $(CI_FLOW_STEPS) ci-layout ci-equiv ci-scan ci-early

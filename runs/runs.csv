@@ -19,3 +19,13 @@ layout_7,detailed route,-0.55,-1.62,0.07,2909 tracks after repair,0,
 signoff_snapshot_3,sign-off,-0.64,-2.36,0.067,,,
 signoff_2,sign-off,-0.64,-2.36,0.067,,0,1016496
 rtl_cleanup,synthesis,0.18,0,,,,667801
+layout_8,placement,-8.67,-13588.92,0.07,not reached (legalization failed after the tree),,1088157
+layout_9,global route,0.00,0,0.05,"111 % of tracks, 57.1 % of the die over",,1053167
+layout_10,global route,0.47,0,0.08,"98.4 % of tracks, 38.7 % of the die over",,900809
+layout_10_maps_outside,global route,0.42,0,0.07,"100.05 % of tracks, 48.7 % of the die over",,900168
+layout_11_util_40,global route,0.46,0,0.10,"5,964 gcell edges short",,890950
+layout_11_util_39,global route,0.58,0,0.09,"936 gcell edges short",,895107
+layout_11_util_38,global route,-2.16,-194.01,0.09,"1 gcell edge short",,891148
+layout_11_util_37,global route,0.59,0,0.09,"653 gcell edges short",,893100
+layout_11_util_36,global route,-3.16,-237.93,0.11,"6 gcell edges short",,884872
+layout_12,detailed route,0.14,0,0.08,"26 gcell edges short at global route",0,
