@@ -299,22 +299,28 @@ def main():
 
     # A patch that fails on fresh values was fitted to too few patterns, so
     # the search starts again with those added.
-    salts = ['']
+    # A patch that fails on fresh values was fitted to too few patterns. The
+    # endpoints that failed are then mended by copying their cones, whose
+    # gates reuse only base nets equal on every pattern, and the search
+    # starts again with the fresh patterns added.
+    salts = ['', 'search:']
+    copied = set()
     for attempt in range(4):
         netlist_module.use_salts(salts)
         print(f'search with {netlist_module.WORDS * 64} patterns', file=log)
-        result = search(library, base, revised, arguments.rounds, log)
+        result = search(library, base, revised, arguments.rounds, log, copied)
         if result is None:
             return 1
-        check = f'check{attempt}:'
-        netlist_module.use_salts([check])
+        checks = [f'check{attempt}.{block}:' for block in range(4)]
+        netlist_module.use_salts(checks)
         failures = verify(library, base, revised, result['patch'], result['removed'])
-        print(f'check with fresh values: {len(failures)} endpoints differ', file=log)
+        print(f'check with {netlist_module.WORDS * 64} fresh patterns: {len(failures)} endpoints differ', file=log)
         for key in failures[:20]:
             print(f'  differs: {key}', file=log)
         if not failures:
             break
-        salts.append(check)
+        salts.extend(checks)
+        copied.update(tuple(key.split('/', 1)) for key in failures)
     patch = result.pop('patch')
     result['verified'] = not failures
     json.dump(result, open(arguments.out, 'w'), indent=1)
@@ -326,7 +332,7 @@ def main():
     return 0 if not failures else 1
 
 
-def search(library, base, revised, rounds, log):
+def search(library, base, revised, rounds, log, copied):
     base_sim = Simulation(base, HELD)
     revised_sim = Simulation(revised, HELD)
     base_ends = endpoints(base_sim)
@@ -370,9 +376,9 @@ def search(library, base, revised, rounds, log):
     # Mismatch of each endpoint, in patterns
     target = {k: revised_ends[k] for k in changed}
     current = {k: base_ends[k] for k in changed}
-    mismatch = {k: popcount(target[k] ^ current[k]) for k in changed}
+    mismatch = {k: popcount(target[k] ^ current[k]) for k in changed if k not in copied}
     difference = np.zeros(netlist_module.WORDS, dtype=np.uint64)
-    for k in changed:
+    for k in mismatch:
         difference |= target[k] ^ current[k]
     keep = ~difference
     print(f'mismatching patterns: {sum(mismatch.values())}, differing in {popcount(difference)} '
@@ -466,10 +472,10 @@ def search(library, base, revised, rounds, log):
                 gain = 0
                 worse = False
                 for key in keys_of(patch, touched):
-                    if ignored(key):
+                    if ignored(key) or key in copied:
                         continue
                     after = endpoint_value(patch, key, changed_nets, overlay)
-                    if key in target:
+                    if key in mismatch:
                         before_bits = mismatch[key]
                         after_bits = popcount(after ^ target[key])
                         if after_bits > before_bits:
@@ -495,7 +501,7 @@ def search(library, base, revised, rounds, log):
         for net, value in changed_nets.items():
             patch.values[net] = value
         for key in keys_of(patch, touched):
-            if key in target:
+            if key in mismatch:
                 current[key] = endpoint_value(patch, key, {}, {})
                 mismatch[key] = popcount(current[key] ^ target[key])
         patch.index_nets()
@@ -503,7 +509,7 @@ def search(library, base, revised, rounds, log):
               f'{-cost} gates, {sum(mismatch.values())} left', file=log)
 
     # Cone copies for what is left, and the inputs of new registers
-    for key in sorted(k for k in changed if mismatch[k] > 0):
+    for key in sorted(k for k in changed if mismatch.get(k, 1) > 0):
         for instance_name, pin, net in endpoint_pins(revised, key):
             if instance_name == '':
                 raise SystemExit(f'port {pin} needs a cone copy, which this script does not do')
