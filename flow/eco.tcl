@@ -324,6 +324,8 @@ foreach net [$block getNets] {
     lappend held $net
   }
 }
+# Clock buffers are barred, so that no new cell reads as part of the tree
+set_dont_use [concat $dont_use sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*]
 estimate_parasitics -placement
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
