@@ -106,17 +106,18 @@ except = [
   "rebuffer13635", "rebuffer14517", "rebuffer14520", "rebuffer14851", "rebuffer16396",
   "rebuffer17602", "rebuffer17605", "rebuffer17606", "rebuffer17607", "rebuffer17608",
   "rebuffer18562", "rebuffer18563", "rebuffer18569", "rebuffer18570", "rebuffer18588",
-  "rebuffer18853", "rebuffer19288", "rebuffer19724", "rebuffer20955", "rebuffer29293",
-  "rebuffer29689", "rebuffer29732", "rebuffer29739", "rebuffer34323", "rebuffer34324",
-  "rebuffer34326", "rebuffer35341", "rebuffer35500", "rebuffer35659", "rebuffer35660",
-  "rebuffer35661", "rebuffer35662", "rebuffer35796", "rebuffer35797", "rebuffer35813",
-  "rebuffer38020", "rebuffer38021", "rebuffer42356", "rebuffer42357", "rebuffer42832",
-  "rebuffer42833", "rebuffer42834", "rebuffer42886", "rebuffer42887", "rebuffer42888",
-  "rebuffer42890", "rebuffer42893", "rebuffer42998", "rebuffer42999", "rebuffer43000",
-  "rebuffer43089", "rebuffer43090", "rebuffer43091", "rebuffer43092", "rebuffer50104",
-  "rebuffer50429", "rebuffer50464", "rebuffer50498", "rebuffer50499", "rebuffer50554",
-  "rebuffer55434", "rebuffer55647", "rebuffer55753", "rebuffer56361", "rebuffer59975",
-  "rebuffer59976", "remap46455", "u_csr_crossing._285_", "u_csr_crossing._286_",
+  "rebuffer18594", "rebuffer18853", "rebuffer19288", "rebuffer19724", "rebuffer19990",
+  "rebuffer20955", "rebuffer29293", "rebuffer29689", "rebuffer29732", "rebuffer29739",
+  "rebuffer34323", "rebuffer34324", "rebuffer34326", "rebuffer35341", "rebuffer35500",
+  "rebuffer35659", "rebuffer35660", "rebuffer35661", "rebuffer35662", "rebuffer35796",
+  "rebuffer35797", "rebuffer35813", "rebuffer38020", "rebuffer38021", "rebuffer42356",
+  "rebuffer42357", "rebuffer42832", "rebuffer42833", "rebuffer42834", "rebuffer42886",
+  "rebuffer42887", "rebuffer42888", "rebuffer42890", "rebuffer42893", "rebuffer42998",
+  "rebuffer42999", "rebuffer43000", "rebuffer43089", "rebuffer43090", "rebuffer43091",
+  "rebuffer43092", "rebuffer43273", "rebuffer50104", "rebuffer50429", "rebuffer50464",
+  "rebuffer50498", "rebuffer50499", "rebuffer50554", "rebuffer55229", "rebuffer55434",
+  "rebuffer55647", "rebuffer55753", "rebuffer56361", "rebuffer56447", "rebuffer59975",
+  "rebuffer59976", "rebuffer60176", "remap46455", "u_csr_crossing._285_", "u_csr_crossing._286_",
   "u_csr_crossing._288_", "u_csr_crossing._289_", "u_csr_crossing._298_", "u_csr_crossing._299_",
   "u_csr_crossing._300_", "u_csr_crossing._301_", "u_csr_crossing._302_", "u_csr_crossing._303_",
   "u_csr_crossing._304_", "u_csr_crossing._305_", "u_csr_crossing._306_", "u_map_ram_0._096_",
@@ -141,20 +142,34 @@ except = [
   "u_road_search.g_queue\\[2\\].u_queue._395_", "u_road_search.g_queue\\[2\\].u_queue._396_",
   "u_road_search.g_queue\\[2\\].u_queue._398_", "u_road_search.g_queue\\[2\\].u_queue._399_",
   "u_road_search.g_queue\\[2\\].u_queue._402_", "u_road_search.g_queue\\[2\\].u_queue._403_",
-  "u_road_search.g_queue\\[2\\].u_queue._427_", "u_road_search.g_queue\\[2\\].u_queue._451_",
-  "u_road_search.g_queue\\[2\\].u_queue._455_", "u_road_search.g_queue\\[2\\].u_queue._458_",
+  "u_road_search.g_queue\\[2\\].u_queue._425_", "u_road_search.g_queue\\[2\\].u_queue._426_",
+  "u_road_search.g_queue\\[2\\].u_queue._427_", "u_road_search.g_queue\\[2\\].u_queue._428_",
+  "u_road_search.g_queue\\[2\\].u_queue._429_", "u_road_search.g_queue\\[2\\].u_queue._430_",
+  "u_road_search.g_queue\\[2\\].u_queue._431_", "u_road_search.g_queue\\[2\\].u_queue._432_",
+  "u_road_search.g_queue\\[2\\].u_queue._433_", "u_road_search.g_queue\\[2\\].u_queue._434_",
+  "u_road_search.g_queue\\[2\\].u_queue._435_", "u_road_search.g_queue\\[2\\].u_queue._436_",
+  "u_road_search.g_queue\\[2\\].u_queue._437_", "u_road_search.g_queue\\[2\\].u_queue._438_",
+  "u_road_search.g_queue\\[2\\].u_queue._439_", "u_road_search.g_queue\\[2\\].u_queue._440_",
+  "u_road_search.g_queue\\[2\\].u_queue._441_", "u_road_search.g_queue\\[2\\].u_queue._450_",
+  "u_road_search.g_queue\\[2\\].u_queue._451_", "u_road_search.g_queue\\[2\\].u_queue._455_",
+  "u_road_search.g_queue\\[2\\].u_queue._457_", "u_road_search.g_queue\\[2\\].u_queue._458_",
   "u_road_search.g_queue\\[2\\].u_queue._479_", "u_road_search.g_queue\\[2\\].u_queue._480_",
   "u_road_search.g_queue\\[2\\].u_queue._481_", "u_road_search.g_queue\\[2\\].u_queue._482_",
   "u_road_search.g_queue\\[2\\].u_queue._483_", "u_road_search.g_queue\\[2\\].u_queue._484_",
-  "u_road_search.g_queue\\[2\\].u_queue._493_", "u_road_search.g_queue\\[2\\].u_queue._494_",
-  "u_road_search.g_queue\\[2\\].u_queue._495_", "u_road_search.g_queue\\[2\\].u_queue._496_",
-  "u_road_search.g_queue\\[2\\].u_queue._497_", "u_road_search.g_queue\\[2\\].u_queue._498_",
-  "u_road_search.g_queue\\[2\\].u_queue._499_", "u_road_search.g_queue\\[2\\].u_queue._500_",
-  "u_road_search.g_queue\\[2\\].u_queue._501_", "u_road_search.g_queue\\[2\\].u_queue._502_",
-  "u_road_search.g_queue\\[2\\].u_queue._503_", "u_road_search.g_queue\\[2\\].u_queue._504_",
+  "u_road_search.g_queue\\[2\\].u_queue._489_", "u_road_search.g_queue\\[2\\].u_queue._493_",
+  "u_road_search.g_queue\\[2\\].u_queue._494_", "u_road_search.g_queue\\[2\\].u_queue._495_",
+  "u_road_search.g_queue\\[2\\].u_queue._496_", "u_road_search.g_queue\\[2\\].u_queue._497_",
+  "u_road_search.g_queue\\[2\\].u_queue._498_", "u_road_search.g_queue\\[2\\].u_queue._499_",
+  "u_road_search.g_queue\\[2\\].u_queue._500_", "u_road_search.g_queue\\[2\\].u_queue._501_",
+  "u_road_search.g_queue\\[2\\].u_queue._502_", "u_road_search.g_queue\\[2\\].u_queue._503_",
+  "u_road_search.g_queue\\[2\\].u_queue._504_", "u_road_search.g_queue\\[2\\].u_queue._514_",
   "u_road_search.g_queue\\[2\\].u_queue._518_", "u_road_search.g_queue\\[2\\].u_queue._519_",
   "u_road_search.g_queue\\[2\\].u_queue._521_", "u_road_search.g_queue\\[2\\].u_queue._522_",
-  "u_road_search.g_queue\\[2\\].u_queue._539_", "u_road_search.g_queue\\[2\\].u_queue._541_",
+  "u_road_search.g_queue\\[2\\].u_queue._532_", "u_road_search.g_queue\\[2\\].u_queue._533_",
+  "u_road_search.g_queue\\[2\\].u_queue._534_", "u_road_search.g_queue\\[2\\].u_queue._535_",
+  "u_road_search.g_queue\\[2\\].u_queue._539_", "u_road_search.g_queue\\[2\\].u_queue._540_",
+  "u_road_search.g_queue\\[2\\].u_queue._541_", "u_road_search.g_queue\\[2\\].u_queue._542_",
+  "u_road_search.g_queue\\[2\\].u_queue._543_", "u_road_search.g_queue\\[2\\].u_queue._544_",
   "u_road_search.g_queue\\[2\\].u_queue._558_", "u_road_search.g_queue\\[2\\].u_queue._576_",
   "u_road_search.g_queue\\[2\\].u_queue._577_", "u_road_search.g_queue\\[2\\].u_queue._580_",
   "u_road_search.g_queue\\[2\\].u_queue._581_", "u_road_search.g_queue\\[2\\].u_queue._583_",
@@ -162,7 +177,11 @@ except = [
   "u_road_search.g_queue\\[2\\].u_queue._587_", "u_road_search.g_queue\\[2\\].u_queue._592_",
   "u_road_search.g_queue\\[2\\].u_queue._593_", "u_road_search.g_queue\\[2\\].u_queue._596_",
   "u_road_search.g_queue\\[2\\].u_queue._597_", "u_road_search.g_queue\\[2\\].u_queue._599_",
-  "u_road_search.g_queue\\[2\\].u_queue._600_", "u_road_search.g_queue\\[2\\].u_queue._611_",
+  "u_road_search.g_queue\\[2\\].u_queue._600_", "u_road_search.g_queue\\[2\\].u_queue._609_",
+  "u_road_search.g_queue\\[2\\].u_queue._611_", "u_road_search.g_queue\\[2\\].u_queue._614_",
+  "u_road_search.g_queue\\[2\\].u_queue._615_", "u_road_search.g_queue\\[2\\].u_queue._616_",
+  "u_road_search.g_queue\\[2\\].u_queue._617_", "u_road_search.g_queue\\[2\\].u_queue._618_",
+  "u_road_search.g_queue\\[2\\].u_queue._619_", "u_road_search.g_queue\\[2\\].u_queue._620_",
   "u_road_search.g_queue\\[2\\].u_queue._622_", "u_csr.status_level2_priority$_DFFE_PP0P_"
 ]
 reason = "Gates that revision B's logic no longer uses are removed from the base, and the STATUS.level2_priority flop is a new sink of a clock leaf"
