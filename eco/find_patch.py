@@ -305,7 +305,7 @@ def main():
     # starts again with the fresh patterns added.
     salts = ['', 'search:']
     copied = set()
-    for attempt in range(4):
+    for attempt in range(6):
         netlist_module.use_salts(salts)
         print(f'search with {netlist_module.WORDS * 64} patterns', file=log)
         result = search(library, base, revised, arguments.rounds, log, copied)

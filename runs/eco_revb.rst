@@ -1,0 +1,144 @@
+ECO of revision B on layout run 7
+=================================
+
+Revision B lets level 2 win the map read ports when its queue holds more
+than 384 roads and records each override in ``STATUS.level2_priority``.
+The RTL change is ``eco/revb.patch``, and ``make eco`` applies it to the
+routed database of layout run 7 (93,134 cells, setup -0.64 ns at ss in
+sign-off run 2). Both runs below used a copy of that layout taken before the
+base was rebuilt, with ``BASE`` naming the copy. The SRAM views are typical
+only, so every timing figure that involves an SRAM is an estimate.
+
+Logic patch
+-----------
+
+Revision B's RTL synthesizes to 59,232 cells (the base to 57,446). Register
+names match the base, and gate and net names do not. We simulate both
+netlists with the same random values on ports, registers and SRAM outputs,
+with ``scan_en`` at 0, and compare every register input, clock-gate enable,
+SRAM input and output port. About 300 endpoints differ, all in the arbiter's
+fan-out (the level-2 and level-3 queues and engines, the map read ports and
+slices) and in the CSR read data, plus the new flop.
+
+The search rewires base pins onto nets built from revision B's gates, one
+pin a round, taking the rewire that removes the most mismatching patterns
+and breaks none, and copies whatever is left. Every new gate reuses a base
+net of the same function where one exists. The patch is then simulated
+again on fresh values.
+
+In run 1 the patch passed 16,384 fresh patterns, and the equivalence check
+of the routed result ended INCONCLUSIVE (exit 2) after 15 minutes. It named
+six differing points and suspect gates in the level-3 queue's entry count,
+where the pop now waits for the grant. The override is active in about one
+pattern in a hundred, and a carry into a high count bit needs the low bits
+all ones as well, so the greedy rewires had been fitted to too few cases.
+The search now checks each patch on 65,536 fresh patterns, copies the cones
+of the endpoints that fail, and starts again with those patterns added. Run
+2 took four searches:
+
+.. code-block:: text
+
+   search with 32768 patterns ... check with 65536 fresh patterns: 3 endpoints differ
+   search with 98304 patterns ... check with 65536 fresh patterns: 2 endpoints differ
+   search with 163840 patterns ... check with 65536 fresh patterns: 2 endpoints differ
+   search with 229376 patterns
+   changed endpoints: 306, new: 2, gone: 0
+   check with 65536 fresh patterns: 0 endpoints differ
+   patch: 186 gates, 1 registers, 68 pins rewired, 232 gates removed
+
+The failing endpoints were ``count[5]`` to ``count[9]`` of the level-3
+queue. Two earlier faults of the search were also caught by the fresh
+check: the new flop's output took a net name that the base used for another
+net (44 endpoints differed), and new gates were not counted as loads when
+dead gates were swept.
+
+Layout
+------
+
+The new cells start at the centre of the cells they connect to and are
+legalized with every base cell locked. The repair that follows holds every
+base cell and every untouched net, so it buffers and sizes only the new
+logic and the nets whose pins changed. Clock buffers are barred there, and
+setup is repaired by sizes and pin swaps alone. Run 2's report:
+
+.. code-block:: text
+
+   logic: 187 cells added, 232 removed, 68 pins rewired
+   clock: u_csr.status_level2_priority$_DFFE_PP0P_ on leaf buffer clkbuf_leaf_843_clk
+     (sky130_fd_sc_hd__clkbuf_8), net clknet_leaf_843_clk, 30.3 um away, 2 to 3 sinks
+   scan: u_csr.status_level2_priority$_DFFE_PP0P_ after
+     u_road_search.u_seed_serializer.g_group\[0\].rows\[967\]$_DFF_P_ and before
+     u_road_search.u_seed_serializer.g_group\[0\].rows\[1\]$_DFF_P_ in chain 14, 8.7 um away
+   scan: chain 14 grows to 867 flops
+   routing: 484 nets with changed pins rerouted
+   cells: 241 added, 232 removed, 0 moved
+
+The 241 added cells are the patch's new gates and flop and 54 repair
+buffers. Detailed routing ended with 0 violations. A first layout without
+repair reached -11.8 ns at ss, because an ``inv_1`` of the patch drove 41
+loads and a base ``or2_0`` took 21 rewired loads. A repair that also
+buffered for setup added 256 cells for -1.79 ns, over the limit of 250.
+
+Checks of run 2
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Base (sign-off run 2)
+     - Revision B, ECO run 2
+   * - Equivalence with revision B's RTL, ``scan_en`` at 0
+     -
+     - EQUIVALENT (exit 0), 35 s
+   * - Scan shift, every chain
+     - pass
+     - pass, chain 14 at 867 flops
+   * - Setup at ss, func
+     - -0.64 ns, 22 endpoints
+     - -2.34 ns, 95 endpoints, -47.36 ns in all (tt +1.33, ff +2.30)
+   * - Hold, worst corner
+     - +0.067 ns
+     - +0.067 ns (ff)
+   * - Sign-off routing (router DRC, pin access)
+     - pass
+     - pass, 0 router violations
+   * - Sign-off macros, grid
+     - pass
+     - pass
+   * - Sign-off frozen (placement, clock tree, pins, outline)
+     -
+     - pass, with the 232 removed gates and the new flop excepted
+   * - Cells added plus moved (goal 250)
+     -
+     - 239 + 0 (the stage's own count is 241)
+   * - Nets rerouted (sign-off's count)
+     -
+     - 1,263
+   * - Testbench on revision B's RTL
+     - 12 of 12
+     - 10 of 12
+
+The worst setup path runs from ``u_road_search.u_level3.credit_ok`` to
+``u_road_search.g_queue[1].u_queue.read_pointer[8]``. The grant now waits
+for the level-2 road count comparison, and this path was the base's worst
+already. It is open.
+
+Sign-off ran as ``--only routing,slack,frozen,macros,grid,goals`` with
+``-D layout=`` and ``-D base=`` naming this run. The goals check fails on the
+base's bench and die-area goals, which need the whole run. The testbench
+runs ``csr`` and ``reset_axi`` fail because they expect the base revision's
+``VERSION`` (0x5246_0100): the testbench does not yet select revision B's
+behaviour, and no run has filled the level-2 queue past 384 roads (the
+largest count seen was 224).
+
+Not done
+--------
+
+- Antennas, DRC, LVS, power and IR drop were not run on the ECO layout, and
+  the whole sign-off was not run.
+- The ``[frozen]`` exceptions name the 232 gates removed from layout run 7
+  and the new flop. A new base layout gives a new patch, and the list must
+  be taken again from the "removed" part of ``build/eco/reports/eco.rpt``.
+- The ECO has not run on the new base layout.
