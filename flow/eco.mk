@@ -36,7 +36,8 @@ $(REVB_NETLIST): $(REVB_BUILD)/design.json constraints/func.sdc tools/synth.tcl 
 revb-synth: $(REVB_NETLIST)
 
 # ECO on the routed base layout. BASE names the base's layout folder, which
-# must hold 5_route.odb, views/ and logs/2_place.log.
+# must hold 5_fix.odb (the routed database after its timing ECO), views/ and
+# logs/2_place.log.
 BASE ?= build/flow
 ECO_BUILD := build/eco
 ECO_ENV := FLOW_BUILD=$(ECO_BUILD) BASE=$(BASE) SDC=constraints/func.sdc ECO_THREADS=$(ECO_THREADS)
@@ -51,12 +52,12 @@ $(ECO_BUILD)/views/%: $(BASE)/views/%
 
 ECO_VIEWS := $(ECO_BUILD)/views/$(SRAM_NAME).lef $(ECO_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
 
-$(ECO_BUILD)/base.v: $(BASE)/5_route.odb flow/eco.tcl $(ECO_VIEWS)
+$(ECO_BUILD)/base.v: $(BASE)/5_fix.odb flow/eco.tcl $(ECO_VIEWS)
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(ECO_ENV) ECO_STEP=netlist $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/logs/eco_netlist.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/logs/eco_netlist.log; exit 1)
 
-$(ECO_BUILD)/base_chains.tsv: $(BASE)/5_route.odb scripts/scan_chains.tcl
+$(ECO_BUILD)/base_chains.tsv: $(BASE)/5_fix.odb scripts/scan_chains.tcl
 	@mkdir -p $(ECO_BUILD)/logs
 	DB=$< OUT=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(ECO_BUILD)/logs/base_chains.log 2>&1 \
 	    || (tail -5 $(ECO_BUILD)/logs/base_chains.log; exit 1)

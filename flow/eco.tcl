@@ -7,7 +7,7 @@ set base_dir $::env(BASE)
 set_thread_count $::env(ECO_THREADS)
 
 read_corners
-read_db $base_dir/5_route.odb
+read_db $base_dir/5_fix.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 

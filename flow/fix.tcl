@@ -12,11 +12,11 @@ set hooks [file join [file dirname [info script]] .. tools hooks]
 source [file join $hooks routed_repair.tcl]
 
 # Last slew and load misses: the repair above prices most nets quickly, and
-# sign-off's extraction read 15 ps over the limit on a net that it passed.
+# sign-off's extraction read 16 ps over the limit on a net that it passed.
 # Nets within the margin of a limit get a larger driver or a buffer, and
 # only their wires are routed again.
 extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
-repair_design -slew_margin $limit_margin -cap_margin $limit_margin
+repair_design -slew_margin $final_limit_margin -cap_margin $final_limit_margin
 detailed_placement
 check_placement
 detailed_route -output_drc $build_dir/reports/fix_drc.rpt {*}$route_args

@@ -139,6 +139,10 @@ set antenna_margin 30
 # Slew and load limits are repaired with this margin in percent, for what
 # the routes of the repair itself add
 set limit_margin 10
+# The last repair of the timing ECO stage keeps this margin in percent: the
+# router's quick extraction read 0.89 ns on a 455 um net where sign-off read
+# 1.016 ns against the 1.0 ns limit
+set final_limit_margin 20
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 set decap_cells {sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_12}
 
