@@ -148,6 +148,60 @@ ends with 65 events at a seed threshold of 0 and a level-1 threshold of 15,
 which take ``SEEDS`` and ``HITS`` to exactly 66,560 and back the reads
 against the model. This adds 67,000 cycles and 3.3 s to the run.
 
+Sign-off
+--------
+
+``signoff run signoff/road_finder.toml --only lock,design,bench,coverage,mutants``
+on the base fails, and only on the full-load run::
+
+    FAIL  bench        15 of 16 items passed, 886 s
+            fail run/test=full_load: BENCH FAIL: full_load, 1 errors
+    ERROR coverage     1 of 2 items passed, 886 s
+    ERROR mutants      0 of 1 items passed, 894 s
+
+Coverage and mutants need every run to pass, and sign-off takes figures
+only from passing runs, so ``bench_full_load_cycles_per_event`` is not
+recorded and its goal has no value while the run fails. The same steps
+with a copy of the configuration whose bench leaves out ``full_load`` (in
+the build folder, not committed) pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - bench
+     - 15 of 15 items
+   * - coverage
+     - 3 of 3 items
+   * - mutants, all
+     - 27 of 30 caught
+   * - mutants, control
+     - 20 of 20 caught, the ``SEEDS`` carry (``ones[1]`` stuck at 0) by ``csr``
+
+Revision B's configuration, run the same way on the patched copy of the
+RTL, passes bench (15 of 15), coverage (3 of 3) and mutants (27 of 30 and
+20 of 20) with the same three survivors. Its draw holds one mutant of the
+changed lines (``level2_priority`` inverted in the level-3 grant), caught
+by ``latency``. The table in the revision-B section covers the rest of
+them.
+
+The three survivors:
+
+* ``map_read_slice.sv:41``, ``read_q`` of plane 2 stuck at 1, and
+  ``road_search.sv:241``, ``level2_read`` of plane 2 stuck at 1. Both
+  let an off-map plane's capture take a stale SRAM word instead of 0. The
+  parent's plane mask has already dropped that plane at level 1, so the
+  word is never counted, and no test at the ports can see it. An assertion
+  that the capture of an off-map plane is 0 would.
+* ``road_queue.sv:69``, ``read_pending`` of the level-1 queue never reset.
+  It shows only when a core reset falls in the cycle after the level-1
+  queue reads its SRAM, which needs more than two seeds waiting. The reset
+  runs cut light traffic, where the queue runs on its bypass. A core reset
+  while the level-1 queue is read from its SRAM, as in the heavy case while
+  the fitter takes words again, followed by a checked event, would catch it.
+
 Not checked
 -----------
 
