@@ -44,7 +44,7 @@ ECO_ENV := FLOW_BUILD=$(ECO_BUILD) BASE=$(BASE) SDC=constraints/func.sdc ECO_THR
 ECO_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
     $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-.PHONY: eco eco-equiv eco-scan-check
+.PHONY: eco eco-equiv eco-equiv-run eco-scan-check
 
 $(ECO_BUILD)/views/%: $(BASE)/views/%
 	@mkdir -p $(@D)
@@ -73,6 +73,7 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/base_chains.tsv flow
 	$(ECO_ENV) ECO_STEP=apply $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	    || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@cat $(ECO_BUILD)/reports/eco.rpt | grep -v '^  '
+	python3 scripts/eco_frozen_except.py --report $(ECO_BUILD)/reports/eco.rpt --config signoff/road_finder_revb.toml
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \
@@ -87,8 +88,13 @@ eco: $(ECO_BUILD)/final.gds
 # held off, and the scan shift through every chain
 ECO_SCAN := $(ECO_BUILD)/scan_check
 
-eco-equiv: RTL_FILES = $(REVB_RTL)
+# The checker takes revision B's RTL through a make of its own, since a
+# target-specific RTL_FILES would reach the base's synthesis and layout
+# through the prerequisites.
 eco-equiv: $(ECO_BUILD)/final.def
+	$(MAKE) --no-print-directory eco-equiv-run RTL_FILES="$(REVB_RTL)"
+
+eco-equiv-run:
 	$(call EQUIV_RUN,$(ECO_BUILD)/equiv,$(ECO_BUILD)/final.v,$(REVB_SYNTH)/stages)
 
 eco-scan-check: $(ECO_BUILD)/final.def
