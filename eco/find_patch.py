@@ -558,8 +558,11 @@ def search(library, base, revised, rounds, log, copied):
         if any(load_count.get(instance.pins.get(p), 0) > 0 for p in instance.cell.outputs if instance.pins.get(p)):
             continue
         removed.append(driver[0])
+
+        # A removed gate whose pin was moved frees the new net, since the
+        # base net lost that load when the pin moved.
         for pin in instance.cell.inputs:
-            input_net = instance.pins.get(pin)
+            input_net = patch.pin_net(driver[0], pin)
             if input_net is not None and constant(input_net) is None:
                 load_count[input_net] -= 1
                 stack.append(input_net)
@@ -571,7 +574,8 @@ def search(library, base, revised, rounds, log, copied):
         'cells': patch.new_cells,
         'flops': patch.new_flops,
         'rewires': [{'instance': i, 'pin': p, 'net': n,
-                     'was': base.instances[i].pins.get(p)} for (i, p), n in sorted(patch.rewires.items())],
+                     'was': base.instances[i].pins.get(p)} for (i, p), n in sorted(patch.rewires.items())
+                    if i not in removed],
         'removed': removed,
     }
 
@@ -582,6 +586,8 @@ def verify(library, base, revised, patch, removed):
     for name in removed:
         del patched.instances[name]
     for (instance_name, pin), net in patch.rewires.items():
+        if instance_name in removed:
+            continue
         instance = copy.copy(patched.instances[instance_name])
         instance.pins = dict(instance.pins)
         instance.pins[pin] = net
