@@ -9,7 +9,8 @@ whose function differs are mended by rewiring gate pins of the base onto nets
 built from the revised netlist, chosen greedily where the rewire removes
 mismatching patterns and breaks none. Whatever is left is mended by copying
 the endpoint's fan-in cone, and every new gate reuses a base net of the same
-function where one exists. The result is a candidate only: the equivalence
+function where one exists. Pins onto which revision B's override alone can be
+gated are tried before all of this. The result is a candidate only: the equivalence
 check of the patched netlist is the proof.
 
     find_patch.py --base BASE.v --revised NEW.v --liberty LIB... --out PATCH.json
@@ -28,6 +29,9 @@ from netlist import (compile_expression, constant, endpoint_pins, endpoints, rea
                      signature, Simulation)
 
 HELD = {'scan_en': 0}
+
+# Register that records revision B's override, whose input holds that signal
+OVERRIDE_REGISTER = 'u_csr.status_level2_priority'
 
 
 def popcount(value):
@@ -232,6 +236,54 @@ class Patch:
         return changed, touched_endpoints, overlay
 
 
+    # The same as propagate, for several pins changed at once
+    def propagate_many(self, overlay):
+        import heapq
+        changed = {}
+        touched_endpoints = {name for name, pin in overlay}
+        queue = [(self.order.get(name, 0), name) for name, pin in overlay]
+        heapq.heapify(queue)
+        seen = set()
+        while queue:
+            _, name = heapq.heappop(queue)
+            if name in seen:
+                continue
+            seen.add(name)
+            instance = self.base.instances[name]
+            cell = instance.cell
+            if cell.sequential or cell.buses or not cell.outputs:
+                touched_endpoints.add(name)
+                continue
+            pins = {}
+            for input_pin in cell.inputs:
+                if (name, input_pin) in overlay:
+                    pins[input_pin] = overlay[(name, input_pin)]
+                    continue
+                net = self.pin_net(name, input_pin)
+                if net is None:
+                    pins[input_pin] = np.zeros(netlist_module.WORDS, dtype=np.uint64)
+                else:
+                    pins[input_pin] = changed.get(net, self.base_value(net))
+            for output_pin in cell.outputs:
+                net = instance.pins.get(output_pin)
+                if net is None:
+                    continue
+                result = self.function(cell, output_pin)(pins)
+                if not isinstance(result, np.ndarray):
+                    result = np.full(netlist_module.WORDS, result, dtype=np.uint64)
+                if np.array_equal(result, self.base_value(net)):
+                    continue
+                changed[net] = result
+                for load, load_pin in self.loads.get(net, []):
+                    if (load, load_pin) in self.rewires or (load, load_pin) in overlay:
+                        continue
+                    if load == '':
+                        touched_endpoints.add(('port', load_pin))
+                        continue
+                    heapq.heappush(queue, (self.order.get(load, 1 << 30), load))
+        return changed, touched_endpoints
+
+
 def endpoint_value(patch, key, changed, overlay):
     kind, name = key
     base = patch.base
@@ -332,6 +384,264 @@ def main():
     return 0 if not failures else 1
 
 
+# Revision B changes the arbiter alone, and the base's synthesis folded its
+# grants into the engines, queues and map ports. A changed register then
+# differs only while the override is asserted, and most are mended by moving
+# pins of a base net X onto X & !override or X | override, when revision B
+# holds that function too. These pins are tried first, a whole net or a pin at
+# a time, and the general search takes what is left.
+def targeted(patch, changed, mismatch, target, current, base_ends, ignored, copied, log):
+    import heapq
+    base, revised, revised_sim = patch.base, patch.revised, patch.revised_sim
+
+    # override, from the input of the new status register
+    names = [name for name in revised.instances if name.startswith(OVERRIDE_REGISTER)]
+    if len(names) != 1:
+        print('targeted: no status register of the override', file=log)
+        return
+    flop = revised.instances[names[0]]
+    data = revised_sim.net(flop.pins['D'])
+    state = revised_sim.net(flop.pins['Q'])
+    cone = []
+    seen = set()
+    stack = [(flop.pins['D'], 0)]
+    while stack:
+        net, depth = stack.pop()
+        if net in seen or constant(net) is not None or depth > 4:
+            continue
+        seen.add(net)
+        cone.append(net)
+        driver = revised.driver.get(net)
+        if driver is None or driver[0] == '':
+            continue
+        instance = revised.instances[driver[0]]
+        if instance.cell.sequential or instance.cell.buses:
+            continue
+        for pin in instance.cell.inputs:
+            if pin in instance.pins:
+                stack.append((instance.pins[pin], depth + 1))
+    override = None
+    for net in cone:
+        value = revised_sim.net(net)
+        for inverted, shown in ((False, value), (True, ~value)):
+            if net != flop.pins['D'] and popcount(shown) and np.array_equal(shown & ~state, data & ~state) \
+                    and not popcount(shown & ~data):
+                override = (net, inverted, shown)
+                break
+        if override:
+            break
+    if override is None:
+        print('targeted: no override net in the status register input', file=log)
+        return
+    net, inverted, ov = override
+    override_net = patch.build(net)
+    if inverted:
+        override_net = patch.add_cell('sky130_fd_sc_hd__inv_1', {'A': override_net}, 'Y', ov)
+    print(f'targeted: override is {"!" if inverted else ""}{net} of revision B, {override_net} in the base, '
+          f'{popcount(ov)} patterns, {len(patch.new_cells)} gates', file=log)
+
+    # base cells that feed the override may not take it
+    output_of = {cell['pins'][cell['output']]: cell for cell in patch.new_cells}
+    forbidden = set()
+    stack = [override_net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or constant(net) is not None:
+            continue
+        seen.add(net)
+        if net in output_of:
+            cell = output_of[net]
+            stack.extend(n for p, n in cell['pins'].items() if p != cell['output'])
+            continue
+        driver = base.driver.get(net)
+        if driver is None or driver[0] == '':
+            continue
+        instance = base.instances[driver[0]]
+        forbidden.add(driver[0])
+        if instance.cell.sequential or instance.cell.buses:
+            continue
+        stack.extend(instance.pins[p] for p in instance.cell.inputs if p in instance.pins)
+
+    # pins in the fan-in of mismatching endpoints, by net
+    region = {}
+    seen = set()
+    stack = []
+    for key in sorted(changed):
+        if mismatch.get(key, 0) == 0:
+            continue
+        for instance_name, pin, net in endpoint_pins(base, key):
+            stack.append((instance_name, pin))
+    while stack:
+        item = stack.pop()
+        if item in seen:
+            continue
+        seen.add(item)
+        net = patch.pin_net(*item) if item[0] else item[1]
+        if net is None or constant(net) is not None:
+            continue
+        if item[0] and item[0] not in forbidden:
+            region.setdefault(net, []).append(item)
+        driver = base.driver.get(net)
+        if driver is None or driver[0] == '':
+            continue
+        instance = base.instances[driver[0]]
+        if instance.cell.sequential or instance.cell.buses:
+            continue
+        for pin in instance.cell.inputs:
+            stack.append((driver[0], pin))
+
+    revised_keys = {hash(signature(value)) for value in revised_sim.values.values()}
+
+    def moved(value, operation):
+        return value & ~ov if operation == 'and' else value | ov
+
+    # candidates: the pins of a net together, each pin alone, and the pins of
+    # every net of equal value
+    candidates = []
+    groups = {}
+    for net, pins in region.items():
+        if net in patch.scan_nets:
+            continue
+        value = patch.base_value(net)
+        for operation in ('and', 'or'):
+            new_value = moved(value, operation)
+            if np.array_equal(new_value, value) or (hash(signature(new_value)) not in revised_keys
+                                                     and hash(signature(~new_value)) not in revised_keys):
+                continue
+            candidates.append((operation, tuple(sorted(pins))))
+            if len(pins) > 1:
+                candidates.extend((operation, (pin,)) for pin in pins)
+            groups.setdefault((signature(value), operation), []).extend(pins)
+    for (key, operation), pins in groups.items():
+        if len(pins) > len(region.get(patch.pin_net(*pins[0]), [])):
+            candidates.append((operation, tuple(sorted(set(pins)))))
+    candidates = list(dict.fromkeys(candidates))
+    print(f'targeted: {len(region)} nets in the fan-in, {len(candidates)} candidates', file=log)
+
+    def evaluate(operation, pins):
+        pins = [pin for pin in pins if pin not in patch.rewires]
+        if not pins:
+            return 0, None
+        nets = {patch.pin_net(*pin) for pin in pins}
+        values = [patch.base_value(net) for net in nets]
+        if any(not np.array_equal(values[0], value) for value in values[1:]):
+            return 0, None
+        new_value = moved(values[0], operation)
+        overlay = {pin: new_value for pin in pins}
+        changed_nets, touched = patch.propagate_many(overlay)
+        gain = 0
+        for key in keys_of(patch, touched):
+            if ignored(key) or key in copied:
+                continue
+            after = endpoint_value(patch, key, changed_nets, overlay)
+            if key in mismatch:
+                after_bits = popcount(after ^ target[key])
+                if after_bits > mismatch[key]:
+                    return 0, None
+                gain += mismatch[key] - after_bits
+            elif key in base_ends and not np.array_equal(after, base_ends[key]):
+                return 0, None
+        return gain, (pins, values[0], new_value, changed_nets, touched)
+
+    # A candidate is taken when its fresh gain still tops every other's last
+    # one, so that few are evaluated again after each move.
+    heap = []
+    for index, (operation, pins) in enumerate(candidates):
+        gain, _ = evaluate(operation, pins)
+        if gain > 0:
+            heap.append((-gain, -len(pins), index))
+    heapq.heapify(heap)
+    made = {}
+    applied = 0
+    while heap:
+        _, _, index = heapq.heappop(heap)
+        operation, pins = candidates[index]
+        gain, result = evaluate(operation, pins)
+        if gain <= 0:
+            continue
+        if heap and gain < -heap[0][0]:
+            heapq.heappush(heap, (-gain, -len(pins), index))
+            continue
+        pins, value, new_value, changed_nets, touched = result
+        # The earliest of the nets is the gate's input, since a pin of a
+        # buffer that drives a later copy would close a loop.
+        source = min({patch.pin_net(*pin) for pin in pins}, key=lambda net: (patch.rank_of(net), net))
+        key = (source, operation)
+        if key not in made:
+            if operation == 'and':
+                made[key] = patch.add_cell('sky130_fd_sc_hd__and2b_1', {'A_N': override_net, 'B': source}, 'X',
+                                           new_value)
+            else:
+                made[key] = patch.add_cell('sky130_fd_sc_hd__or2_1', {'A': source, 'B': override_net}, 'X',
+                                           new_value)
+        new_net = made[key]
+        for instance_name, pin in pins:
+            net_before = patch.pin_net(instance_name, pin)
+            patch.rewires[(instance_name, pin)] = new_net
+            patch.loads[net_before] = [l for l in patch.loads.get(net_before, []) if l != (instance_name, pin)]
+            patch.loads.setdefault(new_net, []).append((instance_name, pin))
+        for net, changed_value in changed_nets.items():
+            patch.values[net] = changed_value
+        for endpoint in keys_of(patch, touched):
+            if endpoint in mismatch:
+                current[endpoint] = endpoint_value(patch, endpoint, {}, {})
+                mismatch[endpoint] = popcount(current[endpoint] ^ target[endpoint])
+        applied += 1
+        print(f'targeted {applied}: {len(pins)} pins of {source} onto {new_net} '
+              f'({operation}), {gain} patterns mended, {sum(mismatch.values())} left', file=log)
+    reorder(patch)
+    patch.index_nets()
+    print(f'targeted: {len(patch.new_cells)} gates, {len(patch.rewires)} pins rewired, '
+          f'{sum(1 for k in mismatch if mismatch[k])} endpoints left', file=log)
+
+
+# Topological order of the patched gates. Pins moved onto the override's gates
+# break the base's order, which the general search takes for a loop check.
+def reorder(patch):
+    base = patch.base
+    cells = {cell['name']: cell for cell in patch.new_cells}
+    driver_of = {}
+    for name in patch.order:
+        instance = base.instances[name]
+        for pin in instance.cell.outputs:
+            if instance.pins.get(pin):
+                driver_of[instance.pins[pin]] = name
+    for cell in patch.new_cells:
+        driver_of[cell['pins'][cell['output']]] = cell['name']
+
+    def inputs(node):
+        if node in cells:
+            return [net for pin, net in cells[node]['pins'].items() if pin != cells[node]['output']]
+        return [patch.pin_net(node, pin) for pin in base.instances[node].cell.inputs]
+
+    nodes = list(patch.order) + list(cells)
+    users = {}
+    pending = {}
+    for node in nodes:
+        sources = {driver_of[net] for net in inputs(node) if net in driver_of}
+        pending[node] = len(sources)
+        for source in sorted(sources):
+            users.setdefault(source, []).append(node)
+    ready = [node for node in nodes if pending[node] == 0]
+    order = []
+    while ready:
+        node = ready.pop()
+        order.append(node)
+        for user in users.get(node, []):
+            pending[user] -= 1
+            if pending[user] == 0:
+                ready.append(user)
+    if len(order) != len(nodes):
+        raise SystemExit(f'patch makes a loop through {len(nodes) - len(order)} gates')
+    index = {node: position for position, node in enumerate(order)}
+    patch.order = {node: index[node] for node in patch.order}
+    for cell in patch.new_cells:
+        patch.new_nets[cell['pins'][cell['output']]] = index[cell['name']]
+    for net, (instance, pin) in base.driver.items():
+        patch.net_rank[net] = patch.order.get(instance, -1)
+
+
 def search(library, base, revised, rounds, log, copied):
     base_sim = Simulation(base, HELD)
     revised_sim = Simulation(revised, HELD)
@@ -384,10 +694,17 @@ def search(library, base, revised, rounds, log, copied):
     print(f'mismatching patterns: {sum(mismatch.values())}, differing in {popcount(difference)} '
           f'of {netlist_module.WORDS * 64} patterns', file=log)
 
+    targeted(patch, changed, mismatch, target, current, base_ends, ignored, copied, log)
+    difference = np.zeros(netlist_module.WORDS, dtype=np.uint64)
+    for k in mismatch:
+        if mismatch[k]:
+            difference |= target[k] ^ current[k]
+    keep = ~difference
+
     # Revised nets that the base lacks, in the fan-in of changed endpoints
     wanted = set()
     stack = []
-    for key in changed:
+    for key in sorted(changed):
         for instance_name, pin, net in endpoint_pins(revised, key):
             if net is not None:
                 stack.append(net)
@@ -409,7 +726,7 @@ def search(library, base, revised, rounds, log, copied):
             if pin in instance.pins:
                 stack.append(instance.pins[pin])
     candidates = {}
-    for net in wanted:
+    for net in sorted(wanted):
         value = revised_sim.net(net)
         for polarity, shown in ((net, value), ):
             candidates.setdefault(signature(shown & keep), []).append(polarity)
@@ -420,7 +737,7 @@ def search(library, base, revised, rounds, log, copied):
         pins = []
         seen = set()
         stack = []
-        for key in changed:
+        for key in sorted(changed):
             if mismatch.get(key, 0) == 0:
                 continue
             for instance_name, pin, net in endpoint_pins(base, key):
