@@ -37,5 +37,27 @@ for layer_index in layout.layer_indexes():
         drawing = layout.layer(info.layer, 20)
         top.shapes(drawing).insert(top.shapes(layer_index))
 
+# Holes in one net's metal smaller than the rules allow (m1.7 to m4.7) are
+# filled. The router does not judge hole area. A hole of the whole layer,
+# cells included, holds no metal of that layer, so the fill joins only the
+# net around it. Holes inside the SRAMs are left as the library drew them.
+minimum_hole = {68: 0.14, 69: 0.14, 70: 0.2, 71: 0.2}
+sram_boxes = pya.Region()
+for instance in top.each_inst():
+    if instance.cell.name.startswith("sky130_sram_"):
+        sram_boxes.insert(instance.bbox())
+filled = 0
+for layer_number, area in minimum_hole.items():
+    layer_index = layout.find_layer(layer_number, 20)
+    if layer_index is None:
+        continue
+    metal = pya.Region(top.begin_shapes_rec(layer_index))
+    metal.merge()
+    small = metal.holes().with_area(0, int(area / layout.dbu / layout.dbu), False)
+    small = small.outside(sram_boxes)
+    filled += small.count()
+    top.shapes(layer_index).insert(small)
+print("merge_gds: %d metal holes under their minimum area filled" % filled)
+
 layout.write(out_file)
 print("merge_gds: wrote %s, top cell %s" % (out_file, top.name))
