@@ -142,3 +142,94 @@ Not done
   and the new flop. A new base layout gives a new patch, and the list must
   be taken again from the "removed" part of ``build/eco/reports/eco.rpt``.
 - The ECO has not run on the new base layout.
+
+ECO on layout run 12
+--------------------
+
+The first ECO on layout run 12 (after its timing ECO stage) did not close.
+The search gave 297 gates, one flop, 128 moved pins and 317 removed gates,
+and the stage added 494 cells (about 196 of them repair buffers), far over
+the 250 that the specification allows. The equivalence check ended
+INCONCLUSIVE (exit 2) after 300 s, with differing points in the level-3
+queue's count bits, as on the development base.
+
+The cause is that the base's synthesis folded ``level3_grant =
+level3_request`` into the level-3 engine, its queue's pop and the map read
+slices. Revision B's grant then reaches about 300 register inputs, and the
+greedy search copied whole cones of revision B to mend them. We now try a
+narrower step first. The override is taken from the input of the new status
+flop and built once in the base (11 gates, mostly the ``> 384`` compare).
+Then every base net X in the fan-in of a changed endpoint is tried as X &
+!override or X | override, where revision B holds that function too, on all
+its pins at once or pin by pin. A move is kept when it removes mismatching
+patterns and breaks none, as in the general search, which then mends what is
+left (the SRAM address muxes and two CSR read bits). Each new gate takes the
+earliest copy of X in topological order, because a pin of a repair buffer that
+drives a later copy would close a loop. The check for such loops was seen to
+fail on the first try, which took the source from the first pin. Two faults
+of the dead-gate sweep were also fixed: a removed gate with a moved pin freed
+its base net twice, and moves on removed gates were kept in the patch.
+
+.. code-block:: text
+
+   targeted: override is u_csr._0182_ of revision B, eco_net_10 in the base, 55 patterns, 11 gates
+   targeted 1: 9 pins of net18563 onto eco_net_11 (or), 6291 patterns mended, 776 left
+   targeted: 19 gates, 28 pins rewired, 18 endpoints left
+   check with 65536 fresh patterns: 0 endpoints differ
+   patch: 62 gates, 1 registers, 44 pins rewired, 50 gates removed
+   cells: 167 added, 50 removed, 1 moved
+
+The search now walks endpoints and nets in sorted order, so two runs with
+different hash seeds gave the same patch. The stage was run by hand in a copy
+of the ECO folder with ``BASE`` naming layout run 12, and the checks below
+are on that copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ECO on layout run 12
+     - Before
+     - After
+   * - Patch gates, flops, moved pins, removed gates
+     - 297, 1, 128, 317
+     - 62, 1, 44, 50
+   * - Cells added, removed, moved (the stage's count)
+     - 494, 317, 1
+     - 167, 50, 1
+   * - Equivalence with revision B's RTL, ``scan_en`` at 0
+     - INCONCLUSIVE (exit 2) after 300 s
+     - EQUIVALENT (exit 0), 44 s
+   * - Scan shift, every chain
+     - not run
+     - pass, chain 7 at 867 flops
+   * - Detailed routing violations
+     - 0
+     - 0
+   * - Setup at ss, func (router's extraction)
+     - -1.01 ns, -14.64 ns in all
+     - -1.63 ns, -34.01 ns in all
+   * - Hold
+     - +0.08 ns
+     - +0.08 ns
+
+.. code-block:: text
+
+   u_map_ram_1.u_macro/addr1[0] (sky130_sram_2kbyte_1rw1r_32x512_8)   14.56   16.20   -1.63 (VIOLATED)
+   u_road_search.g_plane[2].u_slice.nibble_q[0]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   14.12   15.50   -1.38 (VIOLATED)
+   u_road_search.g_queue[1].u_queue.read_pointer[7]$_DFFE_PP0P_/D (sky130_fd_sc_hd__sdfrtp_1)   13.87   15.20   -1.33 (VIOLATED)
+
+Setup is worse than with the earlier patch, whose copied cones were new
+gates that the repair could size. The worst path starts at the level-3
+queue's ``head_valid`` and passes through the override gate into the SRAM
+address mux of the map read ports, where the base had the bare request, and
+the base gates on it are held by the repair. Setup is open.
+
+Sign-off ran as ``--only frozen,goals`` with ``-D layout=`` naming the copy.
+It counted 164 cells added plus moved (the stage's own count is 168), within
+the goal of 250. Its frozen check failed only on its exceptions, which still
+name the 317 gates of the earlier patch: 18 of this patch's 50 removed gates
+are missing from the list and 284 names match no change. A ``make eco``
+writes this patch's list from the ECO report. Slack,
+routing, antennas, DRC, LVS and the rest of sign-off were not run on this
+layout.
