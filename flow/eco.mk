@@ -24,7 +24,7 @@ revb-lint: revb-rtl
 # Synthesis of revision B, as the base's
 REVB_SYNTH := $(REVB_BUILD)/synth
 REVB_NETLIST := $(REVB_SYNTH)/road_finder.v
-ECO_THREADS ?= 4
+ECO_THREADS ?= 5
 
 $(REVB_NETLIST): $(REVB_BUILD)/design.json constraints/func.sdc tools/synth.tcl tools/tools.mk
 	@mkdir -p $(REVB_SYNTH)
