@@ -34,7 +34,7 @@ databases of the same size.
      - +0.08
      - 0 violations
    * - Timing ECO stage
-     - +0.14 / 0
+     - +0.08 / 0
      - +0.08
      - 0 violations, 0 pins over a limit
 
@@ -63,7 +63,9 @@ are each routed again and kept only if they gain::
 
 A partial sign-off on this layout before the stage's last step
 (``--only slack,electrical,clocks``) read setup +0.051 ns at ss and hold
-+0.076 ns, with every clock item passing.
++0.076 ns, with every clock item passing. The whole sign-offs of the final
+layout (runs 6 and 7, ``runs/signoff_6.rst``) read setup +0.049 ns at ss
+and hold +0.076 ns at ff.
 
 Slew and load
 -------------
@@ -79,11 +81,13 @@ again on the global routes, with the SDC's limits and wire values fitted
 to the sign-off extraction (``flow/settings.tcl``).
 
 The partial sign-off above still read one pin 15 ps over 1.0 ns
-(``rebuffer1162/A``, 1.015 ns), on a net that the routed repair priced
-quickly. The timing ECO stage therefore ends with one more repair of every
-net within 10 % of a limit, on extracted wires, and routes only those nets
-again: 4 nets, 6 cells resized and 5 buffers added, 0 routing violations,
-slack unchanged (+0.14 / +0.08 ns).
+(``rebuffer1162/A``, 1.015 ns), on a 455 um net that the routed repair
+priced quickly at 0.89 ns. The timing ECO stage therefore ends with one
+more repair of every net within 20 % of a limit, on extracted wires, and
+routes only those nets again: 31 nets, 23 cells resized and 33 buffers
+added, 0 routing violations, flow slack +0.08 ns (from +0.14 ns). A first
+try at 10 % repaired 4 nets and missed that one. Sign-off then found no
+pin over a slew or load limit (electrical, 19 of 19 items).
 
 Clock tree
 ----------
