@@ -73,7 +73,8 @@ $(ECO_BUILD)/final.def: $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/base_chains.tsv flow
 	$(ECO_ENV) ECO_STEP=apply $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	    || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@cat $(ECO_BUILD)/reports/eco.rpt | grep -v '^  '
-	python3 scripts/eco_frozen_except.py --report $(ECO_BUILD)/reports/eco.rpt --config signoff/road_finder_revb.toml
+	python3 scripts/eco_frozen_except.py --report $(ECO_BUILD)/reports/eco.rpt --config signoff/road_finder_revb.toml \
+	    --base-def $(BASE)/final.def --eco-def $(ECO_BUILD)/final.def
 
 $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
 	$(KLAYOUT) -zz -r flow/merge_gds.py -rd def_file=$< -rd out_file=$@ \

@@ -127,9 +127,9 @@ except = [
   "u_csr_crossing._299_", "u_csr_crossing._298_",
   "rebuffer19062", "u_csr_crossing._302_",
   "u_csr_crossing._301_", "rebuffer5928",
-  "u_csr.status_level2_priority$_DFFE_PP0P_"
+  "u_csr.status_level2_priority$_DFFE_PP0P_", "rebuffer667"
 ]
-reason = "Gates that revision B's logic no longer uses are removed from the base, and the STATUS.level2_priority flop is a new sink of a clock leaf"
+reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells moved (one buffer, by one site, on layout run 12) are listed too"
 
 [[goal]]
 figure = "eco_cells"
