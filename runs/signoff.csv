@@ -1,19 +1,19 @@
 name,figure,value
-road_finder-base,bench_cycles,2037
+road_finder-base,bench_cycles,2075
 road_finder-base,bench_cycles_per_event,23.97
 road_finder-base,bench_fetches_per_event,9.25
-road_finder-base,bench_l2_queue_roads_max,224
+road_finder-base,bench_l2_queue_roads_max,222
 road_finder-base,bench_latency_cycles,51
-road_finder-base,cell_area_um2,1.0165e+06
-road_finder-base,core_area_um2,5.6874e+06
-road_finder-base,die_area_um2,5.78935e+06
-road_finder-base,excepted_endpoints,13418
+road_finder-base,cell_area_um2,877171
+road_finder-base,core_area_um2,5.49667e+06
+road_finder-base,die_area_um2,5.59689e+06
+road_finder-base,excepted_endpoints,13416
 road_finder-base,exceptions,16
-road_finder-base,hold_slack_ns,0.067476
+road_finder-base,hold_slack_ns,0.076419
 road_finder-base,max_delays_ns,10
 road_finder-base,period_ns,10
-road_finder-base,power_mw,247.13
-road_finder-base,setup_slack_ns,-0.641259
+road_finder-base,power_mw,242.117
+road_finder-base,setup_slack_ns,0.048873
 road_finder-base,synth_cells,57434
-road_finder-base,timed_endpoints,66755
-road_finder-base,wire_length_um,4.86706e+06
+road_finder-base,timed_endpoints,66754
+road_finder-base,wire_length_um,4.9424e+06
