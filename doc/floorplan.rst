@@ -200,25 +200,25 @@ carries about 2.5 horizontal tracks and nothing else crosses a column.
 
    * - Region
      - Rule
-     - Outline at 33 %
+     - Outline at 36 %
    * - West zone
      - plane logic of column A beyond its corridors
-     - 162.8 um
+     - 151.5 um
    * - Columns A, B, C
      - 683.1 um each
      -
    * - A-B channel
      - the same for column B, plus one halo
-     - 168.8 um
+     - 157.5 um
    * - Spine, between B and C
      - the rest of the width
-     - 308.1 um
+     - 284.7 um
    * - East strip
      - 30 um
      - 30.0 um
    * - Corridors, south to north
      - spare height shared 81 : 161 : 201 : 160 : 74
-     - 49.8, 101.0, 128.6, 101.0, 45.2 um
+     - 49.8, 87.2, 121.7, 87.2, 44.4 um
 
 Columns start on the site grid. Each macro is then moved to the nearest
 height at which its top edge lies 1.15 um above a multiple of 6.9 um,
@@ -228,6 +228,19 @@ most 3.45 um, which is why the corridors differ a little from the shares.
 Rows alternate R0 and MX from the south, so the binning corridors (south
 edge, middle, north edge) face the port-0 data pins and the search
 corridors face the port-1 data pins.
+
+In placement each plane's logic starts in a region beside its own macro
+(the zone at its port-0 end and the half corridors above and below it, up
+to the middle of its column), and the level-0 maps start in a strip down
+the middle of the spine, beside the seed lanes that read all of their bits.
+The regions guide only the first placement: held as fences through the
+placement for timing, they left the shared logic too little room (layout
+run 8). Before that placement, every net with 200 loads or more gets one
+buffer for each 300 um tile of its loads, so that only its trunk crosses a
+column. Settings in ``flow/settings.tcl`` can also hold the registers that
+capture SRAM read data in front of the read pins and the seed logic at the
+spine's south end, but both closed the corridor mouths at column C and are
+off (``runs/closure.rst``).
 
 Rows are cut 6 um around every macro, and the power straps stop at the same
 halo. The four corridors beside the middle one get soft placement

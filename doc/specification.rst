@@ -806,14 +806,14 @@ measured figures at the floorplan stage are:
      - 2475.3 x 1904.0 um (4.713 mm2)
    * - Die at 58% utilization
      - 2495.5 x 1925.8 um (4.806 mm2)
-   * - Die of the routed layout, at 33% utilization
-     - 2739.3 x 2113.4 um (5.789 mm2)
+   * - Die of the routed layout, at 36% utilization
+     - 2693.3 x 2078.1 um (5.597 mm2)
 
 The 58% outline is the one that the specification's rule gives. No
 placement of it routed, because the SRAMs block met1 to met4 and the five
 corridors carry too few horizontal tracks for the nets that cross each
-column, so the layout uses the smallest outline that routed, at 33%. The
-floorplan document gives the runs and their figures.
+column, so the layout uses the smallest outline that routed in a directed
+search, at 36%. The floorplan document gives the runs and their figures.
 
 .. list-table::
    :header-rows: 1
