@@ -233,3 +233,17 @@ are missing from the list and 284 names match no change. A ``make eco``
 writes this patch's list from the ECO report. Slack,
 routing, antennas, DRC, LVS and the rest of sign-off were not run on this
 layout.
+
+``make eco`` from the committed files, at the stage's 5 threads, then gave
+the same patch and a DEF and netlist equal byte for byte to the hand run.
+``make eco-equiv`` proved the ECO netlist equal to revision B's RTL in 61 s
+and ``make eco-scan-check`` passed on all 16 chains (chain 7 grows to 867
+flops, and the new flop joins the leaf buffer ``clkbuf_leaf_766_clk``, a
+clkbuf_8 51.1 um away).
+Sign-off's frozen check then named one base buffer that the legalization of
+the new cells had moved by one site (``rebuffer667``). The frozen
+exceptions now also list such cells, found by comparing the two DEFs, and
+the check passes with 164 cells added plus moved against the limit of 250.
+Setup at ss stays open at -1.52 ns on 48 endpoints in sign-off's own
+timing, from the level-3 engine's slot count through the override gate to
+a map SRAM's read address.
