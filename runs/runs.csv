@@ -32,3 +32,4 @@ layout_12,detailed route,0.14,0,0.08,"26 gcell edges short at global route",0,
 signoff_6,sign-off,0.049,0,0.076,,1,877171
 signoff_7,sign-off,0.049,0,0.076,,0,877171
 eco_revb_layout_12,ECO,-1.52,-27.54,,,0,
+signoff_revb_1,sign-off,-1.518,-27.54,0.076,,0,878370
