@@ -147,12 +147,30 @@ early: $(EARLY_INPUT) $(SRAM_LEF)
 # sign-off needs about 30 GB, so they run one after the other.
 REVB_CONFIG := signoff/road_finder_revb.toml
 
+# Every part runs even where one before it failed, and each part's result is
+# printed at the end; the target fails if any part failed. Revision B's parts
+# need its ECO, so they fail where that failed.
+SIGNOFF_LOG := build/signoff_parts.txt
+
 signoff: $(SYNTH_NETLIST) $(SIGNOFF_INPUTS) $(SRAM_LEF)
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff_full
-	$(MAKE) --no-print-directory xcheck scan-check equiv-final check-floorplan check-route clock-report
-	$(MAKE) --no-print-directory eco
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(REVB_CONFIG) --out build/signoff_revb
-	$(MAKE) --no-print-directory eco-equiv eco-scan-check
+	@rm -f $(SIGNOFF_LOG); start=$$(date +%s); \
+	part() { name=$$1; shift; t0=$$(date +%s); \
+	    if "$$@"; then result=pass; else result=FAIL; fi; \
+	    echo "$$name: $$result, $$(( $$(date +%s) - t0 )) s" >> $(SIGNOFF_LOG); }; \
+	part "base sign-off" sh -c '$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(CONFIG) --out build/signoff_full \
+	    > build/signoff_full.log 2>&1; rc=$$?; tail -60 build/signoff_full.log; exit $$rc'; \
+	for check in xcheck scan-check equiv-final check-floorplan check-route clock-report; do \
+	    part "base $$check" $(MAKE) --no-print-directory $$check; \
+	done; \
+	part "revision B ECO" $(MAKE) --no-print-directory eco; \
+	part "revision B sign-off" sh -c '$(SIGNOFF) run -j $(SIGNOFF_JOBS) $(REVB_CONFIG) --out build/signoff_revb \
+	    > build/signoff_revb.log 2>&1; rc=$$?; tail -60 build/signoff_revb.log; exit $$rc'; \
+	for check in eco-equiv eco-scan-check; do \
+	    part "revision B $$check" $(MAKE) --no-print-directory $$check; \
+	done; \
+	echo "== make signoff, $$(( $$(date +%s) - start )) s"; cat $(SIGNOFF_LOG); \
+	grep -E 'SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' build/signoff_full.log build/signoff_revb.log; \
+	! grep -q FAIL $(SIGNOFF_LOG)
 
 # Continuous integration
 CI_STEPS = ci-bench ci-xcheck ci-synth $(CI_FLOW_STEPS) ci-layout ci-equiv ci-scan ci-early

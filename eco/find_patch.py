@@ -590,10 +590,183 @@ def targeted(patch, changed, mismatch, target, current, base_ends, ignored, copi
         applied += 1
         print(f'targeted {applied}: {len(pins)} pins of {source} onto {new_net} '
               f'({operation}), {gain} patterns mended, {sum(mismatch.values())} left', file=log)
+    prune_literals(patch, made, override_net, ov, log)
     reorder(patch)
     patch.index_nets()
     print(f'targeted: {len(patch.new_cells)} gates, {len(patch.rewires)} pins rewired, '
           f'{sum(1 for k in mismatch if mismatch[k])} endpoints left', file=log)
+
+
+# The override is an AND of terms, and the gated nets often carry one of them
+# (X | override, where a term is !X, equals X | the other terms). The level-3
+# request is such a term and arrives last, so a gate that takes the terms
+# without it keeps the request's path one gate long. Terms are found by
+# flattening the override's gates, each gate's truth table read from its
+# Liberty function; a term is dropped from a gated net only where the gated
+# value stays the same in every simulated pattern, and the equivalence check
+# of the result is the proof.
+ANDS = {
+    # (positive literals, negative literals): master and its pins in order
+    (2, 0): ('and2_1', ['A', 'B'], []), (1, 1): ('and2b_1', ['B'], ['A_N']), (0, 2): ('nor2_1', [], ['A', 'B']),
+    (3, 0): ('and3_1', ['A', 'B', 'C'], []), (2, 1): ('and3b_1', ['B', 'C'], ['A_N']),
+    (1, 2): ('nor3b_1', ['C_N'], ['A', 'B']), (0, 3): ('nor3_1', [], ['A', 'B', 'C']),
+    (4, 0): ('and4_1', ['A', 'B', 'C', 'D'], []), (3, 1): ('and4b_1', ['B', 'C', 'D'], ['A_N']),
+    (2, 2): ('and4bb_1', ['C', 'D'], ['A_N', 'B_N']), (1, 3): ('nor4b_1', ['D_N'], ['A', 'B', 'C']),
+    (0, 4): ('nor4_1', [], ['A', 'B', 'C', 'D']),
+}
+
+
+def cube_of(function, inputs, polarity):
+    """Inputs and values whose AND gives the output (polarity 1) or its
+    inverse (polarity 0), or None where the output is no such AND."""
+    count = len(inputs)
+    if count == 0 or count > 5:
+        return None
+    pins = {}
+    for index, pin in enumerate(inputs):
+        word = 0
+        for row in range(1 << count):
+            if row >> index & 1:
+                word |= 1 << row
+        pins[pin] = np.array([word], dtype=np.uint64)
+    table = int(np.asarray(function(pins)).reshape(-1)[0]) & ((1 << (1 << count)) - 1)
+    if not polarity:
+        table = ~table & ((1 << (1 << count)) - 1)
+    rows = [row for row in range(1 << count) if table >> row & 1]
+    if not rows:
+        return None
+    fixed = {}
+    for index, pin in enumerate(inputs):
+        values = {row >> index & 1 for row in rows}
+        if len(values) == 1:
+            fixed[pin] = values.pop()
+    if len(rows) != 1 << (count - len(fixed)):
+        return None
+    return fixed
+
+
+def override_terms(patch, net, polarity, depth, output_of):
+    """Literals (net, value) whose AND equals net == polarity."""
+    if depth == 0 or constant(net) is not None:
+        return [(net, polarity)]
+    if net in output_of:
+        cell = output_of[net]
+        master = patch.library[cell['master']]
+        output_pin = cell['output']
+        inputs = [pin for pin in master.inputs if pin in cell['pins']]
+        nets = {pin: cell['pins'][pin] for pin in inputs}
+    else:
+        driver = patch.base.driver.get(net)
+        if driver is None or driver[0] == '':
+            return [(net, polarity)]
+        instance = patch.base.instances[driver[0]]
+        master = instance.cell
+        if master.sequential or master.buses:
+            return [(net, polarity)]
+        output_pin = driver[1]
+        inputs = [pin for pin in master.inputs if patch.pin_net(driver[0], pin) is not None]
+        nets = {pin: patch.pin_net(driver[0], pin) for pin in inputs}
+    if len(inputs) != len(master.inputs):
+        return [(net, polarity)]
+    fixed = cube_of(patch.function(master, output_pin), inputs, polarity)
+    if fixed is None:
+        return [(net, polarity)]
+    terms = []
+    for pin in inputs:
+        if pin in fixed:
+            terms.extend(override_terms(patch, nets[pin], fixed[pin], depth - 1, output_of))
+    return terms
+
+
+def prune_literals(patch, made, override_net, ov, log):
+    output_of = {cell['pins'][cell['output']]: cell for cell in patch.new_cells}
+    terms = list(dict.fromkeys(override_terms(patch, override_net, 1, 6, output_of)))
+
+    def term_value(term):
+        net, value = term
+        bits = patch.base_value(net)
+        return bits if value else ~bits
+
+    def and_of(chosen):
+        result = np.full(netlist_module.WORDS, netlist_module.ONES, dtype=np.uint64)
+        for term in chosen:
+            result = result & term_value(term)
+        return result
+
+    if not np.array_equal(and_of(terms), ov):
+        print(f"targeted: the override's {len(terms)} terms do not give it; no term is dropped", file=log)
+        return
+    print(f'targeted: override = AND of {len(terms)} terms: '
+          + ', '.join(("" if value else "!") + net for net, value in terms), file=log)
+    def existing(value):
+        if signature(value) in patch.by_signature:
+            return patch.by_signature[signature(value)]
+        if signature(~value) in patch.by_signature:
+            return patch.add_cell('sky130_fd_sc_hd__inv_1', {'A': patch.by_signature[signature(~value)]}, 'Y', value)
+        return None
+
+    # AND of terms as a net: an existing net of that value, or the latest
+    # term (by topological rank) into a two-input gate on its fastest pin, a
+    # NOR where the term is inverted, behind a wide AND of the others
+    def build_and(chosen):
+        value = and_of(chosen)
+        net = existing(value)
+        if net is not None:
+            return net
+        chosen = sorted(chosen, key=lambda t: (patch.rank_of(t[0]), t[0]))
+        (late, polarity), rest = chosen[-1], chosen[:-1]
+        rest_value = and_of(rest)
+        if polarity:
+            return patch.add_cell('sky130_fd_sc_hd__and2_1', {'A': build_wide(rest), 'B': late}, 'X', value)
+        inverse = existing(~rest_value)
+        if inverse is None:
+            inverse = patch.add_cell('sky130_fd_sc_hd__inv_1', {'A': build_wide(rest)}, 'Y', ~rest_value)
+        return patch.add_cell('sky130_fd_sc_hd__nor2_1', {'A': late, 'B': inverse}, 'Y', value)
+
+    # AND of terms as one gate of up to four inputs, or a tree of them
+    def build_wide(chosen):
+        value = and_of(chosen)
+        net = existing(value)
+        if net is not None:
+            return net
+        chosen = sorted(chosen, key=lambda t: (patch.rank_of(t[0]), t[0]))
+        if len(chosen) > 4:
+            chosen = [(build_wide(chosen[:-3]), 1)] + chosen[-3:]
+        positive = [net for net, v in chosen if v]
+        negative = [net for net, v in chosen if not v]
+        master, positive_pins, negative_pins = ANDS[(len(positive), len(negative))]
+        inputs = dict(zip(positive_pins, positive))
+        inputs.update(zip(negative_pins, negative))
+        output = 'Y' if master.startswith('nor') else 'X'
+        return patch.add_cell('sky130_fd_sc_hd__' + master, inputs, output, value)
+
+    built = {}
+    for (source, operation), new_net in sorted(made.items()):
+        cell = next(c for c in patch.new_cells if c['pins'][c['output']] == new_net)
+        value = patch.base_value(source)
+        wanted = value & ~ov if operation == 'and' else value | ov
+        kept = list(terms)
+        # latest terms first, by topological rank
+        for term in sorted(terms, key=lambda t: (-patch.rank_of(t[0]), t[0])):
+            trial = [t for t in kept if t != term]
+            if not trial:
+                continue
+            gate = and_of(trial)
+            result = value & ~gate if operation == 'and' else value | gate
+            if np.array_equal(result, wanted):
+                kept = trial
+        if len(kept) == len(terms):
+            continue
+        key = tuple(sorted(kept))
+        if key not in built:
+            built[key] = build_and(kept)
+        gate_net = built[key]
+        for pin, net in list(cell['pins'].items()):
+            if net == override_net:
+                cell['pins'][pin] = gate_net
+        dropped = [t for t in terms if t not in kept]
+        print(f'targeted: {new_net} ({operation} of {source}) takes {len(kept)} of the override terms, '
+              f'without ' + ', '.join(("" if v else "!") + n for n, v in dropped), file=log)
 
 
 # Topological order of the patched gates. Pins moved onto the override's gates
@@ -663,6 +836,7 @@ def search(library, base, revised, rounds, log, copied):
         return None
 
     patch = Patch(base, revised, base_sim, revised_sim, log)
+    patch.library = library
 
     # New registers take their revised names, and their outputs keep their
     # random values, so that logic reading them matches in both netlists.

@@ -69,7 +69,8 @@ $(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/base.v $(REVB_NETLIST) eco/find_patch.py ec
 	mv $@.new $@
 	@grep -E '^(changed|check|patch)' $(ECO_BUILD)/reports/find_patch.log
 
-$(ECO_BUILD)/final.def: $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/base_chains.tsv flow/eco.tcl $(FLOW_SCRIPTS) flow/scan.tcl $(ECO_VIEWS)
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/patch.tcl $(ECO_BUILD)/base_chains.tsv flow/eco.tcl $(FLOW_SCRIPTS) flow/scan.tcl \
+    tools/hooks/eco_sizing.tcl $(ECO_VIEWS)
 	$(ECO_ENV) ECO_STEP=apply $(PNR_RUN) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	    || (tail -30 $(ECO_BUILD)/logs/eco.log; exit 1)
 	@cat $(ECO_BUILD)/reports/eco.rpt | grep -v '^  '

@@ -2,8 +2,12 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] .. tools hooks eco_sizing.tcl]
 
 set base_dir $::env(BASE)
+# Setup slack that the ECO's repair aims for, beyond the flow's margin: the
+# router's extraction read 0.1 ns better than sign-off's on this layout
+set eco_setup_margin [expr {$setup_margin + 0.1}]
 set_thread_count $::env(ECO_THREADS)
 
 read_corners
@@ -34,9 +38,12 @@ proc note {text} {
 
 # Places of the cells and names of the nets before the change
 set start_places [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [$inst getLocation]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
+set resized [dict create]
 set start_nets [dict create]
 foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
@@ -128,38 +135,55 @@ note "logic: [llength $added] cells added, [llength $removed_names] removed, [ll
 save_stage eco_1_logic
 
 # Placement
-# Each new cell starts at the centre of the cells that it connects to, and
-# cells that connect only to new cells follow in later passes. Every other
-# cell is locked, so that detailed placement moves the new ones alone.
+# Each new cell goes to the mean of one point a net: the driver of each input
+# net and the centre of the loads of its output net, so that a wide net does
+# not outweigh the others and a gate sits between where its signals come from
+# and where they go. Cells that connect only to new cells are placed in later
+# passes, and every pass after the first moves all new cells again by the
+# places of the others. Every other cell is locked, so that detailed
+# placement moves the new ones alone.
 proc centre_of {inst} {
-  set x 0
-  set y 0
+  set x 0.0
+  set y 0.0
   set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
       continue
     }
+    set output [$iterm isOutputSignal]
+    set net_x 0.0
+    set net_y 0.0
+    set points 0
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || ![$other_inst isPlaced]} {
         continue
       }
+      # loads of an output net, the driver of an input net
+      if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} {
+        continue
+      }
       lassign [$other_inst getLocation] other_x other_y
-      incr x $other_x
-      incr y $other_y
+      set net_x [expr {$net_x + $other_x}]
+      set net_y [expr {$net_y + $other_y}]
+      incr points
+    }
+    if {$points > 0} {
+      set x [expr {$x + $net_x / $points}]
+      set y [expr {$y + $net_y / $points}]
       incr count
     }
   }
   if {$count == 0} {
     return {}
   }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+  return [list [expr {round($x / $count)}] [expr {round($y / $count)}]]
 }
 
-foreach pass {1 2 3 4} {
+foreach pass {1 2 3 4 5 6 7 8} {
   foreach inst $added {
-    if {[$inst isPlaced]} {
+    if {$pass <= 4 && [$inst isPlaced]} {
       continue
     }
     set centre [centre_of $inst]
@@ -179,7 +203,8 @@ foreach inst $added {
 proc legalize_new_cells {} {
   set locked {}
   foreach inst [$::block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_places [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::start_places [$inst getName]]
+        && ![dict exists $::resized [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -329,13 +354,78 @@ set_dont_use [concat $dont_use sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv
 estimate_parasitics -placement
 repair_design -slew_margin $limit_margin -cap_margin $limit_margin
 
-# Setup is repaired by sizes and pin swaps alone. Buffering took the new
-# cells past the 250 that the ECO may add (75 buffers for 0.7 ns).
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
+# Setup of the new logic: sizes, pin swaps and rebuilt cones of the new
+# cells, without buffering of the nets, which took the new cells past the
+# 250 that the ECO may add (75 buffers for 0.7 ns) in an earlier trial.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_gate_cloning -skip_last_gasp
+
+# The new gates lengthen paths that the base had closed with little to
+# spare, and sizes of the new cells alone do not win that back. The base's
+# logic cells on the paths that still miss are then sized too, in rounds, as
+# other paths come up: registers, SRAMs, the clock tree and every untouched
+# net stay held, so nothing is buffered or moved there. A resized cell keeps
+# its place unless it overlaps a neighbour, and the nets on its pins are
+# rerouted.
+proc sizable {inst {new_cells 0}} {
+  if {!$new_cells && ![dict exists $::start_places [$inst getName]]} {
+    return 0
+  }
+  if {![$inst isDoNotTouch]} {
+    return 0
+  }
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential]
+      || [regexp {__(clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp|conb|tap|decap|fill)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set freed 0
+foreach round {1 2 3} {
+  set ends [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 5 \
+    -slack_max $eco_setup_margin]
+  set count 0
+  foreach end $ends {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[sizable $inst]} {
+        $inst setDoNotTouch 0
+        incr count
+      }
+    }
+  }
+  note "setup: round $round, [llength $ends] paths under [format %.2f $eco_setup_margin] ns, $count more cells of the base may be sized"
+  if {$count == 0} {
+    break
+  }
+  incr freed $count
+  size_for_setup $eco_setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 foreach object $held {
   $object setDoNotTouch 0
 }
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    dict set resized $name [dict get $start_masters $name]
+    foreach iterm [$inst getITerms] {
+      touch_net [$iterm getNet]
+    }
+  }
+}
+note "setup: [dict size $resized] cells of the base resized"
 legalize_new_cells
 
 # Chain lengths of the base, and the one that grew
@@ -384,6 +474,84 @@ save_stage eco_3_groute
 detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 save_stage eco_4_route
 
+# Setup on the routed ECO: the wires as extracted at ss, the same sizing of
+# the cells on the paths that miss (new cells too, now), and the nets on
+# their pins routed again. Placement estimates read long wires up to 0.5 ns
+# short here.
+foreach round {1 2} {
+  extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
+  set worst [sta::worst_slack -max]
+  note "routed setup: round $round, worst slack [format %.3f $worst] ns at ss"
+  if {$worst >= $eco_setup_margin} {
+    break
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  set before [dict create]
+  set count 0
+  foreach end [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 5 \
+      -slack_max $eco_setup_margin] {
+    foreach pin [[$end path] pins] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $before [$inst getName]]} {
+        continue
+      }
+      set name [$inst getName]
+      if {[sizable $inst 1]} {
+        $inst setDoNotTouch 0
+        dict set before $name [[$inst getMaster] getName]
+        incr count
+      }
+    }
+  }
+  note "routed setup: round $round, $count cells on the paths that miss may be sized"
+  global_route -start_incremental
+  size_for_setup $eco_setup_margin
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set changed 0
+  foreach name [dict keys $before] {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne [dict get $before $name]} {
+      incr changed
+      if {[dict exists $start_places $name]} {
+        dict set resized $name [dict get $start_masters $name]
+      }
+      foreach iterm [$inst getITerms] {
+        touch_net [$iterm getNet]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  note "routed setup: round $round, $changed cells resized"
+  legalize_new_cells
+  global_route -end_incremental
+  if {$changed == 0} {
+    break
+  }
+  detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+}
+save_stage eco_5_timing
+
 # Fill and hand-off files
 filler_placement $fill_cells
 global_connect
@@ -404,7 +572,7 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-note "cells: [llength $added] added, [llength $removed_names] removed, $moved moved"
+note "cells: [llength $added] added, [llength $removed_names] removed, $moved moved, [dict size $resized] resized"
 note "added:"
 foreach inst $added {
   lassign [$inst getLocation] x y
@@ -413,6 +581,10 @@ foreach inst $added {
 note "removed:"
 foreach item $removed_names {
   note "  $item"
+}
+note "resized:"
+foreach name [lsort [dict keys $resized]] {
+  note [format "  %-40s %-28s %s" $name [dict get $resized $name] [[[$block findInst $name] getMaster] getName]]
 }
 close $report
 
