@@ -247,3 +247,123 @@ the check passes with 164 cells added plus moved against the limit of 250.
 Setup at ss stays open at -1.52 ns on 48 endpoints in sign-off's own
 timing, from the level-3 engine's slot count through the override gate to
 a map SRAM's read address.
+
+Setup closure of the ECO
+------------------------
+
+The miss of -1.52 ns had two causes, read from sign-off's worst paths on
+the layout above. The targeted step gated the level-3 request's net
+``net18563`` as ``net18563 | override``, and the override is an AND whose
+terms include that same request and the level-2 count compare (``road_count
+> 384``). Four new gates (``nand2``, ``or2``, ``inv``, ``or2``) stood on paths
+that the base had closed with about 0.05 ns to spare. And each new gate
+stood at the centre of every pin that it touched, so that the wires between
+them ran about 400 um further than a straight path, with 1.5 ns between the
+level-3 slot count and the base's ``or2`` into the map port muxes.
+
+``make eco`` (commit 0b5123d) now does four things more:
+
+1. The override is flattened into the terms of its AND, each gate's truth
+   table read from its Liberty function: seven terms, ``!_0420_, net18562,
+   !_0522_, _4078_, _2694_, _2695_, !eco_net_8``, where ``net18562`` is the
+   level-3 request (the inverse of ``net18563``) and ``eco_net_8`` the count
+   compare. For each gated net a term is dropped where the gated value stays
+   the same in every simulated pattern: ``X | (!X & Y)`` equals ``X | Y``.
+   The level-3 request's term leaves all eight gated nets, and ``!_0420_``
+   leaves seven of them. The equivalence check of the result is the proof.
+2. The latest term by topological rank (the count compare) enters a
+   two-input NOR behind an AND of the others, in place of the inverted input
+   of an ``and4b``, which took 1.02 ns at ss.
+3. Each new cell is placed at the mean of one point a net: the driver of
+   each input net and the centre of the loads of its output net, in eight
+   passes, so that a gate sits between where its signals come from and where
+   they go. Legalization still moved 22 cells over 12 rows (at most 259 um),
+   where no site near the mean was free.
+4. The base's logic cells on the paths that still miss are sized too, with
+   registers, SRAMs, the clock tree and every untouched net held, so nothing
+   of the base is buffered or rewired: three rounds on placement estimates
+   (101 cells), then two rounds on the routed ECO with the wires extracted
+   at ss (21 cells), each followed by the routing of the resized cells'
+   nets. A resized cell that no longer fits in place is moved by
+   legalization, and counts as moved.
+
+.. code-block:: text
+
+   patch: 68 gates, 1 registers, 44 pins rewired, 50 gates removed
+   logic: 69 cells added, 50 removed, 37 pins rewired
+   clock: u_csr.status_level2_priority$_DFFE_PP0P_ on leaf buffer clkbuf_leaf_720_clk
+     (sky130_fd_sc_hd__clkbuf_8), net clknet_leaf_720_clk, 54.7 um away, 4 to 5 sinks
+   scan: chain 14 grows to 867 flops
+   setup: 101 cells of the base resized
+   routing: 458 nets with changed pins rerouted
+   routed setup: round 1, worst slack -0.526 ns at ss
+   routed setup: round 1, 19 cells resized
+   routed setup: round 2, worst slack 0.062 ns at ss
+   routed setup: round 2, 2 cells resized
+   cells: 129 added, 50 removed, 58 moved, 114 resized
+
+The trials that led there, each ``flow/eco.tcl`` on layout run 12 in a
+folder of its own, with setup at ss in the router's extraction:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - ECO
+     - Setup at ss
+     - Added
+     - Moved
+   * - ``make eco`` at commit 5c015f6 (above)
+     - -1.63 ns
+     - 167
+     - 1
+   * - terms dropped (1)
+     - -1.12 ns
+     - 167
+     - 1
+   * - and base cells sized at placement (4), all cells free
+     - not routed: 4,267 cells resized
+     -
+     -
+   * - and base cells sized at placement (4), cells on missing paths only
+     - -0.55 ns
+     - 173
+     - 56
+   * - and the routed rounds
+     - -0.24 ns
+     - 173
+     - 59
+   * - and placement between drivers and loads (3)
+     - -0.17 ns
+     - 128
+     - 66
+   * - and the NOR for the latest term (2): ``make eco`` at 0b5123d
+     - +0.10 ns
+     - 129
+     - 58
+
+``make eco`` gave a DEF equal byte for byte to the last trial's.
+``make eco-equiv`` proved the ECO netlist equal to revision B's RTL in 35 s
+(``equivalence: pass``), and ``make eco-scan-check`` passed on all 16
+chains (``SCAN SHIFT PASS``). Detailed routing ended with 0 violations, and
+hold at ff read +0.08 ns.
+
+Sign-off then ran on ``build/eco`` as ``--only slack,frozen,routing``
+(``build/signoff_revb_check``, SIGNOFF PARTIAL, all three checks passed):
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 296 s
+           note: placement: frozen.except allows 108 changes
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  slack        45 of 45 items passed, 623 s
+   PASS  routing      6 of 6 items passed, 1302 s
+   figures: wire_length_um=4.9724e+06 period_ns=10 setup_slack_ns=0.040245 hold_slack_ns=0.07642
+   cells_added 122, cells_removed 50, cells_resized 113, cells_moved 58, nets_rerouted 1896, router_violations 0
+
+Setup at ss is +0.040 ns in sign-off's own timing (the router's extraction
+read +0.10), hold at ff +0.076 ns, shift setup +1.20 ns and hold +0.113 ns.
+Sign-off counts 122 cells added and 58 moved, 180 against the goal of 250
+(the stage's own count of added cells, 129, also takes in seven cells that
+sign-off does not count as added). The whole sign-off of this layout is in
+``runs/make_signoff.rst``.
