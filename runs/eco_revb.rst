@@ -364,6 +364,6 @@ Sign-off then ran on ``build/eco`` as ``--only slack,frozen,routing``
 Setup at ss is +0.040 ns in sign-off's own timing (the router's extraction
 read +0.10), hold at ff +0.076 ns, shift setup +1.20 ns and hold +0.113 ns.
 Sign-off counts 122 cells added and 58 moved, 180 against the goal of 250
-(the stage's own count of added cells, 129, also takes in seven cells that
-sign-off does not count as added). The whole sign-off of this layout is in
+(the stage's own count of added cells, 129, also takes in the seven
+antenna diodes that the router placed, which sign-off does not count). The whole sign-off of this layout is in
 ``runs/make_signoff.rst``.
