@@ -610,6 +610,11 @@ module road_finder_tb;
     feeding = 1'b0;
     core_reset_assert();
     @(negedge clk);
+    idle_bench();
+  endtask
+
+  function automatic void idle_bench();
+    feeding = 1'b0;
     hit_valid = '0;
     for (int p = 0; p < 8; p++) begin
       ready_seen[p] = 1'b0;
@@ -629,7 +634,7 @@ module road_finder_tb;
     ready_percent = 100;
     ready_hold_low = 1'b0;
     model.continue_tag = -1;
-  endtask
+  endfunction
 
   function automatic void add_sacrificial_event();
     for (int p = 0; p < 8; p++)
@@ -1259,6 +1264,85 @@ module road_finder_tb;
     wait_drain(got_start, model.words.size());
     compare_words("after core reset", got_start, got_words.size() - got_start, model.words, 1'b0);
     check_model_counters("after core reset");
+
+    reset_during_queue_reads();
+  endtask
+
+  // Two hits in every level-0 tile, one level-1 tile apart in x. Every seed then keeps
+  // two level-1 children with all eight planes, and one child at levels 2 and 3.
+  function automatic void add_dense_event(bit [2:0] tag);
+    for (int p = 0; p < 8; p++) begin
+      for (int tile = 0; tile < 64; tile++) begin
+        stream[p].push_back({1'b0, tag, 6'(8 * (tile >> 3) + 2), 6'(8 * (tile & 7) + 1)});
+        stream[p].push_back({1'b0, tag, 6'(8 * (tile >> 3) + 2), 6'(8 * (tile & 7) + 5)});
+      end
+      stream[p].push_back({1'b1, tag, 12'($urandom())});
+    end
+  endfunction
+
+  // Core resets while the level-1 queue reads its SRAM. Every seed of the dense event has
+  // two level-1 children, so the level-1 engine pops every other cycle at most while the
+  // serializer pushes a seed a cycle, and the queue backs up. The resets fall at four
+  // consecutive cycles of that search, in func mode and then in test mode as pulses
+  // between two clock edges, which a flop that misses its reset would survive. The
+  // latency case then runs complete and must match its expected words and counters.
+  localparam int QUEUE_RESET_OFFSETS = 4;
+  localparam int QUEUE_RESET_DELAY = 40;
+
+  task automatic reset_during_queue_reads();
+    int dense_first[8];
+    int dense_end[8];
+    int got_dense;
+    bit pulse;
+    watchdog_cycles = cycle + 80000;
+    restart();
+    core_reset_release();
+
+    for (int attempt = 0; attempt <= 2 * QUEUE_RESET_OFFSETS; attempt++) begin
+      // checked event
+      idle_bench();
+      load_case("latency");
+      run_model_all(THRESHOLDS_RESET, BIN_ENABLE_RESET);
+      compare_model_with_case();
+      feeding = 1'b1;
+      finish_case($sformatf("latency after queue reset %0d", attempt));
+      if (attempt == 2 * QUEUE_RESET_OFFSETS)
+        break;
+
+      // dense event, cut by the reset a few cycles into its search
+      pulse = attempt >= QUEUE_RESET_OFFSETS;
+      test_mode = pulse;
+      for (int p = 0; p < 8; p++)
+        dense_first[p] = stream[p].size();
+      add_dense_event(3'd1);
+      for (int p = 0; p < 8; p++)
+        dense_end[p] = stream[p].size();
+      got_dense = got_words.size();
+      while (!all_accepted())
+        @(posedge clk);
+      repeat (QUEUE_RESET_DELAY + attempt % QUEUE_RESET_OFFSETS)
+        @(posedge clk);
+      if (pulse) begin
+        core_reset_pulse();
+      end
+      else begin
+        core_reset_assert();
+        repeat (3)
+          @(posedge clk);
+        core_reset_release();
+      end
+      // The second falling edge also collects a word that the fitter took at the edge
+      // before the pulse.
+      repeat (2)
+        @(negedge clk);
+
+      model.continue_tag = 1;
+      run_model(dense_first, dense_end, THRESHOLDS_RESET, BIN_ENABLE_RESET);
+      model.continue_tag = -1;
+      compare_words($sformatf("dense event before queue reset %0d", attempt), got_dense,
+                    got_words.size() - got_dense, model.words, 1'b1);
+    end
+    test_mode = 1'b0;
   endtask
 
   // AXI reset in the middle of a read and of a write while the search runs on
