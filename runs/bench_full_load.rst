@@ -187,7 +187,7 @@ changed lines (``level2_priority`` inverted in the level-3 grant), caught
 by ``latency``. The table in the revision-B section covers the rest of
 them.
 
-The three survivors:
+The three survivors at that run:
 
 * ``map_read_slice.sv:41``, ``read_q`` of plane 2 stuck at 1, and
   ``road_search.sv:241``, ``level2_read`` of plane 2 stuck at 1. Both
@@ -201,6 +201,50 @@ The three survivors:
   runs cut light traffic, where the queue runs on its bypass. A core reset
   while the level-1 queue is read from its SRAM, as in the heavy case while
   the fitter takes words again, followed by a checked event, would catch it.
+
+Core resets during level-1 queue reads
+--------------------------------------
+
+The ``reset_core`` run now ends with that test (commit 75e97d3). A dense
+event (two hits in every level-0 tile of every plane, one level-1 tile
+apart) gives every seed two level-1 children, so the level-1 engine pops
+at most every other cycle while the serializer pushes a seed a cycle, and
+the level-1 queue backs up into its SRAM. Core resets fall 40 to 43 cycles
+after the event is taken, four in func mode (three cycles long) and four in
+test mode as pulses between two clock edges; each is followed by the
+``latency`` case, whose words and counters must match the model. The words
+of the cut event that come out before the reset must match the model's
+first words. The run grows from 1,735 to 7,689 cycles.
+
+``signoff run signoff/road_finder.toml --only lock,design,bench,coverage,mutants -j 3``
+on a clone of 75e97d3 whose ``design.json`` leaves out ``full_load`` (not
+committed; the pending rows then fail as unused, which is expected):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - bench
+     - 15 of 15 runs pass (1,123 s at 3 jobs)
+   * - coverage
+     - lines 98.88 % (709 of 717), branches 98.97 % (289 of 292)
+   * - mutants, all
+     - 28 of 30 caught; ``read_pending`` of the level-1 queue never reset
+       is caught by ``reset_core``
+   * - mutants, control
+     - 20 of 20 caught
+
+Revision B's configuration, run the same way on the patched copy of the
+RTL (``make revb-rtl``, full-load run left out), gives the same: bench 15
+of 15 (1,194 s), lines 98.90 % (717 of 725), branches 98.99 % (293 of
+296), mutants 28 of 30 with the same ``read_pending`` mutant caught by
+``reset_core``, and control 20 of 20.
+
+The two plane-2 survivors above remain in both revisions. The new test was not run in
+gate-level simulation by this record; the whole sign-off of a later commit
+runs it there.
 
 Not checked
 -----------
