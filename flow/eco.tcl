@@ -8,6 +8,8 @@ set base_dir $::env(BASE)
 # Setup slack that the ECO's repair aims for, beyond the flow's margin: the
 # router's extraction read 0.1 ns better than sign-off's on this layout
 set eco_setup_margin [expr {$setup_margin + 0.1}]
+# Slew and load margin of the ECO's nets, in percent of the SDC's limits
+set eco_limit_margin 10
 set_thread_count $::env(ECO_THREADS)
 
 read_corners
@@ -474,6 +476,96 @@ save_stage eco_3_groute
 detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 save_stage eco_4_route
 
+# Slew and load limits on the routed ECO. A new load at the end of a long
+# wire can take a base net over the SDC's slew limit (sign-off read 1.004 ns
+# against 1.0 on one such net). Only the nets that the ECO changed, and the
+# logic cells that drive them, are left free: where a limit is within the
+# margin, the driver gets a larger size or the net a buffer, and the nets
+# on every changed cell are routed again. Everything else stays held.
+proc repair_limits {label} {
+  extract_parasitics -for_timing -ext_model_file $::extraction_rules(ss)
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+  set free_nets {}
+  foreach net [$::block getNets] {
+    if {![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+      if {[dict exists $::touched [$net getName]] && ![$net isSpecial]
+          && [$net getSigType] ne "CLOCK"} {
+        lappend free_nets $net
+      }
+    }
+  }
+  set before [dict create]
+  foreach net $free_nets {
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set inst [$iterm getInst]
+        if {![dict exists $before [$inst getName]] && [sizable $inst 1]} {
+          $inst setDoNotTouch 0
+          dict set before [$inst getName] [[$inst getMaster] getName]
+        }
+      }
+    }
+  }
+  set names_before [dict create]
+  foreach inst [$::block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
+  note "$label: [llength $free_nets] changed nets and [dict size $before] drivers free, margin $::eco_limit_margin %"
+  global_route -start_incremental
+  repair_design -slew_margin $::eco_limit_margin -cap_margin $::eco_limit_margin
+  foreach object $held {
+    $object setDoNotTouch 0
+  }
+  set changed {}
+  foreach name [dict keys $before] {
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] getName] ne [dict get $before $name]} {
+      lappend changed $inst
+      if {[dict exists $::start_places $name]} {
+        dict set ::resized $name [dict get $::start_masters $name]
+      }
+    }
+  }
+  set buffers 0
+  foreach inst [$::block getInsts] {
+    if {![dict exists $names_before [$inst getName]]} {
+      lappend changed $inst
+      incr buffers
+    }
+  }
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      touch_net $net
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  note "$label: [expr {[llength $changed] - $buffers}] cells resized, $buffers buffers added"
+  legalize_new_cells
+  global_route -end_incremental
+  if {[llength $changed] > 0} {
+    detailed_route -output_drc $::build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
+  }
+}
+
+proc limit_misses {} {
+  extract_parasitics -for_timing -ext_model_file $::extraction_rules(ss)
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+}
+
+repair_limits "routed limits"
+
 # Setup on the routed ECO: the wires as extracted at ss, the same sizing of
 # the cells on the paths that miss (new cells too, now), and the nets on
 # their pins routed again. Placement estimates read long wires up to 0.5 ns
@@ -550,6 +642,14 @@ foreach round {1 2} {
   }
   detailed_route -output_drc $build_dir/reports/eco_route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4
 }
+# The sizing for setup can load a driver again: a last round of the
+# limits where any are still missed, and the misses that remain reported
+if {[limit_misses] > 0} {
+  repair_limits "last routed limits"
+}
+set misses [limit_misses]
+report_check_types -max_slew -max_capacitance -violators -corner ss > $build_dir/reports/eco_limits.rpt
+note "routed limits: $misses slew and load misses at ss, worst setup slack [format %.3f [sta::worst_slack -max]] ns"
 save_stage eco_5_timing
 
 # Fill and hand-off files
