@@ -242,9 +242,17 @@ of 15 (1,194 s), lines 98.90 % (717 of 725), branches 98.99 % (293 of
 296), mutants 28 of 30 with the same ``read_pending`` mutant caught by
 ``reset_core``, and control 20 of 20.
 
-The two plane-2 survivors above remain in both revisions. The new test was not run in
-gate-level simulation by this record; the whole sign-off of a later commit
-runs it there.
+The two plane-2 survivors above remain in both revisions.
+
+``signoff run signoff/road_finder.toml --only gatesim -j 4`` on the same
+commit, with the full-load run back in and the synthesized and routed
+netlists of the base's release run (``runs/make_signoff.rst``), ends OPEN
+at 22 of 24 in 869 s: ``reset_core`` passes on both netlists from all four
+starts (7,715 to 7,773 cycles), and only the listed full-load runs fail.
+Revision B's configuration, run the same way on its synthesized netlist
+and the ECO netlist of that release run (before the ECO's slew repair of
+commit ec8b903), also ends OPEN at 22 of 24 (824 s), with ``reset_core``
+passing from all four starts on both.
 
 Not checked
 -----------
