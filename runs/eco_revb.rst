@@ -367,3 +367,44 @@ Sign-off counts 122 cells added and 58 moved, 180 against the goal of 250
 (the stage's own count of added cells, 129, also takes in the seven
 antenna diodes that the router placed, which sign-off does not count). The whole sign-off of this layout is in
 ``runs/make_signoff.rst``.
+
+Slew and load on the routed ECO
+-------------------------------
+
+The whole sign-off of that layout (release run 1 in
+``runs/make_signoff.rst``) failed ``electrical`` on one net: the ECO had
+added ``eco_cell_44`` (``o22a_2``) as a load at the end of a long wire of
+the base net driven by ``_6406_/SUM``, and both pins read 1.004 ns at ss
+against the SDC's limit of 1.0 ns. The stage had checked setup and hold on
+its routed result, never the slew and load limits, and the partial check
+above did not run ``electrical``.
+
+Since commit ec8b903 the stage repairs those limits on the routed ECO,
+before the routed setup rounds and once more after them if any limit is
+missed. Only the nets that the ECO changed (457 at that point) and the
+logic cells that drive them (387) are left free; every other net and cell
+is held. ``repair_design`` then works at a margin of 10 % of the limits, so
+that a driver is sized up or a net buffered where its slew or load comes
+within 0.1 ns or 10 % of the limit, and the nets on every changed or new
+cell are routed again. The stage ends by counting the slew and load misses
+at ss in the router's extraction and writes them to
+``reports/eco_limits.rpt``.
+
+A trial of the stage on the same base (the flow's database of release run
+1) gave:
+
+.. code-block:: text
+
+   routed limits: 457 changed nets and 387 drivers free, margin 10 %
+   routed limits: 1 cells resized, 4 buffers added
+   routed setup: round 1, worst slack -0.526 ns at ss
+   routed setup: round 2, worst slack 0.062 ns at ss
+   routed limits: 0 slew and load misses at ss, worst setup slack 0.101 ns
+   cells: 135 added, 50 removed, 58 moved, 114 resized
+
+Sign-off on it, ``--only electrical,slack,frozen,routing,antenna,placement``,
+passed all six checks: 0 slew, load or fanout misses (worst slew 0.71 ns at
+an SRAM address pin, as in the base), setup at ss +0.040 ns, hold +0.076
+ns, frozen with 128 cells added, 50 removed, 113 resized and 58 moved (186
+of 250) and 1,909 nets rerouted, 0 router violations. The frozen exceptions
+that ``make eco`` writes did not change, since the buffers are new cells.

@@ -25,14 +25,14 @@ road_finder-revb,bench_latency_cycles,51
 road_finder-revb,cell_area_um2,878366
 road_finder-revb,core_area_um2,5.49667e+06
 road_finder-revb,die_area_um2,5.59689e+06
-road_finder-revb,eco_cells,164
+road_finder-revb,eco_cells,186
 road_finder-revb,excepted_endpoints,13418
 road_finder-revb,exceptions,16
-road_finder-revb,hold_slack_ns,0.076419
+road_finder-revb,hold_slack_ns,0.07642
 road_finder-revb,max_delays_ns,10
 road_finder-revb,period_ns,10
 road_finder-revb,power_mw,242.572
-road_finder-revb,setup_slack_ns,-1.51771
+road_finder-revb,setup_slack_ns,0.040245
 road_finder-revb,synth_cells,59220
 road_finder-revb,timed_endpoints,66760
 road_finder-revb,wire_length_um,4.99569e+06
