@@ -399,8 +399,13 @@ A trial of the stage on the same base (the flow's database of release run
    routed limits: 1 cells resized, 4 buffers added
    routed setup: round 1, worst slack -0.526 ns at ss
    routed setup: round 2, worst slack 0.062 ns at ss
+   last routed limits: 481 changed nets and 409 drivers free, margin 10 %
+   last routed limits: 1 cells resized, 2 buffers added
    routed limits: 0 slew and load misses at ss, worst setup slack 0.101 ns
    cells: 135 added, 50 removed, 58 moved, 114 resized
+
+The sizing for setup loaded two drivers again, so the last round ran: in
+all, two drivers were sized up and six buffers added.
 
 Sign-off on it, ``--only electrical,slack,frozen,routing,antenna,placement``,
 passed all six checks: 0 slew, load or fanout misses (worst slew 0.71 ns at
