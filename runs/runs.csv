@@ -33,3 +33,10 @@ signoff_6,sign-off,0.049,0,0.076,,1,877171
 signoff_7,sign-off,0.049,0,0.076,,0,877171
 eco_revb_layout_12,ECO,-1.52,-27.54,,,0,
 signoff_revb_1,sign-off,-1.518,-27.54,0.076,,0,878370
+eco_revb_0b5123d,ECO,0.10,0,0.08,,0,
+signoff_revb_partial_0b5123d,sign-off slack frozen routing,0.040,0,0.076,,0,
+release_1_base,sign-off,0.049,0,0.076,,0,877171
+release_1_revb,sign-off,0.040,0,0.076,,0,878274
+eco_revb_ec8b903,ECO,0.101,0,,,0,
+signoff_revb_partial_ec8b903,sign-off electrical slack frozen routing antenna placement,0.040,0,0.076,,0,878310
+release_2_revb,sign-off,0.040,0,0.076,,0,878314

@@ -1,0 +1,229 @@
+Release runs of make signoff
+============================
+
+``make signoff`` rebuilds both revisions from the committed files and runs
+the whole sign-off of each, then our own checks: synthesis, the base layout
+to GDS, the base's sign-off, the four-state reset check, the scan shift
+check, equivalence of the layout netlist, the floorplan checks after
+placement and routing and the clock report; then revision B's ECO on the
+routed base, its sign-off, its equivalence check and its scan shift check.
+Every part runs even where one before it failed, and the target fails if
+any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
+logs. It does not record figures: ``runs/signoff.csv`` is written only by
+``signoff run --record``.
+
+Release run 1: commit c774106
+-----------------------------
+
+A fresh clone of commit c774106, with an empty HOME, ran
+``make signoff SIGNOFF_JOBS=6`` from 12:57 to 15:25 UTC on 2026-12-21
+(8,872 s). The machine (15 threads) also ran the testbench and gate-level
+runs of ``runs/bench_full_load.rst`` at 3 to 4 jobs, and from 15:10 a trial
+of the ECO.
+
+.. list-table:: Parts (``build/signoff_parts.txt``)
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Time
+     - Result
+   * - base sign-off
+     - 3,502 s
+     - SIGNOFF OPEN, only the listed misses
+   * - base xcheck (four-state reset check)
+     - 3 s
+     - pass
+   * - base scan-check (every chain shifted)
+     - 14 s
+     - pass, 16 chains
+   * - base equiv-final (layout netlist against the RTL)
+     - 40 s
+     - pass
+   * - base check-floorplan, check-route
+     - 43 s, 108 s
+     - pass (utilization not judged at these stages)
+   * - base clock-report
+     - 557 s
+     - written
+   * - revision B ECO (``make eco``)
+     - 843 s
+     - 129 added, 50 removed, 58 moved, 114 resized
+   * - revision B sign-off
+     - 3,714 s
+     - **SIGNOFF FAIL**: electrical and record
+   * - revision B eco-equiv, eco-scan-check
+     - 39 s, 9 s
+     - pass, pass
+
+Synthesis (57,434 cells in sign-off's count) and the layout came out as
+before: every figure of the base's sign-off equals that of sign-off run 7
+to the digits reported.
+
+Base::
+
+    SIGNOFF OPEN road_finder-base (not signed off): 24 passed; open: bench,
+    coverage, mutants, gatesim, goals; not applicable: lock, frozen, rebuilt,
+    levels, faults
+
+The open items are the listed misses: the full-load run (37.88 cycles per
+event against 32) in bench and gatesim, coverage and mutants left unjudged
+because that run fails, and the die area of the outline (5.597 mm2 against
+4.806). ``lock`` is not applicable in a clone outside the project's
+workspace, where the lock of the limits is not present to compare with.
+
+.. list-table:: Base figures (ns unless named)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - ss 1.60 V 100 C
+     - tt 1.80 V 25 C
+     - ff 1.95 V -40 C
+   * - func setup
+     - +0.049
+     - +2.093
+     - +2.919
+   * - func hold
+     - +0.288
+     - +0.133
+     - +0.076
+   * - shift setup
+     - +1.305
+     - +5.202
+     - +6.839
+   * - shift hold
+     - +0.350
+     - +0.169
+     - +0.116
+
+Routing: 0 router violations, 0 rule violations, 0 of 79,886 signal nets
+open, 0 shorts, no net above met4. The router's log names no pin without an
+access point. Wire 4.94 m, 743,623 vias. Power on the workload 242.1 mW
+(SRAMs 162.6 mW), static IR drop 0.055 % (0.99 mV). Clock latency at ss
+5.36 ns, clock slew at tt 94 ps, port register skew 0.27 ns. DRC (236
+rules), LVS (261,012 instances) and antennas clean.
+
+Revision B failed on two items:
+
+* ``electrical``: two pins over the SDC's 1.0 ns slew limit at ss, in func
+  and shift: ``eco_cell_44/B2`` and the driver ``_6406_/SUM``, both
+  1.004 ns. The ECO had added that cell as a load at the end of a long
+  wire of a base net. The ECO stage checked setup and hold on its routed
+  result, but not the slew and load limits; the earlier check of the ECO
+  ran sign-off's slack, frozen and routing only.
+* ``record``: ``eco_cells`` 180 and ``setup_slack_ns`` +0.040 against the
+  164 and -1.518 recorded from revision B's first sign-off, before the
+  setup closure of the ECO.
+
+Everything else in revision B passed or was open only on the base's listed
+misses: setup at ss +0.040 ns (tt +2.203, ff +2.961), hold +0.076 ns (ff),
+frozen 5 of 5 with 122 cells added, 50 removed, 113 resized and 58 moved
+(180 of 250), 1,896 nets rerouted, routing with 0 router violations, DRC,
+LVS and antennas clean.
+
+The ECO now repairs slew and load on the nets that it changed (commit
+ec8b903, ``runs/eco_revb.rst``), and revision B's part was run again.
+
+Release run 2: revision B at commit 3d987d4
+-------------------------------------------
+
+The same clone was brought to commit 3d987d4 (``git pull``), which changes
+the ECO stage (commit ec8b903), the testbench (75e97d3), revision B's line
+of ``runs/signoff.csv`` (renewed by ``signoff run --record`` on slack and
+frozen from a trial of the stage that gave the same DEF byte for byte) and
+records. ``make eco`` rebuilt revision B from the base netlist on: its
+stamps left synthesis and the base layout as they were, and its DEF and
+netlist equal those of the trial. Revision B's part of ``make signoff``
+then ran with the same commands, from 15:56 UTC (3,271 s):
+
+.. list-table:: Parts
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Time
+     - Result
+   * - revision B ECO (``make eco``, GDS included)
+     - about 24 minutes
+     - 135 added, 50 removed, 58 moved, 114 resized; 0 slew and load
+       misses, setup +0.101 ns in the router's extraction
+   * - revision B sign-off
+     - 3,226 s
+     - SIGNOFF OPEN, only the base's listed misses
+   * - revision B eco-equiv
+     - 37 s
+     - ``equivalence: pass``, 34 s in the checker
+   * - revision B eco-scan-check
+     - 8 s
+     - ``SCAN SHIFT PASS``, 16 chains, chain 14 at 867 flops
+
+::
+
+    SIGNOFF OPEN road_finder-revb (not signed off): 25 passed; open: bench,
+    coverage, mutants, gatesim, goals; not applicable: lock, rebuilt,
+    levels, faults
+    PASS  frozen       5 of 5 items passed, 1039 s
+    PASS  electrical   19 of 19 items passed, 2627 s
+    PASS  slack        45 of 45 items passed, 2630 s
+    PASS  routing      6 of 6 items passed, 2565 s
+    OPEN  goals        2 of 4 items passed, 0 s
+            fail die_area_um2: 5.5969e+06 (at most 4.806e+06) [open: ...]
+    PASS  record       21 of 21 items passed, 0 s
+
+The open items are the base's listed misses, repeated for revision B's
+configuration: the full-load run in bench and gatesim (22 of 24 in
+gate-level simulation, the new queue-reset test passing), coverage and
+mutants unjudged while it fails, and the die area. The goal on cells added
+plus moved passes.
+
+.. list-table:: Revision B figures (ns unless named)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Check
+     - ss 1.60 V 100 C
+     - tt 1.80 V 25 C
+     - ff 1.95 V -40 C
+   * - func setup
+     - +0.040
+     - +2.203
+     - +2.961
+   * - func hold
+     - +0.288
+     - +0.133
+     - +0.076
+   * - shift setup
+     - +1.195
+     - +5.143
+     - +6.804
+   * - shift hold
+     - +0.353
+     - +0.171
+     - +0.113
+
+Frozen against the base's routed database: placement, clock tree, pins
+and outline unchanged but for the listed exceptions; 128 cells added, 50
+removed, 113 resized and 58 moved, so 186 cells added plus moved against
+the goal of 250; 1,909 nets rerouted. The ECO report's own count of added
+cells (135) also takes in seven antenna diodes that the router placed,
+which sign-off does not count.
+
+Routing: 0 router violations, 0 rule violations, no open or short, no net
+above met4; the router's log names no pin without an access point. Worst
+slew 0.71 ns at an SRAM address pin. Power on the workload 242.3 mW, static
+IR drop 0.055 %, clock latency at ss 5.36 ns, clock slew at tt 94 ps, port
+register skew 0.27 ns. DRC (236 rules), LVS (261,033 instances, 80,392
+nets) and antennas clean. 75,061 cells placed (59,220 synthesized).
+
+Views
+-----
+
+``make views`` in the same clone, after release run 2, built the GDS,
+abstract LEF, netlists, Liberty and SPEF at ss, tt and ff and the SDC of
+both revisions, each corner in a session of its own, and its read-back
+passed: pins on their sides (34 east, 108 north, 36 south, 144 west, two
+supply pins on met5), the same pins in both revisions, both netlists
+linked (261,012 and 261,033 instances), and each timing model with every
+data port timed. ``make views-doc`` and ``make views-doc-revb`` then wrote
+the tables of ``doc/integration.rst``.

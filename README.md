@@ -17,57 +17,61 @@ holds more than 384 roads.
 ## Release 1.0
 
 Release 1.0 is the commit that adds these release notes. Its figures come
-from the RTL frozen at 38cb003 (with the tidy-up of `runs/rtl_cleanup.rst`,
-which leaves the netlist unchanged), the base layout of layout run 12, made
-by `make flow` with the flow of commit d6678a5, and revision B's ECO on it,
-made by `make eco` at commit 5c015f6. **Neither
-revision is signed off.** The whole sign-off of the base (run 7,
-`runs/signoff_6.rst`) ends SIGNOFF OPEN with 24 checks passed and only the
-listed misses, and that of revision B (revision B run 1,
-`runs/signoff_revb.rst`) ends SIGNOFF FAIL: its failing items are the
-full-load run and the die area, the base's listed misses, which the run
-judged before the pending list held rows for revision B's configuration, and
-its setup miss at ss, listed as open. Every miss stands in
-`signoff/pending` with its figure and cause. SRAM figures rest on the SRAM's
-typical-only view and are estimates.
+from `make signoff` run from fresh clones (`runs/make_signoff.rst`): the
+base from release run 1 at commit c774106, whose synthesis and layout
+equal those of the RTL freeze (38cb003, with the tidy-up of
+`runs/rtl_cleanup.rst`) and of layout run 12, and revision B from release
+run 2 at commit 3d987d4, after the ECO's slew repair. The commits between
+them change only the testbench and revision B's ECO stage; the new
+testbench test's figures come from `runs/bench_full_load.rst`.
+**Neither revision is signed off.** The base's whole sign-off ends
+SIGNOFF OPEN with 24 checks passed and only the listed misses, and
+revision B's ends SIGNOFF OPEN with 25 checks passed and only the base's
+listed misses. Every miss stands in `signoff/pending` with its figure and
+cause. SRAM figures rest on the SRAM's typical-only
+view and are estimates.
 
 | Target (specification) | Limit | Base | Revision B | Run |
 |---|---|---|---|---|
-| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.049 ns | **-1.52 ns** on 48 endpoints | sign-off 7, revision B run 1 |
-| Setup at tt and ff, `func` | slack >= 0 | +2.09 ns, +2.92 ns | +2.10 ns, +2.92 ns | same |
+| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.049 ns | +0.040 ns | release runs 1 and 2 |
+| Setup at tt and ff, `func` | slack >= 0 | +2.09 ns, +2.92 ns | +2.20 ns, +2.96 ns | same |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.076 ns (ff) | +0.076 ns (ff) | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +1.30 ns, hold +0.116 ns | setup +1.17 ns, hold +0.114 ns | same |
-| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.27 ns | as the base (`sdc`, `constrained` pass) | same |
-| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over | 0 over | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +1.30 ns, hold +0.116 ns | setup +1.20 ns, hold +0.113 ns | same |
+| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.27 ns | as the base | same |
+| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.76 ns) | 0 over | same |
 | Clock pin slew at tt | 150 ps | 94 ps | as the base (tree frozen) | same |
-| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (242 mW on the workload) | as the base | same |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (242 mW on the workload) | 0.055 % | same |
 | Starting utilization | 58 % | **36 %**: no arrangement routed at 58 % | same outline | layout runs 8 to 11 |
-| Die area of the frozen outline | 4.806 mm2 | **5.597 mm2** (2693.3 x 2078.1 um) | same | sign-off 7 |
-| Outline under 7 mm2, width 1.3 x height | | met | met | sign-off 7 |
-| Signals on met1 to met4, met5 free | | no signal on met5 | no signal on met5 | sign-off 7 |
+| Die area of the frozen outline | 4.806 mm2 | **5.597 mm2** (2693.3 x 2078.1 um) | same | release run 1 |
+| Outline under 7 mm2, width 1.3 x height | | met | met | same |
+| Signals on met1 to met4, met5 free | | no signal on met5 | no signal on met5 | release runs 1 and 2 |
 | Router DRC and pin access at the macro pins | 0 | 0 | 0 | same |
 | KLayout DRC, LVS, antennas | clean | clean | clean | same |
 | Throughput, sustained workload (16 hits a plane) | 32 cycles an event | 23.97 | 23.97 | testbench `workload` |
 | Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | **37.88** | **37.88** | testbench `full_load` |
-| Testbench runs on the RTL | all pass | 11 of 12 (`full_load` fails) | 11 of 12 | sign-off 7, revision B run 1 |
-| Gate-level simulation, four starts | all pass | 22 of 24 (`full_load` on both netlists) | 22 of 24 (the same) | same |
-| Coverage, lines and branches | 90 % | not judged while `full_load` fails; passes without it | same | `runs/bench_full_load.rst` |
-| Mutants, all and control | 26 of 30, 14 of 20 | not judged while `full_load` fails; 27 of 30 and 20 of 20 without it | same | `runs/bench_full_load.rst` |
-| Cells, about 85,000 | ceiling 170,000 | 57,446 synthesized, 74,976 placed | 59,232 synthesized; 163 cells added, 50 removed | sign-off 7 |
-| ECO cells added plus moved | 250 | | 164 (163 added, 1 moved) | revision B run 1 |
-| ECO netlist equal to revision B's RTL | proved | | proved (equivalence checker, 61 s) | `make eco-equiv` |
-| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 7 grows to 867 | `make scan-check`, `make eco-scan-check` |
+| Testbench runs on the RTL | all pass | 11 of 12 (`full_load` fails) | 11 of 12 | release runs 1 and 2 |
+| Gate-level simulation, four starts | all pass | 22 of 24 (`full_load` on both netlists) | 22 of 24 (the same) | same, and `runs/bench_full_load.rst` |
+| Coverage, lines and branches | 90 % | not judged while `full_load` fails; 98.9 % and 99.0 % without it | same | `runs/bench_full_load.rst` |
+| Mutants, all and control | 26 of 30, 14 of 20 | not judged while `full_load` fails; 28 of 30 and 20 of 20 without it | same | `runs/bench_full_load.rst` |
+| Cells, about 85,000 | ceiling 170,000 | 57,434 synthesized, 74,976 placed | 59,220 synthesized, 75,061 placed | release runs 1 and 2 |
+| ECO cells added plus moved | 250 | | 186 (128 added, 58 moved; 50 removed, 113 resized) | release run 2 |
+| ECO netlist equal to revision B's RTL | proved | | proved (equivalence checker, 34 s) | `make eco-equiv` in release run 2 |
+| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 14 grows to 867 | `make scan-check`, `make eco-scan-check` |
 
 ## What is closed and what is open
 
-Closed in the base revision: setup and hold at every corner in both modes
+Closed in both revisions: setup and hold at every corner in both modes
 with the specification's uncertainties and 5 % OCV, slew and load limits,
 clocks, port budgets, crossings, constraints, equivalence of the layout
 netlist with the RTL, routing, antennas, LVS, power and IR drop. Setup at
-ss was closed by a timing ECO stage on the routed database
-(`runs/closure.rst`). Our own checks pass: the floorplan and scan check
-(but for utilization), the scan shift simulation through all 16 chains,
-the four-state reset check and the clock report.
+ss was closed in the base by a timing ECO stage on the routed database
+(`runs/closure.rst`), and in revision B by the ECO's own sizing
+(`runs/eco_revb.rst`). Revision B's ECO stays within its goal (186
+cells added plus moved against 250), keeps the macros, clock tree, pins
+and outline, and is proved equal to revision B's RTL. Our own checks pass:
+the floorplan and scan check (but for utilization), the scan shift
+simulation through all 16 chains, the four-state reset check and the clock
+report.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -83,19 +87,17 @@ Open, each with its figure in `signoff/pending`:
   gate-level simulation and leaves coverage and the mutant score unjudged
   by sign-off. A prototype of the architecture's fallback reached 32.53 at
   16 % more cells, so it is not in the RTL (`runs/full_load_analysis.rst`).
-- **Revision B's setup at ss** (**-1.52 ns** on 48 endpoints): the ECO holds the base
-  cells on the path from the level-3 engine through the new override gate
-  to a map SRAM's read address, and sizes only its own cells
-  (`runs/eco_revb.rst`).
 - **Clock latency.** The tree is balanced (gated and free branches within
   0.15 ns), but its latency at ss grew to 5.4 ns and was not shortened.
 
-Weaknesses that no check catches: the three surviving mutants listed in
-`runs/bench_full_load.rst` (a lost reset of the level-1 queue's
-`read_pending`, and two stuck read enables of plane 2 that the plane mask
-hides), one revision-B fault that the testbench cannot reach (an override
-flag set with no level-3 request), and SRAM figures that rest on a
-typical-only view.
+Weaknesses that no check catches: the two surviving mutants listed in
+`runs/bench_full_load.rst` (stuck read enables of plane 2 that the plane
+mask hides; the lost reset of the level-1 queue's `read_pending` is caught
+since commit 75e97d3), one revision-B fault that the testbench cannot
+reach (an override flag set with no level-3 request), and SRAM figures that
+rest on a typical-only view. Revision B's first release run failed on one
+net over the slew limit that the ECO stage had not checked; the stage now
+repairs and counts slew and load misses on the nets it changes.
 
 ## Building each revision
 
@@ -110,7 +112,11 @@ base (`eco/find_patch.py`), and applies it to the base's routed database in
 `build/eco` (`flow/eco.tcl`): new cells go into free sites beside the logic
 they join, with every base cell locked, the new status flop joins an
 existing clock leaf and scan chain, and only the touched nets are routed
-again. `make eco-equiv` and `make eco-scan-check` check the result, and
+again. Base logic cells on the paths that the change makes miss setup are
+sized, at placement and in two rounds on the routed result with the wires
+extracted at ss; the nets that the ECO changed, and their drivers, get
+their slew and load repaired; registers, SRAMs, the clock tree and every
+other net stay as they were. `make eco-equiv` and `make eco-scan-check` check the result, and
 `make eco` also writes the frozen exceptions of `signoff/road_finder_revb.toml`
 from its report. `rtl/` never changes for revision B.
 
@@ -118,7 +124,9 @@ from its report. `rtl/` never changes for revision B.
 LEF, Liberty at ss, tt and ff, netlists, SPEF per corner and the SDC of each
 mode) in `build/views`, and `doc/integration.rst` tells the chip team how to
 use them. `make signoff` rebuilds both revisions from a clean checkout, the
-ECO included, and runs the whole sign-off of each and our own checks.
+ECO included, and runs the whole sign-off of each and our own checks; it
+prints each part's result and time, and fails if any part failed
+(`runs/make_signoff.rst`).
 
 | Target | Does |
 |---|---|
@@ -162,4 +170,4 @@ Build products go to `build/`.
 - `doc/floorplan.rst`: outline, wire budget, macros, pins, grid, clock tree
 - `doc/integration.rst`: pins, port timing, clocks, supply and met5, choosing a revision
 - `doc/design_review.rst`: review findings and what covers them
-- `runs/`: run table (`runs.csv`), sign-off table (`signoff.csv`) and a record of each run that decided something
+- `runs/`: run table (`runs.csv`), sign-off figures (`signoff.csv`, written only by `signoff run --record`) and a record of each run that decided something
