@@ -152,9 +152,12 @@ routed, and the equivalence check and the scan shift check follow. Each
 step writes its log to `build/ci/`, and a step that fails prints the end of
 its log. A step whose input failed is reported as failed without being run.
 The run ends with the list of steps and the count of those passed and
-failed, and fails if any step did. A dry run of `.ci/run` in a fresh clone with an empty HOME passed all 8
-steps in 2725 s (45 minutes), while two whole sign-offs ran on the same
-machine; with the steps in series it took about 65 minutes.
+failed, and fails if any step did. A dry run of `.ci/run` in a fresh clone
+of commit f274bc0 with an empty HOME, alone on the machine, passed all 8
+steps in 1,624 s (27 minutes): testbench with coverage and mutants 967 s,
+synthesis 26 s, layout 667 s and its checks 890 s, early check 116 s,
+equivalence 29 s, scan shift 6 s. An earlier dry run, with the steps in
+series, took about 65 minutes.
 
 ## Tools
 
