@@ -227,3 +227,17 @@ supply pins on met5), the same pins in both revisions, both netlists
 linked (261,012 and 261,033 instances), and each timing model with every
 data port timed. ``make views-doc`` and ``make views-doc-revb`` then wrote
 the tables of ``doc/integration.rst``.
+
+The base's tables moved by up to 0.02 ns against those of commit 7936b87.
+The cause is a change of layout, not of the views. Commit a521c60, made
+after 7936b87, raised the margin of the timing ECO stage's last slew and load
+repair from 10 % to 20 %, which repaired 31 nets (23 cells resized, 33
+buffers) where the 10 % margin had repaired 4 (6 resized, 5 buffers). We
+checked this by running that stage and the finish with the scripts of
+7936b87 on release run 1's routed database (``5_route.odb``), building the
+ss, tt and ff models from the result with ``flow/views.tcl`` (one corner a
+session) and writing the table with ``scripts/view_tables.py``: it equals
+the table of 7936b87 line for line. The same script on release run 1's own
+views gives the table of commit 4dfd022, apart from the run named in its
+first line. Both regenerations are therefore exact, and the move belongs to
+the 20 % repair.
