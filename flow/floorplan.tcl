@@ -48,6 +48,11 @@ set core_area [expr {$macro_area + $cell_area / $utilization}]
 set core_height [expr {sqrt($core_area / $aspect_ratio)}]
 set core_height [expr {$row_height * round($core_height / $row_height)}]
 set core_width [expr {$site_width * round($aspect_ratio * $core_height / $site_width)}]
+if {[info exists core_size] && ![info exists ::env(FLOOR_CELL_AREA)]} {
+  lassign $core_size core_width core_height
+}
+puts [format "floorplan: utilization %.1f %% of the area that the macros leave" \
+  [expr {100.0 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 set core_x0 $core_margin_x
 set core_y0 $core_margin_y
 set core_x1 [expr {$core_x0 + $core_width}]

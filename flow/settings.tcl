@@ -47,6 +47,9 @@ set site_width 0.46
 # the search that followed, where 37 %, 39 % and 40 % did not (layout run 11).
 set spec_utilization 0.58
 set utilization 0.36
+# Release 1.0's core, which the sizing above gave for its netlist. Later
+# netlists keep this outline, so that their utilization rises instead.
+set core_size {2673.06 2056.32}
 set aspect_ratio 1.3
 set core_margin_x 10.12
 set core_margin_y 10.88
