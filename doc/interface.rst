@@ -162,10 +162,12 @@ A transfer happens on a rising edge of its clock where valid and ready are
 both 1.
 
 The block can hold ``hit_ready`` low for a plane at any time: in reset, while
-the planes align after reset, while the event's map buffer is not yet free,
-and in the second cycle of a read-modify-write. It makes no assumption about
-a word offered while ``hit_ready`` is 0. A hit word is 16 bits: x in 5:0, y in
-11:6, the event tag in 14:12 and the end-of-event flag in bit 15.
+the planes align after reset, while the event's map flops are not yet free,
+while the plane's previous event is still being written to its SRAM half,
+and while all 16 merge cache entries wait to be written. It makes no
+assumption about a word offered while ``hit_ready`` is 0. A hit word is 16
+bits: x in 5:0, y in 11:6, the event tag in 14:12 and the end-of-event flag
+in bit 15.
 
 Once ``road_valid`` is 1 it stays 1, with ``road_data`` unchanged, until the
 word is taken. ``road_ready`` may change in any cycle. The road and
@@ -393,21 +395,23 @@ Where requests meet
      - Outcome
    * - Two hits of one plane to one map word
      - The word holds the OR of both. While the word is in the merge cache
-       each hit is one port-0 write, back-to-back hits included. After the
-       word has left the cache the later hit takes a read-modify-write. No
-       hit is lost, and two hits at the same fine tile count twice in
-       ``HITS``.
+       both hits merge there and are written together, back-to-back hits
+       included. After the word has left the cache its next write is a
+       read-modify-write. No hit is lost, and two hits at the same fine tile
+       count twice in ``HITS``.
    * - Level 2 and level 3 on the map read ports in one cycle
      - Base: level 3 is granted and level 2 keeps its request for the next
        cycle. Revision B: level 2 is granted when ``L2_QUEUE_ROADS`` is above
        384, and ``STATUS.level2_priority`` is set.
    * - Port-0 write and port-1 read of one SRAM word
-     - Never happens. Binning writes the binning buffer and the search reads
-       the other one.
+     - Never happens. Binning writes a half only while no engine may read
+       it, and level 2 starts on an event only when every plane has written
+       its half.
    * - Binning into a buffer and its release
-     - A plane bins event n+2 only after event n's end token has released
-       the buffer and its flops are clear, so no hit is merged with older
-       bits.
+     - A plane bins event n+2 only after level 1 has popped event n's end
+       token and the buffer's flops are clear, so no hit is merged with older
+       bits. Its words reach the SRAM half only after level 3 has popped
+       that token.
    * - AXI write and read of one register pending in one cycle
      - The write is served first, and the read returns the written value. A
        read issued before the write returns the old value.

@@ -58,7 +58,7 @@ Units and data flow
      - Alignment after reset and the tag checks of every plane
      - Expected tag per plane
    * - ``binner`` (x8)
-     - One port-0 write per hit through a write-through merge cache
+     - Hit binning into the map flops and a write-back merge cache that drains to port 0
      - 16-entry cache
    * - ``level0_map`` (x8)
      - Level-0 occupancy of both buffers, read by every seed lane
@@ -526,23 +526,41 @@ Event flow and binning
 
 Events are numbered in the order they are accepted, and event n uses map
 buffer n mod 2 (a toggle in the buffer control, independent of the tag). A
-plane may bin an event only while that event's buffer is free or binning, so
-a plane can run at most one event ahead of the slowest plane. When the
-level-3 engine pops an event's end token, every fetch of that event has been
-issued, and the buffer is released. At release its level-0 and level-1 flops
-are cleared in every plane, which invalidates the SRAM half.
+buffer's flop levels and its SRAM half are freed separately. When the level-1
+engine pops an event's end token, no level-1 read of that event is left, so
+its level-0 and level-1 flops are cleared in every plane and the buffer's flops
+may take the next event. This clear also invalidates the SRAM half for the
+binners. The SRAM half stays with the event until the level-3 engine pops the
+end token, when every fetch of the event has been issued. A plane may bin an
+event only while that event's flops are free or binning, so a plane can run at
+most one event ahead of the slowest plane.
 
-Each binner keeps a write-through merge cache of 16 entries, each a level-1
-index and its 20-bit word, for the current event. A hit is exactly one write
-on port 0, with no read, when its level-1 bit is still clear (the word is new
-and is written with the hit's bits alone) or when its word is in the cache
-(the word is written as the cached word OR the hit's bits, and the cache entry
-is updated in the same cycle, so back-to-back hits to one word merge). Only a
-hit to a word whose level-1 bit is set but which has left the cache, after
-more than 16 distinct words in one event with first-in first-out replacement,
-takes a read-modify-write on port 0 over two cycles. The cache is emptied when
-the plane closes the event. Binning therefore takes one cycle per hit for up
-to 16 distinct words, whatever order the hits come in.
+Each binner keeps a write-back merge cache of 16 entries, each a level-1
+index, its 20-bit word and a dirty bit, for the current event. A hit sets its
+level-0 and level-1 bits at once and needs no port cycle. A hit to a cached
+word ORs its bits into the entry, and any other hit takes a free entry (an
+empty one first, else a clean one). The new entry is marked for merge when
+the word's level-1 bit is already set, because the word then left the cache
+after it was written in this event. Once the plane's SRAM half is free, the
+binner writes one dirty entry a cycle on port 0, lowest entry first, beside
+further hits. A plain entry is written whole, since a clear level-1 bit means
+that the SRAM word is stale. An entry marked for merge is a read-modify-write
+over two port cycles. A hit to an entry in the cycle that the entry is written
+leaves it dirty, so its bits go out with a later write. While all 16 entries
+are dirty, every hit waits with ``hit_ready`` low until one is written, even
+a hit to a cached word, because the ready term is taken from the cache flops
+alone and not from the tag compare. For an event of more than 16 distinct
+words this holds the plane until the SRAM half is released. The end-of-event
+word never waits on the cache.
+
+A plane's event is closed for the search when its end-of-event word is binned
+(or the event is closed by a newer tag), and closed in the SRAM half when the
+cache is clean and its last write is done, and the cache is emptied only then.
+The plane takes no word of its next event before that. Level 2 takes an entry
+of an event, its end token included, only after every plane has closed the
+event in the SRAM half. A flag per buffer records this, and level 2 clears it
+when it pops the end token, so level 2 never reads a half that the next event
+is still writing even while level 3 is held by the fitter.
 
 When every plane has closed the event (its end-of-event word binned, or a
 forced close), the buffer enters search. The seed lanes run ``16 / LANES``
@@ -556,16 +574,20 @@ therefore never waits on a full queue, no captured read data is overwritten,
 and the chain of queues cannot deadlock. Children are pushed one per cycle,
 so a parent with several children holds its engine's next pop.
 
-Port 0 of a map SRAM writes only the binning buffer and port 1 reads only the
-buffer under search, so the two ports never meet on one address.
+Port 0 of a map SRAM writes only a half that no engine may read, and port 1
+reads only a half that every plane has finished writing, so the two ports
+never meet on one address.
 
 Throughput and latency
 ----------------------
 
 The target is a mean interval of at most 32 cycles between end-of-event
 words, with 16 hits per plane per event offered every cycle. Event n+2 bins
-into event n's buffer, so the binning time B plus the search latency L must
-stay within 64 cycles.
+into event n's flops once level 1 has popped event n's end token, and writes
+event n's SRAM half once level 3 has. The binning time B plus the latency to
+the level-1 token pop must therefore stay within 64 cycles, and so must the
+cache drain plus the time from the first level-2 fetch to the level-3 token
+pop.
 
 With the merge cache, B is 17 cycles for 16 hits and the end-of-event word,
 for any hit order. A refinement step takes at most five cycles from queue pop

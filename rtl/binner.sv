@@ -1,9 +1,10 @@
-// Map SRAM writer of one plane, through a write-through merge cache.
-// The cache keeps the last 16 words written in the current event, so a hit
-// to a cached word or to a word whose level-1 bit is still clear is one SRAM
-// write. A hit to a word that was written in this event and has left the
-// cache is a read-modify-write: the read data is ORed into the write data at
-// the port pins, and the plane takes no word in the write cycle.
+// Map SRAM writer of one plane, through a write-back merge cache.
+// A hit sets the map flops at once and merges into one of 16 cache entries,
+// which hold the event's words until port 0 may write the event's SRAM half.
+// Dirty entries then drain one a cycle beside further hits. A word that had
+// left the cache takes an entry marked for merge, and its drain is a
+// read-modify-write of two port cycles. The plane's event is closed in SRAM
+// once the cache is clean, and only then does the plane take its next event.
 module binner
   import road_finder_pkg::*;
 (
@@ -11,12 +12,17 @@ module binner
   input  logic        rst_n,
   input  logic [5:0]  hit_x,
   input  logic [5:0]  hit_y,
+  input  logic        hit_end,
   input  logic        hit_take,
   input  logic        event_close,
   input  logic        buffer,
   output logic [7:0]  lookup_index,
   input  logic        level1_occupied,
-  output logic        busy,
+  output logic        ready,
+  output logic        close_ready,
+  input  logic [1:0]  half_free,
+  output logic        close_valid,
+  output logic        close_buffer,
   output logic        set_valid,
   output logic        set_buffer,
   output logic [7:0]  set_index,
@@ -30,19 +36,37 @@ module binner
   localparam int ENTRIES = 16;
 
   logic [ENTRIES-1:0]                    entry_valid;
+  logic [ENTRIES-1:0]                    entry_dirty;
+  logic [ENTRIES-1:0]                    entry_merge;
+  logic [ENTRIES-1:0]                    entry_buffer;
+  logic [ENTRIES-1:0]                    entry_old;
+  logic [ENTRIES-1:0]                    drainable;
+  logic [ENTRIES-1:0]                    drain_pool;
+  logic [ENTRIES-1:0]                    drain_buffer_bits;
+  logic                                  drain_buffer;
   logic [ENTRIES-1:0][7:0]               entry_index;
   logic [ENTRIES-1:0][MAP_WORD_BITS-1:0] entry_bits;
-  logic [3:0]                            fill_pointer;
+
+  logic                     closing;
+  logic                     cache_buffer;
 
   logic [7:0]               index;
   logic [MAP_WORD_BITS-1:0] new_bits;
   logic [ENTRIES-1:0]       match;
   logic                     cached;
-  logic [MAP_WORD_BITS-1:0] cached_bits;
-  logic [MAP_WORD_BITS-1:0] merged_bits;
-  logic                     fresh;
-  logic                     evicted;
+  logic                     allocate;
+  logic [ENTRIES-1:0]       candidates;
+  logic [ENTRIES-1:0]       victim;
+  logic                     room;
 
+  logic                     drain;
+  logic [ENTRIES-1:0]       drain_select;
+  logic [7:0]               drain_index;
+  logic [MAP_WORD_BITS-1:0] drain_bits;
+  logic                     drain_merge;
+  logic                     clean;
+
+  logic                     busy;
   logic                     merge_read;
   logic [MAP_WORD_BITS-1:0] write_bits;
 
@@ -52,72 +76,130 @@ module binner
   assign lookup_index = index;
 
   always_comb begin
-    cached_bits = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i] & (entry_index[i] == index);
-      if (match[i]) begin
-        cached_bits = cached_bits | entry_bits[i];
-      end
+      match[i] = entry_valid[i] & (entry_buffer[i] == buffer) & (entry_index[i] == index);
+      entry_old[i] = closing & (entry_buffer[i] == cache_buffer);
+      drainable[i] = entry_dirty[i] & half_free[entry_buffer[i]];
     end
   end
 
   assign cached = |match;
-  assign merged_bits = cached_bits | new_bits;
-  assign fresh = ~cached & ~level1_occupied;
-  assign evicted = ~cached & level1_occupied;
+  assign allocate = hit_take & ~cached;
 
-  // cache control
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-      fill_pointer <= '0;
-    end else if (event_close) begin
-      entry_valid <= '0;
-      fill_pointer <= '0;
-    end else if (hit_take && fresh) begin
-      entry_valid[fill_pointer] <= 1'b1;
-      fill_pointer <= fill_pointer + 4'd1;
+  // New words take an empty entry first, else a clean one, so words stay
+  // cached and later hits to them need no read-modify-write.
+  assign candidates = (&entry_valid) ? ~entry_dirty : ~entry_valid;
+  assign victim = candidates & ~(candidates - 1'b1);
+  assign room = |candidates;
+
+  // An end-of-event word needs no entry, so a full cache never holds back
+  // the seed search of the event.
+  assign ready = hit_end | cached | room;
+  assign close_ready = ~closing;
+
+  // drain pick, lowest dirty entry
+  assign drain = (|drainable) & ~busy;
+  assign drain_pool = (|(drainable & entry_old)) ? drainable & entry_old : drainable;
+  assign drain_select = drain_pool & ~(drain_pool - 1'b1);
+
+  always_comb begin
+    drain_index = '0;
+    drain_bits = '0;
+    drain_merge = 1'b0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (drain_select[i]) begin
+        drain_index = drain_index | entry_index[i];
+        drain_bits = drain_bits | entry_bits[i];
+        drain_merge = drain_merge | entry_merge[i];
+        drain_buffer_bits[i] = entry_buffer[i];
+      end else begin
+        drain_buffer_bits[i] = 1'b0;
+      end
     end
   end
 
-  // Cache data. A matching entry merges the new bits into its own, which
-  // equals merged_bits because at most one entry matches, and keeps the
-  // 16-entry select out of the update.
+  // A read-modify-write writes in the cycle after busy, so the half is
+  // closed only after that write.
+  assign drain_buffer = |drain_buffer_bits;
+  assign clean = ~(|(entry_dirty & entry_old)) & ~busy & ~merge_read;
+  assign close_valid = closing & clean & half_free[cache_buffer];
+  assign close_buffer = cache_buffer;
+
+  // event state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closing <= 1'b0;
+      cache_buffer <= 1'b0;
+    end else begin
+      if (event_close) begin
+        cache_buffer <= buffer;
+      end
+      if (event_close) begin
+        closing <= 1'b1;
+      end else if (close_valid) begin
+        closing <= 1'b0;
+      end
+    end
+  end
+
+  // Cache control. A hit to an entry in the cycle it drains leaves it dirty,
+  // so the new bits go out with the next drain of the entry.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_dirty <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (close_valid && entry_old[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (hit_take && match[i]) begin
+          entry_dirty[i] <= 1'b1;
+        end else if (drain && drain_select[i]) begin
+          entry_dirty[i] <= 1'b0;
+        end
+        if (allocate && victim[i]) begin
+          entry_valid[i] <= 1'b1;
+          entry_dirty[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // cache data
   always_ff @(posedge clk) begin
     for (int i = 0; i < ENTRIES; i++) begin
       if (hit_take && match[i]) begin
         entry_bits[i] <= entry_bits[i] | new_bits;
       end
-    end
-    if (hit_take && fresh) begin
-      entry_index[fill_pointer] <= index;
-      entry_bits[fill_pointer] <= new_bits;
+      if (allocate && victim[i]) begin
+        entry_index[i] <= index;
+        entry_bits[i] <= new_bits;
+        entry_merge[i] <= level1_occupied;
+        entry_buffer[i] <= buffer;
+      end
     end
   end
 
-  // port 0 and map updates
+  // port 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       p0_en <= 1'b0;
       p0_we <= 1'b0;
       merge_read <= 1'b0;
-      set_valid <= 1'b0;
     end else begin
-      busy <= hit_take & evicted;
-      p0_en <= hit_take | busy;
-      p0_we <= (hit_take & ~evicted) | busy;
+      busy <= drain & drain_merge;
+      p0_en <= drain | busy;
+      p0_we <= (drain & ~drain_merge) | busy;
       merge_read <= busy;
-      set_valid <= hit_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (hit_take) begin
-      p0_addr <= {buffer, index};
-      write_bits <= merged_bits;
-      set_buffer <= buffer;
-      set_index <= index;
+    if (drain) begin
+      p0_addr <= {drain_buffer, drain_index};
+      write_bits <= drain_bits;
     end
   end
 
@@ -125,10 +207,38 @@ module binner
   // to the write data pins, so the read and the write take two port cycles.
   assign p0_wdata = {12'd0, write_bits | (merge_read ? p0_rdata[MAP_WORD_BITS-1:0] : '0)};
 
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match & entry_valid));
-  assert property (@(posedge clk) disable iff (!rst_n) busy |-> !hit_take && !event_close);
+  // map flop updates
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_valid <= 1'b0;
+    end else begin
+      set_valid <= hit_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hit_take) begin
+      set_buffer <= buffer;
+      set_index <= index;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(match));
   assert property (@(posedge clk) disable iff (!rst_n) !(hit_take && event_close));
+  assert property (@(posedge clk) disable iff (!rst_n) (hit_take || event_close) |-> ready);
+  assert property (@(posedge clk) disable iff (!rst_n) allocate |-> room);
+  assert property (@(posedge clk) disable iff (!rst_n) (entry_dirty & ~entry_valid) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) busy |-> !drain);
   assert property (@(posedge clk) disable iff (!rst_n) merge_read |-> p0_en && p0_we);
   assert property (@(posedge clk) disable iff (!rst_n) merge_read |-> p0_rdata[31:MAP_WORD_BITS] == '0);
+
+  // the drain writes only a half that is free for this plane
+  assert property (@(posedge clk) disable iff (!rst_n) drain |-> half_free[drain_buffer]);
+  assert property (@(posedge clk) disable iff (!rst_n) event_close |-> !closing);
+  assert property (@(posedge clk) disable iff (!rst_n) closing |-> cache_buffer != buffer);
+
+  // the cache is emptied only when no entry is dirty and no write is in flight
+  assert property (@(posedge clk) disable iff (!rst_n) close_valid |-> (entry_dirty & entry_old) == '0 && !busy && !merge_read);
+  assert property (@(posedge clk) disable iff (!rst_n) close_valid |-> !event_close);
 
 endmodule

@@ -12,6 +12,7 @@ module event_sync
   input  logic      [7:0]      word_valid,
   input  hit_word_t [7:0]      word,
   input  logic      [7:0]      bin_ready,
+  input  logic      [7:0]      close_ready,
   output logic      [7:0]      word_pop,
   output logic      [7:0]      hit_take,
   output logic      [7:0]      event_close,
@@ -51,8 +52,8 @@ module event_sync
       behind[p] = distance[p][2];
       live[p] = aligned & word_valid[p];
       skip[p] = live[p] & seeking[p] & ~matching[p];
-      pass[p] = live[p] & matching[p] & bin_ready[p];
-      error_request[p] = live[p] & ~seeking[p] & ~matching[p] & (behind[p] | bin_ready[p]);
+      pass[p] = live[p] & matching[p] & bin_ready[p] & (~word[p].end_of_event | close_ready[p]);
+      error_request[p] = live[p] & ~seeking[p] & ~matching[p] & (behind[p] | (bin_ready[p] & close_ready[p]));
     end
   end
 

@@ -18,12 +18,18 @@ module map_frontend
   output logic [2:0]       search_tag,
   output logic [7:0][63:0] search_level0,
   input  logic             search_ready,
+  input  logic             lanes_busy,
   input  logic             l1_read_valid,
   input  logic             l1_read_buffer,
   input  logic [7:0][6:0]  l1_read_tile,
   output logic [7:0][3:0]  l1_read_bits,
   input  logic             release_valid,
   input  logic             release_buffer,
+  input  logic             half_release_valid,
+  input  logic             half_release_buffer,
+  output logic [1:0]       half_written,
+  input  logic             written_clear_valid,
+  input  logic             written_clear_buffer,
   output logic [3:0]       hit_binned,       // hits binned this cycle, all planes
   output logic             tag_error
 );
@@ -35,7 +41,8 @@ module map_frontend
   logic [7:0]      hit_take;
   logic [7:0]      event_close;
   logic [7:0]      bin_ready;
-  logic [7:0]      busy;
+  logic [7:0]      binner_ready;
+  logic [7:0]      close_ready;
   logic            start_valid;
   logic [2:0]      start_tag;
 
@@ -43,6 +50,9 @@ module map_frontend
   logic [7:0]      bin_allowed;
   logic [1:0][7:0] closed;
   logic [7:0][1:0] map_clear;
+  logic [7:0]      half_close;
+  logic [7:0]      half_close_buffer;
+  logic [7:0][1:0] half_free;
   logic            level0_select_next;
 
   logic [7:0][7:0] lookup_index;
@@ -52,7 +62,7 @@ module map_frontend
   logic [7:0][7:0] set_index;
 
   assign port_word = hit_data;
-  assign bin_ready = bin_allowed & ~busy;
+  assign bin_ready = bin_allowed & binner_ready;
 
   // hit ports
   for (genvar p = 0; p < 8; p++) begin : g_ingress
@@ -75,6 +85,7 @@ module map_frontend
     .word_valid  (word_valid),
     .word        (word),
     .bin_ready   (bin_ready),
+    .close_ready (close_ready),
     .word_pop    (word_pop),
     .hit_take    (hit_take),
     .event_close (event_close),
@@ -97,11 +108,20 @@ module map_frontend
     .map_clear      (map_clear),
     .level0_select_next (level0_select_next),
     .search_ready   (search_ready),
+    .lanes_busy     (lanes_busy),
     .search_start   (search_start),
     .search_buffer  (search_buffer),
     .search_tag     (search_tag),
     .release_valid  (release_valid),
-    .release_buffer (release_buffer)
+    .release_buffer (release_buffer),
+    .half_close           (half_close),
+    .half_close_buffer    (half_close_buffer),
+    .half_free            (half_free),
+    .half_release_valid   (half_release_valid),
+    .half_release_buffer  (half_release_buffer),
+    .half_written         (half_written),
+    .written_clear_valid  (written_clear_valid),
+    .written_clear_buffer (written_clear_buffer)
   );
 
   // binning and maps
@@ -111,12 +131,17 @@ module map_frontend
       .rst_n           (rst_n),
       .hit_x           (word[p].x),
       .hit_y           (word[p].y),
+      .hit_end         (word[p].end_of_event),
       .hit_take        (hit_take[p]),
       .event_close     (event_close[p]),
       .buffer          (plane_buffer[p]),
       .lookup_index    (lookup_index[p]),
       .level1_occupied (lookup_occupied[p]),
-      .busy            (busy[p]),
+      .ready           (binner_ready[p]),
+      .close_ready     (close_ready[p]),
+      .half_free       (half_free[p]),
+      .close_valid     (half_close[p]),
+      .close_buffer    (half_close_buffer[p]),
       .set_valid       (set_valid[p]),
       .set_buffer      (set_buffer[p]),
       .set_index       (set_index[p]),
@@ -156,9 +181,9 @@ module map_frontend
       .read_bits       (l1_read_bits[p])
     );
 
-    // never write a buffer that this plane has closed
+    // never write a half that this plane has closed or that level 2 or 3 may read
     assert property (@(posedge clk) disable iff (!rst_n)
-      map_p0_en[p] && map_p0_we[p] |-> !closed[map_p0_addr[p][8]][p]);
+      map_p0_en[p] && map_p0_we[p] |-> half_free[p][map_p0_addr[p][8]] && !half_written[map_p0_addr[p][8]]);
   end
 
   // the level-1 engine reads only buffers that every plane has closed

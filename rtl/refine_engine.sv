@@ -5,9 +5,11 @@
 // the map SRAMs at levels 2 and 3. Two cycles after the pop the captured bits
 // are masked with the parent's planes and counted per child. Passing children
 // go to the next queue one per cycle in ascending child index, straight from
-// the capture when nothing older waits. A fetch starts only when four
-// downstream entries and one slot of the child-mask FIFO can be reserved, so a
-// granted fetch never waits on a full queue.
+// the capture when nothing older waits. An end token right behind the popped
+// road is popped with it and pushed after the road's children, so it costs no
+// fetch cycle. A fetch starts only when four downstream entries (five with a
+// token) and one slot of the child-mask FIFO can be reserved, so a granted
+// fetch never waits on a full queue.
 module refine_engine
   import road_finder_pkg::*;
 #(
@@ -20,7 +22,9 @@ module refine_engine
   // upstream queue head
   input  logic              head_valid,
   input  queue_entry_t      head,
+  input  logic              next_token,
   output logic              pop,
+  output logic              pop_pair,
 
   // fetch of the sub-tile bits
   output logic              fetch_request,
@@ -35,15 +39,15 @@ module refine_engine
   output logic              push,
   output logic [31:0]       push_data,
 
-  // buffer release, level 3 only
+  // end token popped
   output logic              release_valid,
   output logic              release_buffer
 );
 
   localparam int SLOTS = 3;
 
+  // items: the four children, then the end token in bit 4
   typedef struct packed {
-    logic            token;
     logic            buffer;
     logic [2:0]      tag;
     logic [3:0]      bin;
@@ -51,12 +55,13 @@ module refine_engine
     logic [1:0]      c1;
     logic [1:0]      c2;
     logic            first;
-    logic [3:0]      items;
+    logic [4:0]      items;
     logic [3:0][7:0] planes;
   } pending_t;
 
   // reservations
   logic       credit_ok;
+  logic       credit_pair_ok;
   logic [5:0] reserved;
   logic [1:0] slots;
   logic       slot_ok;
@@ -64,8 +69,10 @@ module refine_engine
 
   // pipeline registers
   logic         w_valid;
+  logic         w_rides;
   queue_entry_t w_parent;
   logic         d_valid;
+  logic         d_rides;
   /* verilator lint_off UNUSEDSIGNAL */
   queue_entry_t d_parent;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -86,14 +93,16 @@ module refine_engine
   logic             from_fifo;
   pending_t         source;
   logic [1:0]       child;
-  logic [3:0]       child_onehot;
-  logic [3:0]       remaining;
+  logic             push_token;
+  logic [4:0]       item_onehot;
+  logic [4:0]       remaining;
   logic             last_item;
   logic             retire;
   logic             store;
   pending_t         store_record;
   logic [1:0]       finished;
   logic [2:0]       decided_items;
+  logic [2:0]       decided_reserve;
 
   // pop and fetch request
   assign slot_ok = slots < 2'(SLOTS);
@@ -101,6 +110,7 @@ module refine_engine
   assign granted = (LEVEL == 1) || fetch_grant;
   assign fetch_request = taking && !head.end_token;
   assign pop = taking && (head.end_token || granted);
+  assign pop_pair = pop && !head.end_token && next_token && credit_pair_ok;
 
   // tile of the popped road in every plane
   map_fetch_t head_fetch;
@@ -153,10 +163,14 @@ module refine_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       w_valid <= 1'b0;
+      w_rides <= 1'b0;
       d_valid <= 1'b0;
+      d_rides <= 1'b0;
     end else begin
       w_valid <= pop;
+      w_rides <= pop_pair;
       d_valid <= w_valid;
+      d_rides <= w_rides;
     end
   end
 
@@ -178,7 +192,6 @@ module refine_engine
   assign fetch_taken = d_valid && !d_parent.end_token;
 
   always_comb begin
-    decided.token = d_parent.end_token;
     decided.buffer = d_parent.buffer;
     decided.tag = d_parent.tag;
     decided.bin = d_parent.bin;
@@ -186,11 +199,11 @@ module refine_engine
     decided.c1 = d_parent.c1;
     decided.c2 = d_parent.c2;
     decided.first = 1'b1;
-    decided.items = d_parent.end_token ? 4'b0001 : pass;
+    decided.items = d_parent.end_token ? 5'b10000 : {d_rides, pass};
     decided.planes = child_planes;
   end
 
-  assign decided_any = d_valid && decided.items != 4'd0;
+  assign decided_any = d_valid && decided.items != 5'd0;
 
   // push source: the oldest waiting entry, else the decided road
   assign from_fifo = pending_count != 2'd0;
@@ -206,9 +219,11 @@ module refine_engine
     end
   end
 
-  assign child_onehot = 4'b0001 << child;
-  assign remaining = source.items & ~child_onehot;
-  assign last_item = remaining == 4'd0;
+  // the end token goes after the last child
+  assign push_token = source.items[3:0] == 4'd0;
+  assign item_onehot = push_token ? 5'b10000 : {1'b0, 4'b0001 << child};
+  assign remaining = source.items & ~item_onehot;
+  assign last_item = remaining == 5'd0;
 
   // child-mask FIFO update
   assign retire = from_fifo && last_item;
@@ -257,23 +272,37 @@ module refine_engine
 
   // slot and credit accounting
   assign finished = 2'(d_valid && !decided_any) + 2'(!from_fifo && decided_any && last_item) + 2'(retire);
-  assign decided_items = 3'(popcount8({4'd0, decided.items}));
-  assign refund = d_valid ? 3'd4 - decided_items : 3'd0;
+  assign decided_items = 3'(popcount8({3'd0, decided.items}));
+  assign decided_reserve = d_rides ? 3'd5 : 3'd4;
+  assign refund = d_valid ? decided_reserve - decided_items : 3'd0;
 
   logic [2:0] refund_q;
+  logic       pair_q;
+  logic [2:0] room;
+  logic [5:0] pop_reserve;
+
+  assign pop_reserve = pop_pair ? 6'd5 : (pop ? 6'd4 : 6'd0);
+
+  // The room flags are one cycle ahead. They cover the entries that a pop in
+  // this cycle reserves, four or five, which pair_q tells apart in the next.
+  assign credit_ok = pair_q ? room[1] : room[0];
+  assign credit_pair_ok = pair_q ? room[2] : room[1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slots <= '0;
       reserved <= '0;
       refund_q <= '0;
-      credit_ok <= 1'b0;
+      pair_q <= 1'b0;
+      room <= '0;
     end else begin
       slots <= slots + 2'(pop) - finished;
-      reserved <= reserved + (pop ? 6'd4 : 6'd0) - 6'(push) - 6'(refund_q);
+      reserved <= reserved + pop_reserve - 6'(push) - 6'(refund_q);
       refund_q <= refund;
-      // one cycle ahead: covers the four entries a pop in this cycle reserves
-      credit_ok <= 11'(downstream_count) + 11'(reserved) + 11'd8 <= 11'(QUEUE_DEPTH);
+      pair_q <= pop_pair;
+      for (int i = 0; i < 3; i++) begin
+        room[i] <= 11'(downstream_count) + 11'(reserved) + 11'(8 + i) <= 11'(QUEUE_DEPTH);
+      end
     end
   end
 
@@ -286,14 +315,14 @@ module refine_engine
     child_entry = '0;
     child_entry.buffer = source.buffer;
     child_entry.tag = source.tag;
-    if (!source.token) begin
+    if (!push_token) begin
       child_entry.bin = source.bin;
       child_entry.seed = source.seed;
       child_entry.c1 = (LEVEL == 1) ? child : source.c1;
       child_entry.c2 = (LEVEL == 2) ? child : source.c2;
       child_entry.planes = source.planes[child];
     end
-    child_entry.end_token = source.token;
+    child_entry.end_token = push_token;
 
     child_word.end_of_event = 1'b0;
     child_word.tag = source.tag;
@@ -306,13 +335,26 @@ module refine_engine
     child_word.zero = '0;
 
     if (LEVEL == 3) begin
-      push_data = source.token ? end_of_event_word(source.tag, event_roads) : child_word;
+      push_data = push_token ? end_of_event_word(source.tag, event_roads) : child_word;
     end else begin
       push_data = child_entry;
     end
   end
 
-  // level 3: road count per event and buffer release
+  // end token pops
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+    end else begin
+      release_valid <= pop && (head.end_token || pop_pair);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    release_buffer <= head.buffer;
+  end
+
+  // level 3: road count per event
   generate
     if (LEVEL == 3) begin : g_last_level
       logic low_ones;
@@ -326,9 +368,8 @@ module refine_engine
         if (!rst_n) begin
           event_roads <= '0;
           high_ones <= 1'b0;
-          release_valid <= 1'b0;
         end else begin
-          if (push && source.token) begin
+          if (push && push_token) begin
             event_roads <= '0;
             high_ones <= 1'b0;
           end else if (push && !(low_ones && high_ones)) begin
@@ -338,17 +379,10 @@ module refine_engine
               high_ones <= event_roads[15:8] == 8'hFE;
             end
           end
-          release_valid <= pop && head.end_token;
         end
-      end
-
-      always_ff @(posedge clk) begin
-        release_buffer <= head.buffer;
       end
     end else begin : g_inner_level
       assign event_roads = '0;
-      assign release_valid = 1'b0;
-      assign release_buffer = 1'b0;
     end
   endgenerate
 
@@ -374,7 +408,7 @@ module refine_engine
   logic dropped;
 
   assign fetch_pop = pop && !head.end_token;
-  assign first_push = push && source.first && !source.token;
+  assign first_push = push && source.first && !push_token;
   assign dropped = d_valid && !d_parent.end_token && pass == 4'd0;
 
   // In test mode a reset pulse can fall between two edges, where disable iff
@@ -397,5 +431,36 @@ module refine_engine
 
   a_slots: assert property (@(posedge clk) disable iff (!rst_n) pending_count_next <= 2'(SLOTS))
     else $error("refine_engine: child-mask FIFO overflow");
+
+  a_credit: assert property (@(posedge clk) disable iff (!rst_n)
+    11'(downstream_count) + 11'(reserved) <= 11'(QUEUE_DEPTH))
+    else $error("refine_engine: more downstream entries reserved than free");
+
+  a_pair_pop: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_pair |-> head_valid && !head.end_token && next_token)
+    else $error("refine_engine: two-entry pop without a road and its end token");
+
+  // Pushes of one event until its end token, for the order check. Only the
+  // assertion reads these registers.
+  logic       event_open;
+  logic [3:0] event_id;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_open <= 1'b0;
+    end else if (push) begin
+      event_open <= !push_token;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      event_id <= {source.buffer, source.tag};
+    end
+  end
+
+  a_push_order: assert property (@(posedge clk) disable iff (!rst_n)
+    push && event_open |-> {source.buffer, source.tag} == event_id)
+    else $error("refine_engine: entry of a new event pushed before the end token of the last");
 
 endmodule

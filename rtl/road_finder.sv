@@ -82,12 +82,18 @@ module road_finder #(
   logic [2:0]       search_tag;
   logic [7:0][63:0] search_level0;
   logic             search_ready;
+  logic             lanes_busy;
   logic             l1_read_valid;
   logic             l1_read_buffer;
   logic [7:0][6:0]  l1_read_tile;
   logic [7:0][3:0]  l1_read_bits;
   logic             release_valid;
   logic             release_buffer;
+  logic             level1_release_valid;
+  logic             level1_release_buffer;
+  logic             level2_release_valid;
+  logic             level2_release_buffer;
+  logic [1:0]       half_written;
 
   logic [7:0]       map_p0_en;
   logic [7:0]       map_p0_we;
@@ -217,12 +223,18 @@ module road_finder #(
     .search_tag     (search_tag),
     .search_level0  (search_level0),
     .search_ready   (search_ready),
+    .lanes_busy     (lanes_busy),
     .l1_read_valid  (l1_read_valid),
     .l1_read_buffer (l1_read_buffer),
     .l1_read_tile   (l1_read_tile),
     .l1_read_bits   (l1_read_bits),
-    .release_valid  (release_valid),
-    .release_buffer (release_buffer),
+    .release_valid  (level1_release_valid),
+    .release_buffer (level1_release_buffer),
+    .half_release_valid   (release_valid),
+    .half_release_buffer  (release_buffer),
+    .half_written         (half_written),
+    .written_clear_valid  (level2_release_valid),
+    .written_clear_buffer (level2_release_buffer),
     .hit_binned     (hit_binned),
     .tag_error      (tag_error)
   );
@@ -239,6 +251,7 @@ module road_finder #(
     .search_tag       (search_tag),
     .search_level0    (search_level0),
     .search_ready     (search_ready),
+    .lanes_busy       (lanes_busy),
     .l1_read_valid    (l1_read_valid),
     .l1_read_buffer   (l1_read_buffer),
     .l1_read_tile     (l1_read_tile),
@@ -253,8 +266,13 @@ module road_finder #(
     .queue_p1_en      (queue_p1_en),
     .queue_p1_addr    (queue_p1_addr),
     .queue_p1_rdata   (queue_p1_rdata),
+    .level1_release_valid  (level1_release_valid),
+    .level1_release_buffer (level1_release_buffer),
+    .level2_release_valid  (level2_release_valid),
+    .level2_release_buffer (level2_release_buffer),
     .release_valid    (release_valid),
     .release_buffer   (release_buffer),
+    .half_written     (half_written),
     .road_data        (road_data),
     .road_valid       (road_valid),
     .road_ready       (road_ready),

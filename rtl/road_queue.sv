@@ -1,22 +1,29 @@
 // Road queue: 512-entry FIFO on one dual-port SRAM
 //
-// Entries are written on port 0 and read back on port 1 into two output
-// registers, the head and the next entry, which keep one pop per cycle in
-// spite of the two-cycle read. While the SRAM and the read in flight are empty,
-// a push goes straight into a free output register, so an empty queue adds one
-// cycle. Occupancy counts every entry for flow control and roads alone for the
-// level-2 priority rule.
+// Entries are written on port 0 and read back on port 1 into a short chain of
+// output registers, the head and the next entry first, which keep one pop per
+// cycle in spite of the two-cycle read. A road at the head may be popped
+// together with an end token in the next entry. With a third register the next
+// entry stays filled while the head pops every cycle, so such a pair is seen in
+// time. While the SRAM and the read in flight are empty, a push goes straight
+// into a free output register, so an empty queue adds one cycle. Occupancy
+// counts every entry for flow control and roads alone for the level-2 priority
+// rule.
 module road_queue
   import road_finder_pkg::*;
-(
+#(
+  parameter int OUTPUTS = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
 
   input  logic        push,
   input  logic [31:0] push_data,
   input  logic        pop,
+  input  logic        pop_pair,
   output logic        head_valid,
   output logic [31:0] head_data,
+  output logic        next_token,
   output logic [9:0]  count,
   output logic [9:0]  road_count,
 
@@ -33,26 +40,36 @@ module road_queue
   logic [8:0]  read_pointer;
   logic [9:0]  ram_count;
   logic        read_pending;
-  logic        next_valid;
-  logic [31:0] next_data;
+
+  // output registers, the head first
+  logic [OUTPUTS-1:0][31:0] slot_data;
+  logic [OUTPUTS-1:0][31:0] slot_next;
+  logic [2:0]               held;
+  logic [2:0]               kept;
 
   logic        ram_empty;
   logic        bypass;
   logic        to_ram;
   logic        read_issue;
-  logic [1:0]  outstanding;
+  logic [2:0]  outstanding;
+  logic [2:0]  popped;
   logic        incoming_valid;
   logic [31:0] incoming_data;
 
   assign ram_empty = ram_count == 10'd0;
-  assign outstanding = 2'(head_valid) + 2'(next_valid) + 2'(read_pending);
+  assign head_valid = held != 3'd0;
+  assign head_data = slot_data[0];
+  assign next_token = held >= 3'd2 && slot_data[1][31];
+  assign outstanding = held + 3'(read_pending);
+  assign popped = 3'(pop) + 3'(pop_pair);
+  assign kept = held - popped;
 
   // push path
-  assign bypass = ram_empty && !read_pending && !next_valid;
+  assign bypass = ram_empty && !read_pending && kept < 3'(OUTPUTS);
   assign to_ram = push && !bypass;
 
   // Read ahead only when the entry is sure to find a register when it lands.
-  assign read_issue = !ram_empty && (outstanding <= 2'd1 || (pop && outstanding == 2'd2));
+  assign read_issue = !ram_empty && outstanding <= 3'(OUTPUTS - 1) + popped;
 
   assign incoming_valid = read_pending || (push && bypass);
   assign incoming_data = read_pending ? ram_p1_rdata : push_data;
@@ -83,40 +100,53 @@ module road_queue
       end
       ram_count <= ram_count + 10'(to_ram) - 10'(read_issue);
       read_pending <= read_issue;
-      count <= count + 10'(push) - 10'(pop);
+      count <= count + 10'(push) - 10'(popped);
       road_count <= road_count + 10'(push && !push_data[31]) - 10'(pop && !head_data[31]);
     end
   end
 
-  // output registers
+  // output registers: shift out the popped entries, append the incoming one
+  always_comb begin
+    for (int i = 0; i < OUTPUTS; i++) begin
+      slot_next[i] = slot_data[i];
+      if (pop_pair && i + 2 < OUTPUTS) begin
+        slot_next[i] = slot_data[i + 2];
+      end else if (pop && !pop_pair && i + 1 < OUTPUTS) begin
+        slot_next[i] = slot_data[i + 1];
+      end
+      if (incoming_valid && kept == 3'(i)) begin
+        slot_next[i] = incoming_data;
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      next_valid <= 1'b0;
-    end else if (pop && next_valid) begin
-      next_valid <= incoming_valid;
-    end else if (pop || !head_valid) begin
-      head_valid <= incoming_valid;
-    end else if (!next_valid) begin
-      next_valid <= incoming_valid;
+      held <= '0;
+    end else begin
+      held <= kept + 3'(incoming_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop && next_valid) begin
-      head_data <= next_data;
-      next_data <= incoming_data;
-    end else if (pop || !head_valid) begin
-      head_data <= incoming_data;
-    end else if (!next_valid) begin
-      next_data <= incoming_data;
-    end
+    slot_data <= slot_next;
   end
 
   a_push_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 10'(QUEUE_DEPTH))
     else $error("road_queue: push while full");
   a_pop_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
     else $error("road_queue: pop while empty");
+  a_pop_pair: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_pair |-> pop && head_valid && !head_data[31] && next_token)
+    else $error("road_queue: two-entry pop without a road followed by an end token");
+  a_pair_event: assert property (@(posedge clk) disable iff (!rst_n)
+    pop_pair |-> slot_data[1][30:27] == head_data[30:27])
+    else $error("road_queue: end token popped with a road of another buffer or tag");
+  a_count: assert property (@(posedge clk) disable iff (!rst_n)
+    count == ram_count + 10'(outstanding) && road_count <= count)
+    else $error("road_queue: occupancy count differs from the entries held");
+  a_landing: assert property (@(posedge clk) disable iff (!rst_n) incoming_valid |-> kept < 3'(OUTPUTS))
+    else $error("road_queue: entry arrives with no free output register");
   a_same_address: assert property (@(posedge clk) disable iff (!rst_n)
     !(ram_p0_en && ram_p1_en && ram_p0_addr == ram_p1_addr))
     else $error("road_queue: read and write of one address in one cycle");

@@ -18,6 +18,7 @@ module road_search
   input  logic [2:0]        search_tag,
   input  logic [7:0][63:0]  search_level0,
   output logic              search_ready,
+  output logic              lanes_busy,
 
   output logic              l1_read_valid,
   output logic              l1_read_buffer,
@@ -36,8 +37,13 @@ module road_search
   output logic [3:0][8:0]   queue_p1_addr,
   input  logic [3:0][31:0]  queue_p1_rdata,
 
+  output logic              level1_release_valid,
+  output logic              level1_release_buffer,
+  output logic              level2_release_valid,
+  output logic              level2_release_buffer,
   output logic              release_valid,
   output logic              release_buffer,
+  input  logic [1:0]        half_written,
 
   output logic [31:0]       road_data,
   output logic              road_valid,
@@ -60,6 +66,8 @@ module road_search
   logic [3:0]        queue_push;
   logic [3:0][31:0]  queue_push_data;
   logic [3:0]        queue_pop;
+  logic [3:0]        queue_pop_pair;
+  logic [3:0]        queue_next_token;
   logic [3:0]        queue_head_valid;
   logic [3:0][31:0]  queue_head_data;
   logic [3:0][9:0]   queue_count;
@@ -92,6 +100,7 @@ module road_search
     .rst_n            (rst_n),
     .search_start     (search_start),
     .search_level0    (search_level0),
+    .level0_busy      (lanes_busy),
     .threshold        (seed_threshold),
     .bin_enable       (bin_enable),
     .result_valid     (result_valid),
@@ -125,11 +134,7 @@ module road_search
   logic       level1_fetch_request;
   logic       level1_fetch_taken;
   map_fetch_t level1_fetch;
-  logic       level1_release_valid;
-  logic       level1_release_buffer;
   map_fetch_t level2_fetch;
-  logic       level2_release_valid;
-  logic       level2_release_buffer;
   /* verilator lint_on UNUSEDSIGNAL */
 
   refine_engine #(
@@ -140,7 +145,9 @@ module road_search
     .threshold        (level1_threshold_q),
     .head_valid       (queue_head_valid[0]),
     .head             (queue_head_data[0]),
+    .next_token       (queue_next_token[0]),
     .pop              (queue_pop[0]),
+    .pop_pair         (queue_pop_pair[0]),
     .fetch_request    (level1_fetch_request),
     .fetch_grant      (1'b1),
     .fetch_valid      (l1_read_valid),
@@ -158,6 +165,8 @@ module road_search
   assign l1_read_tile = level1_fetch.tile;
 
   // levels 2 and 3 on the map SRAM read ports
+  queue_entry_t    level2_head;
+  logic            level2_head_valid;
   logic            level2_request;
   logic            level2_grant;
   logic            level2_fetch_valid;
@@ -172,15 +181,22 @@ module road_search
   logic [7:0][3:0] capture_bits;
   logic [7:0]      capture_level3;
 
+  // Level 2 takes an entry, end token included, only from a half that every
+  // plane has written.
+  assign level2_head = queue_head_data[1];
+  assign level2_head_valid = queue_head_valid[1] && half_written[level2_head.buffer];
+
   refine_engine #(
     .LEVEL (2)
   ) u_level2 (
     .clk              (clk),
     .rst_n            (rst_n),
     .threshold        (level2_threshold_q),
-    .head_valid       (queue_head_valid[1]),
+    .head_valid       (level2_head_valid),
     .head             (queue_head_data[1]),
+    .next_token       (queue_next_token[1]),
     .pop              (queue_pop[1]),
+    .pop_pair         (queue_pop_pair[1]),
     .fetch_request    (level2_request),
     .fetch_grant      (level2_grant),
     .fetch_valid      (level2_fetch_valid),
@@ -202,7 +218,9 @@ module road_search
     .threshold        (level3_threshold_q),
     .head_valid       (queue_head_valid[2]),
     .head             (queue_head_data[2]),
+    .next_token       (queue_next_token[2]),
     .pop              (queue_pop[2]),
+    .pop_pair         (queue_pop_pair[2]),
     .fetch_request    (level3_request),
     .fetch_grant      (level3_grant),
     .fetch_valid      (level3_fetch_valid),
@@ -257,14 +275,18 @@ module road_search
   // queues
   generate
     for (genvar q = 0; q < 4; q++) begin : g_queue
-      road_queue u_queue (
+      road_queue #(
+        .OUTPUTS (q == 1 ? 3 : 2)
+      ) u_queue (
         .clk          (clk),
         .rst_n        (rst_n),
         .push         (queue_push[q]),
         .push_data    (queue_push_data[q]),
         .pop          (queue_pop[q]),
+        .pop_pair     (queue_pop_pair[q]),
         .head_valid   (queue_head_valid[q]),
         .head_data    (queue_head_data[q]),
+        .next_token   (queue_next_token[q]),
         .count        (queue_count[q]),
         .road_count   (queue_roads[q]),
         .ram_p0_en    (queue_p0_en[q]),
@@ -279,6 +301,13 @@ module road_search
   endgenerate
 
   assign l2_queue_roads = queue_roads[1];
+
+  // the fitter port pops one word at a time
+  assign queue_pop_pair[3] = 1'b0;
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    queue_pop[1] |-> half_written[level2_head.buffer])
+    else $error("road_search: level 2 took an entry of a half that is not fully written");
 
   road_output u_output (
     .clk        (clk),

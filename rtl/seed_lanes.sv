@@ -5,7 +5,7 @@
 // plane, the level-0 bit at the tile shifted by the bin's slope offset, counts
 // the planes per tile against the seed threshold and hands the lane's
 // survivors to the serializer. The level-0 bits come straight from the front
-// end's registered copy, which holds the searched buffer until its release.
+// end's registered copy, which holds the searched buffer while the lanes run.
 module seed_lanes
   import road_finder_pkg::*;
 #(
@@ -18,6 +18,8 @@ module seed_lanes
   input  logic [7:0][63:0]          search_level0,
   input  logic [3:0]                threshold,
   input  logic [15:0]               bin_enable,
+
+  output logic                      level0_busy,
 
   output logic                      result_valid,
   output logic [3:0]                result_group,
@@ -36,6 +38,9 @@ module seed_lanes
 
   assign group = running ? step : 4'd0;
   assign select_load = search_start || running;
+
+  // the level-0 copy is still read in the next cycle
+  assign level0_busy = running;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
