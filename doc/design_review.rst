@@ -131,3 +131,79 @@ testbench on the RTL and of the layout and sign-off runs in runs/.
        discards words until that tag, and the newest event is dropped.
      - reset_core, tags
      - pass, with the test_mode_reset run
+
+Review of the throughput change
+-------------------------------
+
+Release 1.1's throughput change (commit 0dd668f) was reviewed by someone
+who had not written it, against the specification and the change alone.
+The review ran the twelve testbench runs on both revisions, the reset X
+check, 25 runs of a probe testbench with core resets and test-mode reset
+pulses aimed at hits held in the caches, at two events in the serializer and
+at level 2 held off a half, and 21 runs of heavy traffic (up to 64 hits a
+plane, up to 73,014 roads, the fitter held for 2,500 cycles six times). Every
+probe run matched the reference model word for word, counters included, and
+no RTL assertion fired. No functional fault was found. The probe testbench is
+not part of the project, because the testbench is held at its locked copy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - RV-1
+     - The level-3 release reached every binner's drain pick in the same
+       cycle (release, half-free bit, 16-entry pick, 16:1 data select, port-0
+       registers), worst -1.08 ns at synthesis and -1.45 ns at placement.
+       Registering the release loses a port cycle, and full_load then gives
+       32.03.
+     - medium
+     - The drain pick is made per buffer from the cache flops, and the
+       half-free bits only choose between the two picks, which gives the
+       same entry because one buffer's entries belong to one event.
+     - full_load, binner assertion on the buffers of the entries
+     - pass, 32.00
+   * - RV-2
+     - The specification said that a hit to a cached word waits while no
+       entry is free, and the RTL took it.
+     - low
+     - The ready term is now taken from the cache flops alone (the tag
+       compare in it put the hit ports of all planes in one path), as the
+       specification says.
+     - full_load, merge_cache, workload
+     - pass, same figures
+   * - RV-3
+     - Throughput, freeze and change texts were stale.
+     - low
+     - Rewritten: Throughput and latency, RTL freeze, Changes after the
+       freeze, and the full-load record.
+     - reading
+     - done
+   * - RV-4
+     - The layout, revision B's ECO, the proofs and sign-off belonged to the
+       release 1.0 RTL.
+     - high
+     - Redone for release 1.1.
+     - make signoff
+     - see the README
+   * - RV-5
+     - The testbench rarely holds level 2 off a half that is not fully
+       written (10 to 25 cycles in the heaviest probes), and no locked run
+       fails when that gate is removed except csr.
+     - medium
+     - None in the testbench, which is locked. The RTL assertion that
+       level 2 pops only from a written half covers it in every run.
+     - road_search assertion
+     - listed as a weakness
+   * - RV-6
+     - Sign-off's bench item failed on pending rows for the full-load run,
+       which now passes.
+     - high
+     - The rows were removed from the pending list.
+     - signoff bench
+     - pass

@@ -120,9 +120,17 @@ the SRAM wrapper's glue, beside its port 0) and the shared logic:
    * - Level-0 update (set, buffer, index, clears, select)
      - 11
      - Binner to the level-0 map beside the seed lanes
-   * - Shared control (clears, search start and release, counts)
-     - about 20
+   * - SRAM half hand-over (two half-free bits, close and its buffer, end-of-event wait)
+     - 5
+     - Buffer control to the binner
+   * - Shared control (clears, search start and release, counts, the level-1 and level-2 end-token pops and the two written flags of release 1.1)
+     - about 26
      - For all planes together
+
+Release 1.1 holds an event's words in each binner's merge cache until the
+SRAM half is free, so the held hits stay with the plane logic at the port-0
+face, and only the hand-over row above is new between a plane and the shared
+logic.
 
 Each queue's read port (address, enable and 32 bits of data) adds 42 nets
 between the queue's port-1 end and the queue logic. With the level-0 maps

@@ -163,8 +163,9 @@ both 1.
 
 The block can hold ``hit_ready`` low for a plane at any time: in reset, while
 the planes align after reset, while the event's map flops are not yet free,
-while the plane's previous event is still being written to its SRAM half,
-and while all 16 merge cache entries wait to be written. It makes no
+for an end-of-event word while the plane's previous event is still being
+written to its SRAM half, and for a hit while all 16 merge cache entries
+wait to be written. It makes no
 assumption about a word offered while ``hit_ready`` is 0. A hit word is 16
 bits: x in 5:0, y in 11:6, the event tag in 14:12 and the end-of-event flag
 in bit 15.

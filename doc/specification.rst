@@ -68,7 +68,8 @@ Units and data flow
        the SRAM words, with the read slice of the level-1 engine
      - 2 x 256 flops
    * - ``buffer_ctrl``
-     - Buffer toggle, start of search, release and clearing of a buffer
+     - Buffer toggle, start of search, release and clearing of a buffer's
+       flops, and the release and written flag of its SRAM half
      -
    * - ``seed_lanes``
      - ``LANES`` lanes, each testing all 64 seed tiles of one slope bin per
@@ -536,43 +537,53 @@ event only while that event's flops are free or binning, so a plane can run at
 most one event ahead of the slowest plane.
 
 Each binner keeps a write-back merge cache of 16 entries, each a level-1
-index, its 20-bit word and a dirty bit, for the current event. A hit sets its
-level-0 and level-1 bits at once and needs no port cycle. A hit to a cached
-word ORs its bits into the entry, and any other hit takes a free entry (an
-empty one first, else a clean one). The new entry is marked for merge when
-the word's level-1 bit is already set, because the word then left the cache
-after it was written in this event. Once the plane's SRAM half is free, the
-binner writes one dirty entry a cycle on port 0, lowest entry first, beside
-further hits. A plain entry is written whole, since a clear level-1 bit means
-that the SRAM word is stale. An entry marked for merge is a read-modify-write
-over two port cycles. A hit to an entry in the cycle that the entry is written
-leaves it dirty, so its bits go out with a later write. While all 16 entries
-are dirty, every hit waits with ``hit_ready`` low until one is written, even
+index, its 20-bit word, its buffer, a dirty bit and a merge flag. A hit sets
+its level-0 and level-1 bits at once and needs no port cycle. A hit to a word
+cached for its own buffer ORs its bits into the entry, and any other hit takes
+a free entry (an empty one first, else a clean one). The new entry gets the
+merge flag when the word's level-1 bit is already set, because the word then
+left the cache after it was written in this event. Once the plane's SRAM half
+is free, the binner writes one dirty entry a cycle on port 0, lowest entry
+first and the older event's entries before the newer one's, beside further
+hits. A plain entry is written whole, since a clear level-1 bit means that the
+SRAM word is stale. An entry with the merge flag is a read-modify-write over
+two port cycles. A hit to an entry in the cycle that the entry is written
+leaves it dirty, so its bits go out with a later write. While no entry is
+free, every hit waits with ``hit_ready`` low until an entry is written, even
 a hit to a cached word, because the ready term is taken from the cache flops
-alone and not from the tag compare. For an event of more than 16 distinct
-words this holds the plane until the SRAM half is released. The end-of-event
-word never waits on the cache.
+alone. For an event of more than 16 distinct words this holds the plane
+until the SRAM half is released.
 
 A plane's event is closed for the search when its end-of-event word is binned
-(or the event is closed by a newer tag), and closed in the SRAM half when the
-cache is clean and its last write is done, and the cache is emptied only then.
-The plane takes no word of its next event before that. Level 2 takes an entry
-of an event, its end token included, only after every plane has closed the
-event in the SRAM half. A flag per buffer records this, and level 2 clears it
-when it pops the end token, so level 2 never reads a half that the next event
-is still writing even while level 3 is held by the fitter.
+(or the event is closed by a newer tag). It is closed in the SRAM half when
+none of its entries is dirty and its last write is done, and its entries are
+then emptied. The cache holds the words of at most two events of a plane: the
+hits of the next event are taken while the older event still waits for its
+half, but the next end-of-event word waits until the older event is closed in
+the SRAM half. Level 2 takes an entry of an event, its end token included,
+only after every plane has closed the event in the SRAM half. A flag per
+buffer records this, and level 2 clears it when it pops the end token, so
+level 2 never reads a half that the next event is still writing, even while
+level 3 is held by the fitter.
 
 When every plane has closed the event (its end-of-event word binned, or a
 forced close), the buffer enters search. The seed lanes run ``16 / LANES``
 cycles, and the serializer pushes the survivors and the end token into the
-level-1 queue.
+level-1 queue. The end token passes the serializer's stages as an item of its
+own, with its event's buffer and tag, so the next search starts as soon as the
+last non-empty bin of an event has been loaded into the serializer, and the
+level-0 select turns to the next event once the lanes are done with it.
 
 Each engine requests a fetch only when it can reserve four free entries of
 its downstream queue and one entry of its child-mask FIFO. Credits that the
 children do not use return when the mask is registered. A granted fetch
 therefore never waits on a full queue, no captured read data is overwritten,
 and the chain of queues cannot deadlock. Children are pushed one per cycle,
-so a parent with several children holds its engine's next pop.
+so a parent with several children holds its engine's next pop. An engine pops
+a road together with the end token right behind it in its queue's output
+registers. The road is fetched as usual, the token follows its children
+downstream, and such a pop reserves five entries. A token alone at the head
+pops alone.
 
 Port 0 of a map SRAM writes only a half that no engine may read, and port 1
 reads only a half that every plane has finished writing, so the two ports
@@ -582,12 +593,18 @@ Throughput and latency
 ----------------------
 
 The target is a mean interval of at most 32 cycles between end-of-event
-words, with 16 hits per plane per event offered every cycle. Event n+2 bins
-into event n's flops once level 1 has popped event n's end token, and writes
-event n's SRAM half once level 3 has. The binning time B plus the latency to
-the level-1 token pop must therefore stay within 64 cycles, and so must the
-cache drain plus the time from the first level-2 fetch to the level-3 token
-pop.
+words, with 16 hits per plane per event offered every cycle. An event of the
+full-load run needs exactly 32 map fetches, and levels 2 and 3 share one fetch
+a cycle, so 32 cycles an event is reached only while the map read port is busy
+in every cycle. Binning and the search must therefore keep the level-2 queue
+filled ahead of the port, around two loops:
+
+* Event n+2 bins into event n's flops once level 1 has popped event n's end
+  token. The binning time B plus the time from the end of binning to that pop
+  must stay within 64 cycles.
+* Event n+2's words reach event n's SRAM half once level 3 has popped event
+  n's end token. They must be written before level 2 turns to event n+2, which
+  is after event n+1's 32 fetches.
 
 With the merge cache, B is 17 cycles for 16 hits and the end-of-event word,
 for any hit order. A refinement step takes at most five cycles from queue pop
@@ -618,15 +635,17 @@ write ports directly. Counted in clock edges for level 2:
 
 Each queue has a bypass register used while its SRAM is empty, so an empty
 queue adds one cycle rather than three. The first level-2 fetch issues about
-9 cycles after binning ends (seed search, serializer and the level-1 step),
-levels 2 and 3 then share one fetch per cycle, and the last level-3 fetch
-comes about 3 cycles after the last level-2 fetch. At 32 fetches per event L
-is about 44 and B + L about 61, which leaves 3 cycles of margin. The latency
-case (one event with exactly 32 fetches) measures it. Heavier events hold
-``hit_ready`` low until a buffer is free. If the measured latency does not
-close, the fallback is to release the flop levels of a buffer when the
-level-1 engine pops its end token, and to hold the next event's hits until the
-SRAM half is free.
+9 cycles after binning ends (seed search, serializer and the level-1 step).
+In the full-load run level 1 pops about 30.6 seeds an event, one a cycle, so
+the flop loop takes about 2 + 17 + 2 + 5 + 31 + 1 = 58 cycles of its 64, and
+the 16 writes a plane of the SRAM loop have the 32 cycles of event n+1's
+fetches. End tokens cost the port no cycle when they leave with the road
+ahead of them. The level-2 queue keeps three output registers, so that an end
+token behind a road is in the next register when the road reaches the head,
+and the head is filled again in the cycle after such a pair leaves. The
+full-load run measures the result, and the latency case (one event with
+exactly 32 fetches) the latency. Heavier events hold ``hit_ready`` low until
+the cache has room or a buffer's flops are free.
 
 Event tags and alignment
 ------------------------
@@ -831,6 +850,11 @@ measured figures at the floorplan stage are:
    * - Die of the routed layout, at 36% utilization
      - 2693.3 x 2078.1 um (5.597 mm2)
 
+Release 1.1 changes the RTL for throughput (section Changes after the
+freeze). Its netlist has 64,500 cells and 0.796 mm2 of standard cells at the
+floorplan, and it keeps release 1.0's die of 2693.3 x 2078.1 um, where the
+utilization becomes 38.2%.
+
 The 58% outline is the one that the specification's rule gives. No
 placement of it routed, because the SRAMs block met1 to met4 and the five
 corridors carry too few horizontal tracks for the nets that cross each
@@ -1008,3 +1032,20 @@ function and the engines' fetch type (``map_fetch_t``) moved into the
 package, and each engine's pop-to-push assertion now waits two clock edges
 after every reset. Synthesis of the tidied RTL still gives the frozen netlist,
 byte for byte.
+
+Release 1.1 changes the frozen RTL for throughput. The full-load run of the
+testbench (16 hits in every plane, 32 level-2 and level-3 fetches an event)
+gave 37.88 cycles an event against the target of 32 on the frozen RTL and on
+both revisions' netlists, and that failing run is the reason for the change.
+The seed serializer now overlaps events, a buffer's flop levels are freed when
+level 1 pops the event's end token, each binner's merge cache is write-back
+and holds the words until level 3 frees the SRAM half, level 2 waits for a
+half that every plane has written, an end token can leave an engine with the
+road ahead of it, and the level-2 queue keeps three output registers (section
+Event flow and binning, and section Throughput and latency). The full-load run
+gives 32.00 cycles an event. Other ways were built and measured before this
+one was chosen, and their comparison is kept with the run records. A review
+of the change found no functional fault, and its findings are rows RV-1 to
+RV-6 of the design review. The change is
+seen at the ports as shorter ``hit_ready`` stalls and an earlier start of the
+next event's search, and output order is unchanged.

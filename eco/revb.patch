@@ -94,7 +94,7 @@
    logic [3:0]       hit_binned;
    logic             tag_error;
    logic             seed_pushed;
-@@ -191,6 +192,7 @@
+@@ -197,6 +198,7 @@
      .level3_threshold (level3_threshold),
      .bin_enable       (bin_enable),
      .l2_queue_roads   (l2_queue_roads),
@@ -102,7 +102,7 @@
      .hit_binned       (hit_binned),
      .tag_error        (tag_error),
      .seed_pushed      (seed_pushed),
-@@ -264,6 +266,7 @@
+@@ -282,6 +284,7 @@
      .level3_threshold (level3_threshold),
      .bin_enable       (bin_enable),
      .l2_queue_roads   (l2_queue_roads),
@@ -112,7 +112,7 @@
      .road_written     (road_written),
 --- a/rtl/road_search.sv
 +++ b/rtl/road_search.sv
-@@ -50,6 +50,7 @@
+@@ -56,6 +56,7 @@
    input  logic [15:0]       bin_enable,
  
    output logic [9:0]        l2_queue_roads,
@@ -120,7 +120,7 @@
    output logic              seed_pushed,
    output logic              fetch_granted,
    output logic              road_written,
-@@ -234,7 +235,8 @@
+@@ -239,9 +240,16 @@
      .level3_request     (level3_request),
      .level2_queue_roads (queue_roads[1]),
      .level2_grant       (level2_grant),
@@ -129,4 +129,12 @@
 +    .level2_priority    (level2_priority)
    );
  
++  a_one_grant: assert property (@(posedge clk) disable iff (!rst_n) !(level2_grant && level3_grant))
++    else $error("road_search: both levels granted the map read ports");
++  a_override: assert property (@(posedge clk) disable iff (!rst_n)
++    level2_priority |-> level2_grant && level3_request && queue_roads[1] > 10'd384)
++    else $error("road_search: level 2 took the map read ports at 384 roads or fewer");
++
    // Word address {buffer, level-1 tile}: the level-1 tile is the level-0 tile
+   // of the plane with c1 appended to y and x.
+   /* verilator lint_off UNUSEDSIGNAL */

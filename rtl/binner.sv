@@ -40,8 +40,6 @@ module binner
   logic [ENTRIES-1:0]                    entry_merge;
   logic [ENTRIES-1:0]                    entry_buffer;
   logic [ENTRIES-1:0]                    entry_old;
-  logic [ENTRIES-1:0]                    drainable;
-  logic [ENTRIES-1:0]                    drain_pool;
   logic [ENTRIES-1:0]                    drain_buffer_bits;
   logic                                  drain_buffer;
   logic [ENTRIES-1:0][7:0]               entry_index;
@@ -49,6 +47,17 @@ module binner
 
   logic                     closing;
   logic                     cache_buffer;
+
+  // Local copy of the plane's buffer, which the buffer control keeps across
+  // the chip, so that the cache compare starts at a flop beside it
+  logic                     plane_buffer;
+
+  // drain pick per buffer
+  logic [1:0][ENTRIES-1:0]  buffer_dirty;
+  logic [1:0][ENTRIES-1:0]  buffer_lowest;
+  logic                     prefer;
+  logic                     take_prefer;
+  logic                     take_other;
 
   logic [7:0]               index;
   logic [MAP_WORD_BITS-1:0] new_bits;
@@ -77,9 +86,10 @@ module binner
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      match[i] = entry_valid[i] & (entry_buffer[i] == buffer) & (entry_index[i] == index);
+      match[i] = entry_valid[i] & (entry_buffer[i] == plane_buffer) & (entry_index[i] == index);
       entry_old[i] = closing & (entry_buffer[i] == cache_buffer);
-      drainable[i] = entry_dirty[i] & half_free[entry_buffer[i]];
+      buffer_dirty[0][i] = entry_dirty[i] & ~entry_buffer[i];
+      buffer_dirty[1][i] = entry_dirty[i] & entry_buffer[i];
     end
   end
 
@@ -93,14 +103,23 @@ module binner
   assign room = |candidates;
 
   // An end-of-event word needs no entry, so a full cache never holds back
-  // the seed search of the event.
-  assign ready = hit_end | cached | room;
+  // the seed search of the event. A hit to a cached word also waits while no
+  // entry is free, since the ready term is kept to flops: with the tag
+  // compare in it, the hit ports of all planes met in one path.
+  assign ready = hit_end | room;
   assign close_ready = ~closing;
 
-  // drain pick, lowest dirty entry
-  assign drain = (|drainable) & ~busy;
-  assign drain_pool = (|(drainable & entry_old)) ? drainable & entry_old : drainable;
-  assign drain_select = drain_pool & ~(drain_pool - 1'b1);
+  // Drain pick: the lowest dirty entry, the closing event's first. The
+  // entries of one buffer all belong to one event, so the pick is made per
+  // buffer from flops, and the half-free bits, which arrive late from the
+  // level-3 release, only choose between the two.
+  assign buffer_lowest[0] = buffer_dirty[0] & ~(buffer_dirty[0] - 1'b1);
+  assign buffer_lowest[1] = buffer_dirty[1] & ~(buffer_dirty[1] - 1'b1);
+  assign prefer = closing ? cache_buffer : plane_buffer;
+  assign take_prefer = (|buffer_dirty[prefer]) & half_free[prefer];
+  assign take_other = (|buffer_dirty[~prefer]) & half_free[~prefer];
+  assign drain = (take_prefer | take_other) & ~busy;
+  assign drain_select = take_prefer ? buffer_lowest[prefer] : take_other ? buffer_lowest[~prefer] : '0;
 
   always_comb begin
     drain_index = '0;
@@ -130,9 +149,11 @@ module binner
     if (!rst_n) begin
       closing <= 1'b0;
       cache_buffer <= 1'b0;
+      plane_buffer <= 1'b0;
     end else begin
       if (event_close) begin
-        cache_buffer <= buffer;
+        cache_buffer <= plane_buffer;
+        plane_buffer <= ~plane_buffer;
       end
       if (event_close) begin
         closing <= 1'b1;
@@ -176,7 +197,7 @@ module binner
         entry_index[i] <= index;
         entry_bits[i] <= new_bits;
         entry_merge[i] <= level1_occupied;
-        entry_buffer[i] <= buffer;
+        entry_buffer[i] <= plane_buffer;
       end
     end
   end
@@ -218,7 +239,7 @@ module binner
 
   always_ff @(posedge clk) begin
     if (hit_take) begin
-      set_buffer <= buffer;
+      set_buffer <= plane_buffer;
       set_index <= index;
     end
   end
@@ -235,7 +256,10 @@ module binner
   // the drain writes only a half that is free for this plane
   assert property (@(posedge clk) disable iff (!rst_n) drain |-> half_free[drain_buffer]);
   assert property (@(posedge clk) disable iff (!rst_n) event_close |-> !closing);
-  assert property (@(posedge clk) disable iff (!rst_n) closing |-> cache_buffer != buffer);
+  assert property (@(posedge clk) disable iff (!rst_n) closing |-> cache_buffer != plane_buffer);
+  assert property (@(posedge clk) disable iff (!rst_n) plane_buffer == buffer);
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !closing |-> (entry_valid & (entry_buffer ^ {ENTRIES{plane_buffer}})) == '0);
 
   // the cache is emptied only when no entry is dirty and no write is in flight
   assert property (@(posedge clk) disable iff (!rst_n) close_valid |-> (entry_dirty & entry_old) == '0 && !busy && !merge_read);

@@ -173,8 +173,8 @@ slack from -372 ns to -1,480 ns. The new worst paths run from the hit ports
 through the FIFO-full term into the event-tag logic, and from the FIFO read
 pointer through the 16-way read mux into the binner's merge cache.
 
-Not done
---------
+Not done in the first prototype
+-------------------------------
 
 * The proposal does not meet the limit: 32.53 cycles per event.
 * The change is not in ``rtl/``. Nothing was checked for equivalence, laid out
@@ -188,3 +188,174 @@ Not done
 * The frozen cell count and the outline sized from it would both change. We
   did not check whether the per-plane storage regions of the floorplan have
   room for the FIFO.
+
+Options for release 1.1
+-----------------------
+
+For release 1.1 we built each way to 32 cycles as a prototype of its own on
+the release 1.0 RTL and measured it with the testbench's ``full_load``,
+``workload``, ``heavy_queues`` and ``latency`` runs, then all twelve runs, and
+with a trial synthesis at 3 threads. Two parts are shared by all of them:
+
+* the serializer overlaps events (the end token passes its stages as an item
+  of its own, and the next search starts once the last bin is loaded), and
+* an end token may leave an engine together with the road ahead of it, if it
+  sits in the queue's next output register (no port cycle of its own).
+
+The options then differ in how the buffer loop is broken or shortened:
+
+A. the plan's fallback: the flop levels are freed when level 1 pops the end
+   token, and a hold FIFO per plane keeps the hits until level 3 frees the
+   SRAM half,
+B. the same early release, with each binner's merge cache made write-back so
+   that it holds the event's words until the half is free (no FIFO),
+C. level 1 takes two seeds a cycle (paired queue entries, a second level-1
+   read slice per plane) and nothing is held,
+
+and their combinations, with the level-2 queue given a third output register
+where a probe of the idle port cycles showed that the head register emptied
+for a cycle after a road left with its end token.
+
+.. list-table:: Prototypes (one bench run per test, one synthesis at 3 threads each; area is the standard cells')
+   :header-rows: 1
+   :widths: 30 9 9 8 7 9 8 10 10
+
+   * - RTL
+     - full_load
+     - workload
+     - heavy max
+     - latency
+     - Cells
+     - Flops
+     - Area (um2)
+     - Worst / total slack (ns)
+   * - Release 1.0
+     - 37.88
+     - 23.97
+     - 207
+     - 51
+     - 57,446
+     - 13,087
+     - 667,801
+     - -1.29 / -372
+   * - Shared parts alone
+     - 35.25
+     - 23.47
+     - 207
+     - 51
+     - 59,111
+     - 13,122
+     - 673,449
+     - -1.63 / -385
+   * - A, FIFO of 16
+     - 32.53
+     - 20.75
+     - 222
+     - 51
+     - 64,850
+     - 15,174
+     - 748,930
+     - -0.75 / -51
+   * - B
+     - 32.44
+     - 21.84
+     - 231
+     - 51
+     - 61,679
+     - 13,384
+     - 691,816
+     - -1.04 / -76
+   * - C
+     - 32.59
+     - 21.44
+     - 271
+     - 50
+     - 62,987
+     - 13,372
+     - 707,386
+     - -1.05 / -202
+   * - A (FIFO of 5) + C + third register
+     - 31.97
+     - 19.50
+     - 275
+     - 49
+     - 66,382
+     - 14,081
+     - 736,173
+     - -1.76 / -436
+   * - B + C + third register
+     - 31.97
+     - 20.06
+     - 290
+     - 50
+     - 64,316
+     - 13,662
+     - 722,068
+     - -1.46 / -372
+   * - B + two-event cache + end token carried by the last road
+     - 31.97
+     - 20.31
+     - 230
+     - 51
+     - 63,211
+     - 13,583
+     - 704,310
+     - -1.60 / -138
+   * - **B + two-event cache + third register (chosen)**
+     - **32.00**
+     - 20.75
+     - 232
+     - 50
+     - 61,999
+     - 13,541
+     - 700,496
+     - -1.22 / -253
+
+Every prototype passed the other eleven runs. Fetches per event were 32.00 in
+``full_load`` and 9.25 in ``workload`` throughout. Synthesis counts of nearly
+equal RTL moved by up to about 2,000 cells and 1 ns between runs, so the area
+and the flops are the steadier measure of cost. The chosen form's figures are
+those of the committed RTL (``make bench`` and ``make synth`` at commit
+0dd668f), which reproduced its prototype's exactly.
+
+What each measurement showed:
+
+* A alone has a floor of 32.31 at any FIFO depth from 24 up, and B alone stays
+  at 32.44, because level 1 pops about 31.6 entries an event (30.6 seeds and
+  the end token) and so barely runs ahead of the port. C alone is held by the
+  buffer loop (65 cycles against 64).
+* In every combination the last idle port cycles came where level 2 turns
+  from one event to the next: with two output registers the next register is
+  empty while the head pops every cycle, so the end token behind a road is not
+  seen in time, and after a road left with its token the head was empty for a
+  cycle. The third register of the level-2 queue (32 flops) removed them.
+* B's two-event cache lets a plane take the next event's hits while the older
+  event still waits for its half (only the end-of-event word waits), so
+  binning no longer waits on the drain.
+
+The nets that each option adds across the cuts of the wire budget
+(doc/floorplan.rst, section Wire budget) were counted from the RTL's
+interfaces: A 3 a plane, B 5 a plane and 6 shared, the two-event cache 1 a
+plane, C 11 a plane, the third register none. A trial placement of C on the
+release 1.0 outline (flow to global route) put 504, 751 and 275 nets across
+the middles of columns A, B and C, against 471, 432 and 141 for release 1.0
+and 496, 549 and 252 for B, and left 146 gcell edges over capacity against 16
+for B. C's level-1 read traffic crosses every column middle, and column B is
+the tightest cut.
+
+After the review and the first placement of the chosen form, three of its
+paths were restructured without a change of cycle behaviour: the binner picks
+the entry to write per buffer from its flops, so that the half-free bits from
+the level-3 release only choose between two picks; it keeps its own copy of
+the plane's buffer; and the serializer registers the non-empty bytes of each
+survivor row with the row. The ready term of the binner was also reduced to
+its flops (a hit to a cached word now waits while no entry is free). Every run
+gave the same figures (full_load 32.00, workload 20.75, heavy_queues 232,
+latency 50, ``make bench`` 12 of 12), and synthesis gives 64,500 cells and
+13,677 flops (area 710,843 um2, worst slack -1.19 ns, total -165 ns).
+
+We chose B with the two-event cache and the third register of the level-2
+queue: it meets 32 with the fewest cells of the forms that do and adds no
+level-1 read traffic. Its margin is nil: the port idles in one cycle of the
+run's window, and one idle cycle more would fail the run. The forms with
+31.97 keep the port busy in every cycle but cost 3,800 to 36,000 um2 more.
