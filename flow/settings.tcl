@@ -123,7 +123,12 @@ set seed_region_density 0
 # Clock tree
 set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_max_skew 0.15
+# The tree builder keeps back margin against this skew and balances the
+# clock gates' branches by added levels: at 0.15 ns the release 1.1 netlist
+# got a tree of 28 levels and 8.4 ns at ss, and its 5 % derate cost setup
+# more than the skew did. At 0.75 ns the tree has 14 levels, 4.1 to 4.6 ns,
+# with the same 0.49 ns of skew.
+set cts_max_skew 0.75
 # Sink clusters of up to 24 registers within 60 um, each driven by a
 # clkbuf_8, keep the clock slew at the registers near 100 ps at tt (sign-off
 # allows 150). Clusters of 48 within 120 um on a clkbuf_4 reached 214 ps, and
