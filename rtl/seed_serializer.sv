@@ -36,7 +36,6 @@ module seed_serializer
 
   // survivor rows, gated by bin group
   logic [15:0][63:0] survivors;
-  logic [15:0][7:0]  bin_bytes;
   logic [15:0]       nonzero;
 
   generate
@@ -44,20 +43,8 @@ module seed_serializer
       logic                   group_clk;
       logic                   group_write;
       logic [LANES-1:0][63:0] rows;
-      logic [LANES-1:0][7:0]  row_bytes_in;
-      logic [LANES-1:0][7:0]  bytes;
 
       assign group_write = result_valid && result_group == 4'(g);
-
-      // The non-empty bytes of each row are registered with the row, so the
-      // pick of the next bin starts from flops and not from a 64-bit OR.
-      always_comb begin
-        for (int l = 0; l < LANES; l++) begin
-          for (int j = 0; j < 8; j++) begin
-            row_bytes_in[l][j] = |result_survivors[l][8 * j +: 8];
-          end
-        end
-      end
 
       clock_gate u_gate (
         .clk       (clk),
@@ -68,17 +55,15 @@ module seed_serializer
 
       always_ff @(posedge group_clk) begin
         rows <= result_survivors;
-        bytes <= row_bytes_in;
       end
 
       assign survivors[LANES * g +: LANES] = rows;
-      assign bin_bytes[LANES * g +: LANES] = bytes;
     end
   endgenerate
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      nonzero[b] = |bin_bytes[b];
+      nonzero[b] = |survivors[b];
     end
   end
 
@@ -121,6 +106,7 @@ module seed_serializer
   logic [2:0]  byte_index;
   logic [3:0]  byte_bin;
 
+  logic [15:0][7:0] bin_bytes;
   logic        full;
   logic [15:0] candidates;
   logic [15:0] pick;
@@ -170,6 +156,11 @@ module seed_serializer
 
   // next bin to load, lowest first
   always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int j = 0; j < 8; j++) begin
+        bin_bytes[b][j] = |survivors[b][8 * j +: 8];
+      end
+    end
     candidates = bins_left & nonzero;
     pick_bin = 4'd0;
     pick_row = '0;

@@ -343,16 +343,17 @@ and 496, 549 and 252 for B, and left 146 gcell edges over capacity against 16
 for B. C's level-1 read traffic crosses every column middle, and column B is
 the tightest cut.
 
-After the review and the first placement of the chosen form, three of its
+After the review and the first placement of the chosen form, two of its
 paths were restructured without a change of cycle behaviour: the binner picks
 the entry to write per buffer from its flops, so that the half-free bits from
-the level-3 release only choose between two picks; it keeps its own copy of
-the plane's buffer; and the serializer registers the non-empty bytes of each
-survivor row with the row. The ready term of the binner was also reduced to
-its flops (a hit to a cached word now waits while no entry is free). Every run
+the level-3 release only choose between two picks, and it keeps its own copy
+of the plane's buffer. The ready term of the binner was also reduced to its
+flops (a hit to a cached word now waits while no entry is free). Every run
 gave the same figures (full_load 32.00, workload 20.75, heavy_queues 232,
-latency 50, ``make bench`` 12 of 12), and synthesis gives 64,500 cells and
-13,677 flops (area 710,843 um2, worst slack -1.19 ns, total -165 ns).
+latency 50, ``make bench`` 12 of 12). A third change, registering the
+non-empty bytes of each survivor row in the serializer, was laid out once and
+taken back: the OR in front of those registers sat behind the seed lanes'
+plane counts and missed setup by 0.58 ns after routing.
 
 We chose B with the two-event cache and the third register of the level-2
 queue: it meets 32 with the fewest cells of the forms that do and adds no
