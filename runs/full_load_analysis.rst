@@ -353,7 +353,9 @@ gave the same figures (full_load 32.00, workload 20.75, heavy_queues 232,
 latency 50, ``make bench`` 12 of 12). A third change, registering the
 non-empty bytes of each survivor row in the serializer, was laid out once and
 taken back: the OR in front of those registers sat behind the seed lanes'
-plane counts and missed setup by 0.58 ns after routing.
+plane counts and missed setup by 0.58 ns after routing. Synthesis of the final form gives
+62,169 cells and 13,549 flops (area 702,483 um2, worst slack -0.93 ns, total
+-92 ns).
 
 We chose B with the two-event cache and the third register of the level-2
 queue: it meets 32 with the fewest cells of the forms that do and adds no
