@@ -182,6 +182,12 @@ nets in all against 605 tracks). The budget therefore gives each plane a
 region that ends at the middle of its column, and sizes the zones so that
 those regions hold the plane logic at about 72 % density.
 
+Release 1.1 adds the SRAM half hand-over (5 nets a plane and 6 shared) to
+these counts. Its placement (layout run 13) put 670, 779 and 219 nets across
+the middles of columns A, B and C, against 471, 432 and 141 for release 1.0,
+most of the increase being binner nets that the timing-driven placement
+spread across the column middle, and global routing still closed.
+
 Macros
 ------
 

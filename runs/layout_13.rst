@@ -1,0 +1,122 @@
+Layout run 13: release 1.1 in the release 1.0 outline
+=====================================================
+
+Release 1.1's RTL (the throughput change of ``runs/full_load_analysis.rst``)
+was laid out in release 1.0's die of 2693.3 x 2078.1 um, which the
+floorplan now keeps for any netlist. The netlist has 62,169 cells and
+0.787 mm2 of standard cells with scan flops, 37.8 % of the area that the
+macros leave (release 1.0: 57,434 cells, 0.750 mm2, 36.0 %). Each attempt
+below ran the flow at 8 threads from its own build folder, and the figures
+are those of the flow's own reports, with the router's extraction.
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Run
+     - Change
+     - Result
+   * - 13a
+     - RTL of commit 0dd668f, settings of release 1.0
+     - Global routing failed: 1,416 nets had to cross the west edge of
+       column B against 955 tracks. The binners' ready term held the tag
+       compare, so the hit ports of all planes met in one path, and the
+       timing-driven placement pulled the plane logic of every plane across
+       its column middle (692 and 1,039 nets across the middles of columns A
+       and B).
+   * - 13b
+     - Binner ready from its flops, drain pick per buffer, serializer row
+       bytes registered
+     - Routed with 0 router violations. Setup at ss -0.58 ns after the timing
+       ECO stage, on seven of the serializer's new byte registers, behind the
+       seed lanes' plane counts.
+   * - 13c
+     - Serializer bytes taken back (the committed RTL)
+     - Routed clean, but the tree builder made a clock tree of 28 levels,
+       8.0 to 8.4 ns at ss, and setup missed by 1.25 ns in the binner of
+       plane 3, 0.76 ns of it clock skew between launch and capture.
+   * - 13d
+     - 13c's placement, clock skew target 0.4 ns
+     - Tree of 14 levels, 4.1 to 4.6 ns. -0.33 ns after the timing ECO stage,
+       whose three rounds were each undone.
+   * - 13e
+     - 13c's placement, skew target 0.75 ns, and the routed repair with its
+       extra rounds, keeping any gain
+     - Tree of 14 levels, 4.1 to 4.6 ns, skew 0.49 ns. Setup +0.59 ns at ss
+       and hold +0.09 ns at ff in the flow's report, 0 pins over a limit,
+       router DRC 0.
+
+13e is the committed flow. Its figures come again from the release run,
+which rebuilds it from the committed files (``runs/make_signoff.rst``).
+
+Clock tree
+----------
+
+With a skew target of 0.15 ns the tree builder kept margin in hand against
+the target and balanced the clock gates' branches by adding levels. On this
+placement that gave 28 levels and 8.4 ns, where 5 % derate on the unshared
+part of each path cost more setup than the skew. At 0.4 and 0.75 ns the same
+placement got a tree of 14 levels, 0.8 ns shorter than release 1.0's
+5.36 ns, with a skew of 0.46 to 0.49 ns against 0.47 to 0.54 ns at 0.15 ns.
+
+.. code-block:: text
+
+    13c  Max level of the clock tree: 28.  Latency 7964.4 - 8431.6 ps, skew 467.2 ps
+    13e  Max level of the clock tree: 14.  Latency 4118.4 - 4604.4 ps, skew 486.1 ps
+
+Wire budget at placement
+------------------------
+
+``scripts/corridor_traffic.tcl`` on 13c's placement (which 13e keeps):
+
+.. list-table:: Nets across the middle of each column, all of them
+   :header-rows: 1
+
+   * - Corridor
+     - Column A
+     - Column B
+     - Column C
+   * - south binning
+     - 85
+     - 107
+     - 0
+   * - search 1-2
+     - 93
+     - 100
+     - 21
+   * - middle binning
+     - 264
+     - 215
+     - 121
+   * - search 3-4
+     - 193
+     - 216
+     - 76
+   * - north binning
+     - 35
+     - 141
+     - 1
+   * - Total (release 1.0)
+     - 670 (471)
+     - 779 (432)
+     - 219 (141)
+
+The largest groups are the binners' own nets across their column middle
+(106 in plane 2, 89 in plane 5, 78 in plane 4, 76 in plane 7), which the
+budget counts as zero. The plane regions guide only the first placement,
+and the timing-driven placement spreads each binner along its corridors.
+Global routing still closed with 0 gcell edges short of tracks.
+
+Not done
+--------
+
+* The plane logic was not fenced in the timing-driven placement. A trial
+  with fences from the start failed at once (plane 4's region 128 % full,
+  since the floorplan then sizes the zones at 72 % density), and one with
+  the current zones gave -5.4 ns at placement between the hit ingress, the
+  tag check and the binners, so fences were left off.
+* The attempts differ in placement as well as in the change named, since
+  each netlist places differently; only 13d and 13e share a placement.
