@@ -5,6 +5,7 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
+    "rtl/keep_buffer.sv",
     "rtl/sram_512x32.sv",
     "rtl/hit_ingress.sv",
     "rtl/event_sync.sv",

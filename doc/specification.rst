@@ -955,8 +955,10 @@ set. The bit sits in the ``clk`` domain with the other registers, so an AXI
 reset alone leaves it unchanged. The base reserves both fields (read as 0), so
 the ECO adds a comparator on the count, changes the grant decision, adds one
 flop that joins an existing clock leaf and scan chain, and feeds the read
-multiplexer. Output order does not change with the revision, so the reference
-model serves both.
+multiplexer. The base drives the two grants through buffers that synthesis
+keeps (``keep_buffer``), so that the ECO changes only the logic in front of
+them and not the queue and engine logic that they feed. Output order does not
+change with the revision, so the reference model serves both.
 
 The base RTL is never edited for revision B. Its change stands as a patch in
 ``eco/revb.patch``, which ``make revb-rtl`` applies to a copy of ``rtl/`` in

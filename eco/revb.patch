@@ -55,7 +55,7 @@
        ADDR_HITS: access_rdata = count_value[COUNT_HITS];
 --- a/rtl/map_read_arbiter.sv
 +++ b/rtl/map_read_arbiter.sv
-@@ -2,18 +2,21 @@
+@@ -2,21 +2,24 @@
  module map_read_arbiter (
    input  logic       level2_request,
    input  logic       level3_request,
@@ -68,6 +68,9 @@
 +  output logic       level2_priority
  );
  
+   logic level2_wins;
+   logic level3_wins;
+ 
 -  // Level 3 always wins. The queue count is an input so that the priority rule
 -  // can change here alone.
 +  // Level 3 wins unless the level-2 queue holds more than 384 roads
@@ -76,14 +79,14 @@
 +  assign level2_first = level2_queue_roads > 10'd384;
 +
    always_comb begin
--    level3_grant = level3_request;
--    level2_grant = level2_request && !level3_request;
+-    level3_wins = level3_request;
+-    level2_wins = level2_request && !level3_request;
 +    level2_priority = level2_first && level2_request && level3_request;
-+    level2_grant = level2_request && (level2_first || !level3_request);
-+    level3_grant = level3_request && !level2_priority;
++    level2_wins = level2_request && (level2_first || !level3_request);
++    level3_wins = level3_request && !level2_priority;
    end
  
- endmodule
+   // The grants leave through buffers that synthesis keeps, so that a change
 --- a/rtl/road_finder.sv
 +++ b/rtl/road_finder.sv
 @@ -70,6 +70,7 @@
