@@ -65,6 +65,10 @@ link_design road_finder
 # Instantiated clock gates stay, also where the enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__sdlclkp_*"]
 
+# So do the instantiated buffers of the map read grants, which revision B's
+# ECO changes in front of
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ sky130_fd_sc_hd__buf_2"]
+
 # Constraints. Synthesis keeps the 0.5 ns transition target with which the
 # RTL was frozen, so that the frozen netlist, and the outline sized from it,
 # stay as they were when layout took a looser limit of its own.
