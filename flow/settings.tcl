@@ -92,7 +92,11 @@ set scan_axi_chains 1
 set scan_bin 40.0
 
 # Placement
-set place_density 0.62
+# A higher target density keeps each plane's logic in its own half column:
+# on the release 1.1 netlist of commit a9260b6, 0.58, 0.62 and 0.66 put 810,
+# 621 and 492 nets across the middle of column A and 953, 745 and 554 across
+# column B, and only 0.66 passed global routing.
+set place_density 0.66
 set plane_regions 1
 set plane_fences 0
 set plane_neighbour_halves 0
