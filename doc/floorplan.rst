@@ -183,10 +183,11 @@ region that ends at the middle of its column, and sizes the zones so that
 those regions hold the plane logic at about 72 % density.
 
 Release 1.1 adds the SRAM half hand-over (5 nets a plane and 6 shared) to
-these counts. Its placement (layout run 13) put 670, 779 and 219 nets across
-the middles of columns A, B and C, against 471, 432 and 141 for release 1.0,
-most of the increase being binner nets that the timing-driven placement
-spread across the column middle, and global routing still closed.
+these counts. Its placement (layout run 13h) puts 492, 554 and 227 nets
+across the middles of columns A, B and C, against 471, 432 and 141 for
+release 1.0. The excess is mostly binner nets that the timing-driven
+placement spreads across the column middle, and it grew to 810 and 953 in
+columns A and B as the target density fell to 0.58 (layout run 13).
 
 Macros
 ------

@@ -3,7 +3,7 @@ Layout run 13: release 1.1 in the release 1.0 outline
 
 Release 1.1's RTL (the throughput change of ``runs/full_load_analysis.rst``)
 was laid out in release 1.0's die of 2693.3 x 2078.1 um, which the
-floorplan now keeps for any netlist. The netlist has 62,169 cells and
+floorplan now keeps for any netlist. The final netlist has 62,185 cells and
 0.787 mm2 of standard cells with scan flops, 37.8 % of the area that the
 macros leave (release 1.0: 57,434 cells, 0.750 mm2, 36.0 %). Each attempt
 below ran the flow at 8 threads from its own build folder, and the figures
@@ -49,8 +49,26 @@ Attempts
        and hold +0.09 ns at ff in the flow's report, 0 pins over a limit,
        router DRC 0.
 
-13e is the committed flow. Its figures come again from the release run,
-which rebuilds it from the committed files (``runs/make_signoff.rst``).
+   * - 13f
+     - The map read grants through kept buffers (commit a9260b6), for
+       revision B's ECO, with 13e's settings
+     - Global routing failed: 654 gcell edges short at column B's west edge
+       beside map SRAM 6, and 621 and 745 nets across the middles of columns
+       A and B.
+   * - 13g
+     - 13f with the placement's target density 0.58
+     - -8.3 ns at placement, global routing failed, 810 and 953 nets across
+       the middles.
+   * - 13h
+     - 13f with the target density 0.66
+     - 492, 554 and 227 nets across the middles of columns A, B and C, global
+       routing with 0 gcell edges short and -0.44 ns at ss.
+
+13h is the committed flow: the flow of 13e with the target density 0.66.
+The lower the density, the further the timing-driven placement spreads each
+binner along its corridors and across its column middle. Its figures come
+from the release run, which rebuilds it from the committed files
+(``runs/make_signoff.rst``).
 
 Clock tree
 ----------
@@ -70,7 +88,8 @@ placement got a tree of 14 levels, 0.8 ns shorter than release 1.0's
 Wire budget at placement
 ------------------------
 
-``scripts/corridor_traffic.tcl`` on 13c's placement (which 13e keeps):
+``scripts/corridor_traffic.tcl`` on 13c's placement (which 13e keeps), and on
+13h's:
 
 .. list-table:: Nets across the middle of each column, all of them
    :header-rows: 1
@@ -99,16 +118,22 @@ Wire budget at placement
      - 35
      - 141
      - 1
-   * - Total (release 1.0)
+   * - Total, 13c (release 1.0)
      - 670 (471)
      - 779 (432)
      - 219 (141)
+   * - Total, 13h
+     - 492
+     - 554
+     - 227
 
 The largest groups are the binners' own nets across their column middle
 (106 in plane 2, 89 in plane 5, 78 in plane 4, 76 in plane 7), which the
 budget counts as zero. The plane regions guide only the first placement,
 and the timing-driven placement spreads each binner along its corridors.
-Global routing still closed with 0 gcell edges short of tracks.
+Global routing still closed with 0 gcell edges short of tracks on 13c's
+placement. 13h, at the higher target density, brings the counts of columns
+A and B to within 5 % and 28 % of release 1.0's.
 
 Not done
 --------
