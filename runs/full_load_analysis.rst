@@ -355,7 +355,8 @@ non-empty bytes of each survivor row in the serializer, was laid out once and
 taken back: the OR in front of those registers sat behind the seed lanes'
 plane counts and missed setup by 0.58 ns after routing. Synthesis of the final form gives
 62,169 cells and 13,549 flops (area 702,483 um2, worst slack -0.93 ns, total
--92 ns).
+-92 ns), and 62,185 cells once the map read grants pass through the two kept
+buffers that revision B's ECO needs (commit a9260b6).
 
 We chose B with the two-event cache and the third register of the level-2
 queue: it meets 32 with the fewest cells of the forms that do and adds no
