@@ -955,9 +955,11 @@ set. The bit sits in the ``clk`` domain with the other registers, so an AXI
 reset alone leaves it unchanged. The base reserves both fields (read as 0), so
 the ECO adds a comparator on the count, changes the grant decision, adds one
 flop that joins an existing clock leaf and scan chain, and feeds the read
-multiplexer. The base drives the two grants through buffers that synthesis
-keeps (``keep_buffer``), so that the ECO changes only the logic in front of
-them and not the queue and engine logic that they feed. Output order does not
+multiplexer. The base's grant logic already has the term "level 2 first",
+which a buffer that synthesis keeps (``keep_buffer``) holds low, and the
+grants leave through kept buffers too. The ECO drives that buffer from the
+comparator instead of the tie-off, so the grant logic, which lies on the
+engines' late paths, and the queue and engine logic behind it do not change. Output order does not
 change with the revision, so the reference model serves both.
 
 The base RTL is never edited for revision B. Its change stands as a patch in

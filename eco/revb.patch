@@ -55,7 +55,7 @@
        ADDR_HITS: access_rdata = count_value[COUNT_HITS];
 --- a/rtl/map_read_arbiter.sv
 +++ b/rtl/map_read_arbiter.sv
-@@ -2,21 +2,24 @@
+@@ -2,29 +2,27 @@
  module map_read_arbiter (
    input  logic       level2_request,
    input  logic       level3_request,
@@ -68,25 +68,29 @@
 +  output logic       level2_priority
  );
  
+   logic level2_first;
    logic level2_wins;
    logic level3_wins;
  
--  // Level 3 always wins. The queue count is an input so that the priority rule
--  // can change here alone.
-+  // Level 3 wins unless the level-2 queue holds more than 384 roads
-+  logic level2_first;
-+
-+  assign level2_first = level2_queue_roads > 10'd384;
-+
+-  // Level 2 first, held low in a buffer that synthesis keeps. A change of
+-  // the priority rule after layout drives this buffer from the queue count
+-  // instead, and the grant logic behind it, which is on the engines' late
+-  // paths, stays as it is.
++  // Level 2 first while its queue holds more than 384 roads, through the
++  // buffer that the base holds low
+   keep_buffer u_level2_first (
+-    .in  (1'b0),
++    .in  (level2_queue_roads > 10'd384),
+     .out (level2_first)
+   );
+ 
    always_comb begin
--    level3_wins = level3_request;
--    level2_wins = level2_request && !level3_request;
+     level2_wins = level2_request && (level2_first || !level3_request);
+     level3_wins = level3_request && !(level2_first && level2_request);
 +    level2_priority = level2_first && level2_request && level3_request;
-+    level2_wins = level2_request && (level2_first || !level3_request);
-+    level3_wins = level3_request && !level2_priority;
    end
  
-   // The grants leave through buffers that synthesis keeps, so that a change
+   // The grants leave through kept buffers too, so that they stay nets of
 --- a/rtl/road_finder.sv
 +++ b/rtl/road_finder.sv
 @@ -70,6 +70,7 @@

@@ -9,19 +9,26 @@ module map_read_arbiter (
   output logic       level3_grant
 );
 
+  logic level2_first;
   logic level2_wins;
   logic level3_wins;
 
-  // Level 3 always wins. The queue count is an input so that the priority rule
-  // can change here alone.
+  // Level 2 first, held low in a buffer that synthesis keeps. A change of
+  // the priority rule after layout drives this buffer from the queue count
+  // instead, and the grant logic behind it, which is on the engines' late
+  // paths, stays as it is.
+  keep_buffer u_level2_first (
+    .in  (1'b0),
+    .out (level2_first)
+  );
+
   always_comb begin
-    level3_wins = level3_request;
-    level2_wins = level2_request && !level3_request;
+    level2_wins = level2_request && (level2_first || !level3_request);
+    level3_wins = level3_request && !(level2_first && level2_request);
   end
 
-  // The grants leave through buffers that synthesis keeps, so that a change
-  // of the priority rule after layout is a change of the logic in front of
-  // them, and not of the queue and engine logic that they feed.
+  // The grants leave through kept buffers too, so that they stay nets of
+  // their own in the netlist.
   keep_buffer u_level2_grant (
     .in  (level2_wins),
     .out (level2_grant)
