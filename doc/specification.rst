@@ -953,13 +953,15 @@ field of ``VERSION`` reads 1. The bit is cleared by a core reset or by
 writing 1 to it, and a clearing write in a cycle with an override leaves it
 set. The bit sits in the ``clk`` domain with the other registers, so an AXI
 reset alone leaves it unchanged. The base reserves both fields (read as 0), so
-the ECO adds a comparator on the count, changes the grant decision, adds one
-flop that joins an existing clock leaf and scan chain, and feeds the read
-multiplexer. The base's grant logic already has the term "level 2 first",
-which a buffer that synthesis keeps (``keep_buffer``) holds low, and the
-grants leave through kept buffers too. The ECO drives that buffer from the
-comparator instead of the tie-off, so the grant logic, which lies on the
-engines' late paths, and the queue and engine logic behind it do not change. Output order does not
+the ECO changes the grant decision, adds one flop that joins an existing clock
+leaf and scan chain, and feeds the read multiplexer. The base already holds the parts of the rule that lie on the
+engines' late paths: the level-2 queue keeps a registered flag of more than
+384 roads (updated from compares of its present count, so it equals the
+count's compare in every cycle), and the grant logic takes "level 2 first"
+as that flag ANDed with an enable that a buffer which synthesis keeps
+(``keep_buffer``) holds low. The grants leave through kept buffers too. The
+ECO ties the enable high and adds the status flop, and the grant logic and
+the queue and engine logic behind it do not change. Output order does not
 change with the revision, so the reference model serves both.
 
 The base RTL is never edited for revision B. Its change stands as a patch in

@@ -55,36 +55,35 @@
        ADDR_HITS: access_rdata = count_value[COUNT_HITS];
 --- a/rtl/map_read_arbiter.sv
 +++ b/rtl/map_read_arbiter.sv
-@@ -2,29 +2,27 @@
- module map_read_arbiter (
-   input  logic       level2_request,
-   input  logic       level3_request,
--  /* verilator lint_off UNUSEDSIGNAL */
-   input  logic [9:0] level2_queue_roads,
--  /* verilator lint_on UNUSEDSIGNAL */
-   output logic       level2_grant,
--  output logic       level3_grant
-+  output logic       level3_grant,
-+  output logic       level2_priority
+@@ -4,7 +4,8 @@
+   input  logic level3_request,
+   input  logic level2_queue_over,
+   output logic level2_grant,
+-  output logic level3_grant
++  output logic level3_grant,
++  output logic level2_priority
  );
  
-   logic level2_first;
+   logic level2_rule;
+@@ -12,13 +13,10 @@
    logic level2_wins;
    logic level3_wins;
  
--  // Level 2 first, held low in a buffer that synthesis keeps. A change of
--  // the priority rule after layout drives this buffer from the queue count
--  // instead, and the grant logic behind it, which is on the engines' late
--  // paths, stays as it is.
-+  // Level 2 first while its queue holds more than 384 roads, through the
-+  // buffer that the base holds low
-   keep_buffer u_level2_first (
+-  // Level 3 always wins. The level-2 queue's flag of more than 384 roads
+-  // already reaches the grant logic, through an enable that a buffer which
+-  // synthesis keeps holds low, so that a change of the priority rule after
+-  // layout ties that buffer high and leaves the grant logic, on the engines'
+-  // late paths, as it is.
++  // Level 2 wins while its queue holds more than 384 roads: the enable of
++  // the queue's flag, which the base holds low, is tied high.
+   keep_buffer u_level2_rule (
 -    .in  (1'b0),
-+    .in  (level2_queue_roads > 10'd384),
-     .out (level2_first)
++    .in  (1'b1),
+     .out (level2_rule)
    );
  
-   always_comb begin
+@@ -26,6 +24,7 @@
+     level2_first = level2_rule && level2_queue_over;
      level2_wins = level2_request && (level2_first || !level3_request);
      level3_wins = level3_request && !(level2_first && level2_request);
 +    level2_priority = level2_first && level2_request && level3_request;
@@ -127,9 +126,9 @@
    output logic              seed_pushed,
    output logic              fetch_granted,
    output logic              road_written,
-@@ -239,9 +240,16 @@
+@@ -240,9 +241,16 @@
      .level3_request     (level3_request),
-     .level2_queue_roads (queue_roads[1]),
+     .level2_queue_over  (queue_roads_over[1]),
      .level2_grant       (level2_grant),
 -    .level3_grant       (level3_grant)
 +    .level3_grant       (level3_grant),

@@ -12,7 +12,8 @@
 module road_queue
   import road_finder_pkg::*;
 #(
-  parameter int OUTPUTS = 2
+  parameter int OUTPUTS = 2,
+  parameter int OVER_ROADS = 0
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -26,6 +27,7 @@ module road_queue
   output logic        next_token,
   output logic [9:0]  count,
   output logic [9:0]  road_count,
+  output logic        roads_over,
 
   output logic        ram_p0_en,
   output logic        ram_p0_we,
@@ -104,6 +106,36 @@ module road_queue
       road_count <= road_count + 10'(push && !push_data[31]) - 10'(pop && !head_data[31]);
     end
   end
+
+  // Road count over OVER_ROADS, registered. The count moves by one road at
+  // most in a cycle, so the flag is taken from compares of the present count
+  // and only the push and pop choose among them.
+  generate
+    if (OVER_ROADS > 0) begin : g_over
+      logic road_push;
+      logic road_pop;
+
+      assign road_push = push && !push_data[31];
+      assign road_pop = pop && !head_data[31];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          roads_over <= 1'b0;
+        end else if (road_push && !road_pop) begin
+          roads_over <= road_count >= 10'(OVER_ROADS);
+        end else if (road_pop && !road_push) begin
+          roads_over <= road_count >= 10'(OVER_ROADS + 2);
+        end else begin
+          roads_over <= road_count >= 10'(OVER_ROADS + 1);
+        end
+      end
+
+      a_roads_over: assert property (@(posedge clk) disable iff (!rst_n) roads_over == (road_count > 10'(OVER_ROADS)))
+        else $error("road_queue: road count flag differs from the count");
+    end else begin : g_no_over
+      assign roads_over = 1'b0;
+    end
+  endgenerate
 
   // output registers: shift out the popped entries, append the incoming one
   always_comb begin

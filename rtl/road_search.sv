@@ -73,6 +73,7 @@ module road_search
   logic [3:0][9:0]   queue_count;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [3:0][9:0]   queue_roads;
+  logic [3:0]        queue_roads_over;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // local copies of the thresholds
@@ -237,7 +238,7 @@ module road_search
   map_read_arbiter u_arbiter (
     .level2_request     (level2_request),
     .level3_request     (level3_request),
-    .level2_queue_roads (queue_roads[1]),
+    .level2_queue_over  (queue_roads_over[1]),
     .level2_grant       (level2_grant),
     .level3_grant       (level3_grant)
   );
@@ -276,7 +277,8 @@ module road_search
   generate
     for (genvar q = 0; q < 4; q++) begin : g_queue
       road_queue #(
-        .OUTPUTS (q == 1 ? 3 : 2)
+        .OUTPUTS    (q == 1 ? 3 : 2),
+        .OVER_ROADS (q == 1 ? 384 : 0)
       ) u_queue (
         .clk          (clk),
         .rst_n        (rst_n),
@@ -289,6 +291,7 @@ module road_search
         .next_token   (queue_next_token[q]),
         .count        (queue_count[q]),
         .road_count   (queue_roads[q]),
+        .roads_over   (queue_roads_over[q]),
         .ram_p0_en    (queue_p0_en[q]),
         .ram_p0_we    (queue_p0_we[q]),
         .ram_p0_addr  (queue_p0_addr[q]),
