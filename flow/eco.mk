@@ -62,10 +62,17 @@ $(ECO_BUILD)/base_chains.tsv: $(BASE)/5_fix.odb scripts/scan_chains.tcl
 	DB=$< OUT=$@ $(PNR_RUN) scripts/scan_chains.tcl > $(ECO_BUILD)/logs/base_chains.log 2>&1 \
 	    || (tail -5 $(ECO_BUILD)/logs/base_chains.log; exit 1)
 
-$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/base.v $(REVB_NETLIST) eco/find_patch.py eco/netlist.py
-	python3 eco/find_patch.py --base $(ECO_BUILD)/base.v --revised $(REVB_NETLIST) --liberty $(ECO_LIBERTY) \
+# Kept buffers that revision B ties to the other constant are tied anew
+# first, so that the patch search sees only the rest of the change.
+$(ECO_BUILD)/patch.tcl: $(ECO_BUILD)/base.v $(REVB_NETLIST) $(SYNTH_NETLIST) eco/find_patch.py eco/netlist.py eco/tie_kept.py
+	python3 eco/tie_kept.py --base $(ECO_BUILD)/base.v --revised $(REVB_NETLIST) --base-synth $(SYNTH_NETLIST) \
+	    --out $(ECO_BUILD)/base_tied.v --tcl $(ECO_BUILD)/ties.tcl > $(ECO_BUILD)/reports/tie_kept.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/reports/tie_kept.log; exit 1)
+	@cat $(ECO_BUILD)/reports/tie_kept.log
+	python3 eco/find_patch.py --base $(ECO_BUILD)/base_tied.v --revised $(REVB_NETLIST) --liberty $(ECO_LIBERTY) \
 	    --out $(ECO_BUILD)/patch.json --tcl $@.new > $(ECO_BUILD)/reports/find_patch.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/reports/find_patch.log; exit 1)
+	cat $(ECO_BUILD)/ties.tcl >> $@.new
 	mv $@.new $@
 	@grep -E '^(changed|check|patch)' $(ECO_BUILD)/reports/find_patch.log
 

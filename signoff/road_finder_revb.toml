@@ -104,61 +104,25 @@ output_ns = [0.0, 4.0]
 start = "$base/final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 except = [
-  "u_csr_crossing._292_", "u_csr_crossing._291_",
-  "rebuffer8453", "u_csr_crossing._290_",
-  "u_csr_crossing._289_", "u_csr_crossing._288_",
-  "u_csr_crossing._286_", "u_csr_crossing._285_",
-  "u_map_ram_6._100_", "u_map_ram_6._099_",
-  "rebuffer20005", "u_map_ram_1._105_",
-  "u_map_ram_1._104_", "load_slew17746",
-  "u_map_ram_4._102_", "u_map_ram_0._100_",
-  "rebuffer12997", "rebuffer19907",
-  "rebuffer12994", "u_map_ram_0._099_",
-  "rebuffer18847", "rebuffer12361",
-  "rebuffer20007", "u_map_ram_2._107_",
-  "u_map_ram_2._106_", "load_slew17745",
-  "u_map_ram_4._100_", "rebuffer8680",
-  "u_map_ram_5._103_", "u_map_ram_5._099_",
-  "u_map_ram_5._098_", "u_map_ram_5._100_",
-  "u_map_ram_4._104_", "_5501_",
-  "load_slew17761", "rebuffer19874",
-  "_6450_", "rebuffer7078",
-  "_6460_", "u_csr_crossing._306_",
-  "u_csr_crossing._305_", "remap22026",
-  "u_csr_crossing._303_", "u_csr_crossing._300_",
-  "u_csr_crossing._299_", "u_csr_crossing._298_",
-  "rebuffer19062", "u_csr_crossing._302_",
-  "u_csr_crossing._301_", "rebuffer5928",
-  "u_csr.status_level2_priority$_DFFE_PP0P_", "_5011_",
-  "_5363_", "_5424_",
-  "_5497_", "_5878_",
-  "_5882_", "_6237_",
-  "_6241_", "_6266_",
-  "_6348_", "_6356_",
-  "_6557_", "_6566_",
-  "_6567_", "_6573_",
-  "load_slew28290", "load_slew28318",
-  "load_slew28347", "load_slew28357",
-  "load_slew28372", "load_slew28375",
-  "load_slew28641", "rebuffer10224",
-  "rebuffer10498", "rebuffer14582",
-  "rebuffer15112", "rebuffer15845",
-  "rebuffer18344", "rebuffer19246",
-  "rebuffer19573", "rebuffer19574",
-  "rebuffer19920", "rebuffer20058",
-  "rebuffer20341", "rebuffer2197",
-  "rebuffer566", "rebuffer8444",
-  "rebuffer8446", "rebuffer9706",
-  "remap22333", "remap22489",
-  "u_map_ram_3._108_", "u_map_ram_3._109_",
-  "u_road_search.g_queue\\[0\\].u_queue._326_", "u_road_search.g_queue\\[1\\].u_queue._401_",
-  "u_road_search.g_queue\\[1\\].u_queue._469_", "u_road_search.g_queue\\[1\\].u_queue._507_",
-  "u_road_search.g_queue\\[1\\].u_queue._616_", "u_road_search.g_queue\\[1\\].u_queue._626_",
-  "u_road_search.g_queue\\[1\\].u_queue._634_", "u_road_search.g_queue\\[1\\].u_queue._678_",
-  "u_road_search.g_queue\\[1\\].u_queue._688_", "u_road_search.g_queue\\[2\\].u_queue._462_",
-  "u_road_search.g_queue\\[2\\].u_queue._466_", "u_road_search.g_queue\\[2\\].u_queue._468_",
-  "u_road_search.u_level1._1074_", "u_road_search.u_level1._1076_",
-  "u_road_search.u_seed_serializer._21844_"
+  "u_csr_crossing._406_", "rebuffer8884",
+  "remap23090", "remap23087",
+  "u_csr_crossing._318_", "remap23089",
+  "u_csr_crossing._404_", "u_csr_crossing._320_",
+  "u_csr_crossing._417_", "u_csr_crossing._256_",
+  "rebuffer21442", "u_csr_crossing._416_",
+  "u_csr_crossing._329_", "u_csr_crossing._328_",
+  "u_csr_crossing._327_", "u_csr_crossing._415_",
+  "u_csr_crossing._414_", "u_csr_crossing._316_",
+  "u_csr_crossing._326_", "u_csr.status_level2_priority$_DFFE_PP0P_",
+  "_5151_", "_6505_",
+  "_6506_", "_6511_",
+  "_6512_", "_6515_",
+  "rebuffer10979", "rebuffer22148",
+  "rebuffer25427", "rebuffer7640",
+  "rebuffer7647", "rebuffer7650",
+  "rebuffer8117", "u_csr._0998_",
+  "u_road_search.g_queue\\[2\\].u_queue._316_", "u_road_search.g_queue\\[2\\].u_queue._318_",
+  "u_road_search.g_queue\\[2\\].u_queue._326_"
 ]
 reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells moved (one buffer, by one site, on layout run 12) are listed too"
 
