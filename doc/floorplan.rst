@@ -183,7 +183,7 @@ region that ends at the middle of its column, and sizes the zones so that
 those regions hold the plane logic at about 72 % density.
 
 Release 1.1 adds the SRAM half hand-over (5 nets a plane and 6 shared) to
-these counts. Its placement (layout run 13h) puts 492, 554 and 227 nets
+these counts. Its placement (layout run 13j) puts 376, 453 and 186 nets
 across the middles of columns A, B and C, against 471, 432 and 141 for
 release 1.0. The excess is mostly binner nets that the timing-driven
 placement spreads across the column middle, and it grew to 810 and 953 in

@@ -851,9 +851,9 @@ measured figures at the floorplan stage are:
      - 2693.3 x 2078.1 um (5.597 mm2)
 
 Release 1.1 changes the RTL for throughput (section Changes after the
-freeze). Its netlist has 62,185 cells and 0.787 mm2 of standard cells at the
+freeze). Its netlist has 64,700 cells and 0.794 mm2 of standard cells at the
 floorplan, and it keeps release 1.0's die of 2693.3 x 2078.1 um, where the
-utilization becomes 37.8%.
+utilization becomes 38.1%.
 
 The 58% outline is the one that the specification's rule gives. No
 placement of it routed, because the SRAMs block met1 to met4 and the five

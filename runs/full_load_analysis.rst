@@ -355,8 +355,10 @@ non-empty bytes of each survivor row in the serializer, was laid out once and
 taken back: the OR in front of those registers sat behind the seed lanes'
 plane counts and missed setup by 0.58 ns after routing. Synthesis of the final form gives
 62,169 cells and 13,549 flops (area 702,483 um2, worst slack -0.93 ns, total
--92 ns), and 62,185 cells once the map read grants pass through the two kept
-buffers that revision B's ECO needs (commit a9260b6).
+-92 ns). With the parts that revision B's ECO needs (kept buffers on the
+map read grants and on the enable of the level-2 rule, and the level-2
+queue's registered flag of more than 384 roads, commit b9ad929) the netlist
+has 64,700 cells and 13,550 flops.
 
 We chose B with the two-event cache and the third register of the level-2
 queue: it meets 32 with the fewest cells of the forms that do and adds no

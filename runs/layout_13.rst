@@ -3,8 +3,8 @@ Layout run 13: release 1.1 in the release 1.0 outline
 
 Release 1.1's RTL (the throughput change of ``runs/full_load_analysis.rst``)
 was laid out in release 1.0's die of 2693.3 x 2078.1 um, which the
-floorplan now keeps for any netlist. The final netlist has 62,185 cells and
-0.787 mm2 of standard cells with scan flops, 37.8 % of the area that the
+floorplan now keeps for any netlist. The final netlist has 64,700 cells and
+0.794 mm2 of standard cells with scan flops, 38.1 % of the area that the
 macros leave (release 1.0: 57,434 cells, 0.750 mm2, 36.0 %). Each attempt
 below ran the flow at 8 threads from its own build folder, and the figures
 are those of the flow's own reports, with the router's extraction.
@@ -64,7 +64,21 @@ Attempts
      - 492, 554 and 227 nets across the middles of columns A, B and C, global
        routing with 0 gcell edges short and -0.44 ns at ss.
 
-13h is the committed flow: the flow of 13e with the target density 0.66.
+   * - 13i
+     - The grant logic takes "level 2 first" from a kept buffer held low
+       (commit 58b6ff4), at density 0.66
+     - Routed clean, setup +0.00 ns at ss. Revision B's ECO on it drove the
+       buffer from the count comparator and missed by 0.65 ns at ss, from the
+       level-2 road count through the comparator and the grant into the
+       queue's counters.
+   * - 13j
+     - The level-2 queue's registered flag of more than 384 roads behind a
+       kept enable held low (commit b9ad929), at density 0.66
+     - 38.1 % of the die. Global routing at -0.89 ns, then routed with 0
+       router violations, setup +0.29 ns at ss, hold +0.11 ns at ff and 0
+       pins over a limit in the flow's report.
+
+13j is the committed layout: the flow of 13e with the target density 0.66.
 The lower the density, the further the timing-driven placement spreads each
 binner along its corridors and across its column middle. Its figures come
 from the release run, which rebuilds it from the committed files
@@ -88,8 +102,8 @@ placement got a tree of 14 levels, 0.8 ns shorter than release 1.0's
 Wire budget at placement
 ------------------------
 
-``scripts/corridor_traffic.tcl`` on 13c's placement (which 13e keeps), and on
-13h's:
+``scripts/corridor_traffic.tcl`` on 13c's placement (which 13e keeps), and the
+totals of 13h and 13j:
 
 .. list-table:: Nets across the middle of each column, all of them
    :header-rows: 1
@@ -126,14 +140,19 @@ Wire budget at placement
      - 492
      - 554
      - 227
+   * - Total, 13j (the committed layout)
+     - 376
+     - 453
+     - 186
 
 The largest groups are the binners' own nets across their column middle
 (106 in plane 2, 89 in plane 5, 78 in plane 4, 76 in plane 7), which the
 budget counts as zero. The plane regions guide only the first placement,
 and the timing-driven placement spreads each binner along its corridors.
 Global routing still closed with 0 gcell edges short of tracks on 13c's
-placement. 13h, at the higher target density, brings the counts of columns
-A and B to within 5 % and 28 % of release 1.0's.
+placement. At the higher target density 13h brought the counts of columns A and B to
+within 5 % and 28 % of release 1.0's, and 13j's are below release 1.0's in
+column A and within 5 % in column B.
 
 Not done
 --------
