@@ -79,6 +79,9 @@ Attempts
        pins over a limit in the flow's report.
 
 13j is the committed layout: the flow of 13e with the target density 0.66.
+The flow repeats exactly at its 8 threads: a fresh clone of commit 97df7b6
+rebuilt 13e from scratch to a final DEF equal byte for byte to the one of
+the development build.
 The lower the density, the further the timing-driven placement spreads each
 binner along its corridors and across its column middle. Its figures come
 from the release run, which rebuilds it from the committed files
