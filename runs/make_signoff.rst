@@ -12,6 +12,65 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.1: sign-off runs 8 to 8c
+----------------------------------
+
+For release 1.1, ``make signoff`` was not run from a fresh clone. Its parts
+were run in the development checkout on layout run 13j (commit b9ad929, the
+layout of ``runs/layout_13.rst``) and on revision B's ECO of commit d9e0372,
+one whole sign-off at a time, from 22:49 UTC on 2026-12-21.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - What
+     - Result
+   * - 8
+     - Base, whole sign-off (``--out build/signoff_base``, 6 jobs)
+     - SIGNOFF FAIL, 25 passed; failed: mutants, drc, lvs, record; open:
+       goals (die area)
+   * - 8a
+     - Base, ``--only lvs,drc`` again
+     - @R8A@
+   * - 8b
+     - Revision B, whole sign-off (5 jobs)
+     - @R8B@
+   * - 8c
+     - Base, ``--only bench,size,slack,power,routing,exceptions,constrained,goals,record --record``
+     - @R8C@
+
+Run 8 began while the GDS merge of the layout was still writing
+``final.gds`` (the merge ended five minutes later), so its ``drc`` and
+``lvs`` items read a partial GDS ("1657849 shapes of the database are
+missing from the GDS"). Run 8a repeated them on the finished GDS. Its
+``record`` item compares the figures with ``runs/signoff.csv``, which
+still held release 1.0's, and run 8c wrote release 1.1's with ``--record``.
+
+Base figures of run 8: setup +0.378 ns at ss (+2.47 ns at tt, +3.20 ns at
+ff), hold +0.114 ns at ff, shift setup +7.97 ns and hold +0.114 ns, slew
+0 pins over (worst 0.73 ns), clock pin slew 116 ps at tt, port register
+skew 0.35 ns, power 246.6 mW, IR drop 0.055 %, coverage 99.06 % of lines
+and 99.18 % of branches, gate-level simulation 24 of 24, mutants 25 of 30
+(83.3 %, against 85 %) and 19 of 20 in the control draw.
+
+.. code-block:: text
+
+    FAIL  mutants      1 of 2 items passed, 2948 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 1 set aside)
+    PASS  slack        45 of 45 items passed, 1893 s
+    PASS  gatesim      24 of 24 items passed, 2358 s
+    SIGNOFF FAIL road_finder-base (not signed off): 25 passed; failed: mutants, drc, lvs, record; open: goals
+
+Our own checks on the same layout and ECO: ``make xcheck``, ``make
+scan-check``, ``make equiv-final``, ``make check-floorplan``, ``make
+check-route`` and ``make eco-scan-check`` pass. ``make eco-equiv`` ended INCONCLUSIVE (exit 2) at
+300 s and again at 900 s, and once more with the base's synthesis hints at
+600 s: the checker found no relation for 658 registers of revision B's RTL
+and named the status register's input as the one point that differs. It is
+not a pass.
+
 Release run 1: commit c774106
 -----------------------------
 

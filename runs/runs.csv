@@ -40,3 +40,15 @@ release_1_revb,sign-off,0.040,0,0.076,,0,878274
 eco_revb_ec8b903,ECO,0.101,0,,,0,
 signoff_revb_partial_ec8b903,sign-off electrical slack frozen routing antenna placement,0.040,0,0.076,,0,878310
 release_2_revb,sign-off,0.040,0,0.076,,0,878314
+layout_13a,global route,,,,"global route failed: 1416 nets across column B's west edge against 955 tracks",,
+layout_13b,detailed route,-0.58,,0.11,"0 gcell edges short at global route",0,
+layout_13c,detailed route,-1.25,-21.23,0.08,,0,
+layout_13d,detailed route,-0.33,-1.20,,,0,
+layout_13e,detailed route,0.59,0,0.09,,0,
+layout_13f,global route,,,,"global route failed: 654 gcell edges short",,
+layout_13g,global route,,,,"global route failed; -8.31 ns at placement",,
+layout_13h,global route,-0.44,-1.46,,"0 gcell edges short",,
+layout_13i,detailed route,0.00,0,0.08,,0,
+layout_13j,detailed route,0.29,0,0.11,"0 gcell edges short at global route",0,
+eco_revb_d9e0372,ECO,-0.082,,,,0,
+signoff_8,sign-off,0.378,0,0.114,,0,920360
