@@ -413,3 +413,58 @@ an SRAM address pin, as in the base), setup at ss +0.040 ns, hold +0.076
 ns, frozen with 128 cells added, 50 removed, 113 resized and 58 moved (186
 of 250) and 1,909 nets rerouted, 0 router violations. The frozen exceptions
 that ``make eco`` writes did not change, since the buffers are new cells.
+
+ECO on layout run 13j (release 1.1)
+-----------------------------------
+
+Release 1.1's base changed the RTL, so revision B's ECO was made again on
+the new routed base. The first attempts found the same problem as on
+layout run 12, only larger: synthesis had folded the grant into the level-2
+queue's new logic, so the search needed 151 gates and the routed ECO missed
+setup by 1.22 ns with 262 cells added and 17 moved (layout run 13e). Three
+changes to the base, each laid out again, made the ECO local:
+
+* the grants of the map read arbiter leave through buffers that synthesis
+  keeps (``rtl/keep_buffer.sv``), so that they are nets of their own;
+* the grant logic takes "level 2 first" already, from an enable that a kept
+  buffer holds low (a count comparator in front of it on revision B's side
+  left the ECO at -0.65 ns, from the road count through the grant into the
+  queue's counters);
+* the level-2 queue keeps a registered flag of more than 384 roads, which
+  equals the count's compare in every cycle (RTL assertion ``a_roads_over``),
+  so that revision B's rule starts at a register.
+
+Layout joins a buffer of a constant to the constant, so on the routed base
+the enable is a tie net at one input of the arbiter's AND. ``eco/tie_kept.py``
+finds, for each kept buffer that revision B ties to the other constant, that
+buffer or the inputs that it drove in the synthesized base, puts the constant
+on them in the netlist that the search reads, and adds a tie cell and the
+moved pin to the patch. The search then sees only the status register.
+
+.. code-block:: text
+
+    tie: u_road_search.u_arbiter._03_/B from _5068_ to 1
+    changed endpoints: 2, new: 2, gone: 0
+    patch: 22 gates, 1 registers, 2 pins rewired, 19 gates removed
+    cells: 36 added, 19 removed, 17 moved, 29 resized
+    routed setup: round 2, worst slack -0.082 ns at ss
+
+How the cells are counted: "added" are the patch's gates, the new register,
+the tie cell and the buffers and diodes of the ECO's own repairs; "removed"
+are base gates that the patch made dead; "moved" are base cells whose place
+differs between the base and the ECO DEF, which legalization of the new cells
+pushed by a site or a few; "resized" are base cells given another size of the
+same footprint height in their own place. Sign-off's goal counts added plus
+moved. A resize in place changes the master but not the location or the
+orientation, and the frozen placement check compares locations, so resized
+cells are not exceptions; moved and removed cells are, and ``make eco`` writes
+them into ``signoff/road_finder_revb.toml``.
+
+The remaining -0.08 ns (router extraction) lies on paths from the level-2
+queue's head through the level-3 grant into the level-3 queue's read
+pointer: with the enable tied low those paths carried a constant in the base,
+so the base's repair never worked on them, and the ECO's sizing rounds,
+which may not move or buffer base cells, stopped there. A base whose enable
+is a register rather than a tie would have them timed and repaired in the
+base, and is the next step. ``make eco-equiv`` did not prove the ECO
+netlist equal to revision B's RTL (INCONCLUSIVE, see ``runs/make_signoff.rst``).

@@ -41,7 +41,7 @@ eco_revb_ec8b903,ECO,0.101,0,,,0,
 signoff_revb_partial_ec8b903,sign-off electrical slack frozen routing antenna placement,0.040,0,0.076,,0,878310
 release_2_revb,sign-off,0.040,0,0.076,,0,878314
 layout_13a,global route,,,,"global route failed: 1416 nets across column B's west edge against 955 tracks",,
-layout_13b,detailed route,-0.58,,0.11,"0 gcell edges short at global route",0,
+layout_13b,detailed route,-0.58,-1.81,0.11,"0 gcell edges short at global route",0,
 layout_13c,detailed route,-1.25,-21.23,0.08,,0,
 layout_13d,detailed route,-0.33,-1.20,,,0,
 layout_13e,detailed route,0.59,0,0.09,,0,
