@@ -189,7 +189,7 @@ not part of the project, because the testbench is held at its locked copy.
        release 1.0 RTL.
      - high
      - Redone for release 1.1.
-     - make signoff
+     - sign-off runs 8 and 8b
      - see the README
    * - RV-5
      - The testbench rarely holds level 2 off a half that is not fully

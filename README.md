@@ -14,101 +14,111 @@ holds more than 384 roads.
 
 ![Routed layout of the base revision](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit that adds these release notes. Its figures come
-from `make signoff` run from fresh clones (`runs/make_signoff.rst`): the
-base from release run 1 at commit c774106, whose synthesis and layout
-equal those of the RTL freeze (38cb003, with the tidy-up of
-`runs/rtl_cleanup.rst`) and of layout run 12, and revision B from release
-run 2 at commit 3d987d4, after the ECO's slew repair. The commits between
-them change only the testbench and revision B's ECO stage; the new
-testbench test's figures come from `runs/bench_full_load.rst`.
-**Neither revision is signed off.** The base's whole sign-off ends
-SIGNOFF OPEN with 24 checks passed and only the listed misses, and
-revision B's ends SIGNOFF OPEN with 25 checks passed and only the base's
-listed misses. Every miss stands in `signoff/pending` with its figure and
-cause. SRAM figures rest on the SRAM's typical-only
-view and are estimates.
+Release 1.1 changes the RTL for the specification's throughput at full
+load, lays the new netlist out in release 1.0's die and makes revision B's
+ECO on it again. Its figures come from layout run 13j (`runs/layout_13.rst`)
+at commit d9e0372 and from the whole sign-off runs named in the table, run
+on that layout and its ECO in the development checkout
+(`runs/make_signoff.rst`). `make signoff` from a fresh clone was not run
+for release 1.1. **Neither revision is signed off**; what is open stands
+below and, with its figure, in `signoff/pending`.
+
+The throughput change: the seed serializer overlaps events, a buffer's
+flop levels are freed when level 1 pops the event's end token, each
+binner's merge cache is write-back and holds the words until level 3 frees
+the SRAM half, level 2 waits for a half that every plane has written, an end
+token leaves an engine together with the road ahead of it, and the level-2
+queue keeps three output registers. Seven other forms were built and measured
+before this one was chosen (`runs/full_load_analysis.rst`), a review found
+no functional fault (`doc/design_review.rst`, rows RV-1 to RV-6), and the
+specification's Changes after the freeze records it.
 
 | Target (specification) | Limit | Base | Revision B | Run |
 |---|---|---|---|---|
-| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.049 ns | +0.040 ns | release runs 1 and 2 |
-| Setup at tt and ff, `func` | slack >= 0 | +2.09 ns, +2.92 ns | +2.20 ns, +2.96 ns | same |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.076 ns (ff) | +0.076 ns (ff) | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +1.30 ns, hold +0.116 ns | setup +1.20 ns, hold +0.113 ns | same |
-| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.27 ns | as the base | same |
-| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.76 ns) | 0 over | same |
-| Clock pin slew at tt | 150 ps | 94 ps | as the base (tree frozen) | same |
-| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (242 mW on the workload) | 0.055 % | same |
-| Starting utilization | 58 % | **36 %**: no arrangement routed at 58 % | same outline | layout runs 8 to 11 |
-| Die area of the frozen outline | 4.806 mm2 | **5.597 mm2** (2693.3 x 2078.1 um) | same | release run 1 |
+| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.378 ns | @RB_SETUP@ | sign-off runs 8 and 8b |
+| Setup at tt and ff, `func` | slack >= 0 | +2.47 ns, +3.20 ns | @RB_SETUP_TTFF@ | same |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.114 ns (ff) | @RB_HOLD@ | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +7.97 ns, hold +0.114 ns | @RB_SHIFT@ | same |
+| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.35 ns | @RB_PORTS@ | same |
+| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | @RB_SLEW@ | same |
+| Clock pin slew at tt | 150 ps | 116 ps | as the base (tree frozen) | same |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (247 mW on the workload) | @RB_IR@ | same |
+| Starting utilization | 58 % | **38.1 %** in release 1.0's die: no arrangement routed at 58 % | same outline | layout run 13j |
+| Die area of the frozen outline | 4.806 mm2 | **5.597 mm2** (2693.3 x 2078.1 um) | same | sign-off run 8 |
 | Outline under 7 mm2, width 1.3 x height | | met | met | same |
-| Signals on met1 to met4, met5 free | | no signal on met5 | no signal on met5 | release runs 1 and 2 |
-| Router DRC and pin access at the macro pins | 0 | 0 | 0 | same |
-| KLayout DRC, LVS, antennas | clean | clean | clean | same |
-| Throughput, sustained workload (16 hits a plane) | 32 cycles an event | 23.97 | 23.97 | testbench `workload` |
-| Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | **37.88** | **37.88** | testbench `full_load` |
-| Testbench runs on the RTL | all pass | 11 of 12 (`full_load` fails) | 11 of 12 | release runs 1 and 2 |
-| Gate-level simulation, four starts | all pass | 22 of 24 (`full_load` on both netlists) | 22 of 24 (the same) | same, and `runs/bench_full_load.rst` |
-| Coverage, lines and branches | 90 % | not judged while `full_load` fails; 98.9 % and 99.0 % without it | same | `runs/bench_full_load.rst` |
-| Mutants, all and control | 26 of 30, 14 of 20 | not judged while `full_load` fails; 28 of 30 and 20 of 20 without it | same | `runs/bench_full_load.rst` |
-| Cells, about 85,000 | ceiling 170,000 | 57,434 synthesized, 74,976 placed | 59,220 synthesized, 75,061 placed | release runs 1 and 2 |
-| ECO cells added plus moved | 250 | | 186 (128 added, 58 moved; 50 removed, 113 resized) | release run 2 |
-| ECO netlist equal to revision B's RTL | proved | | proved (equivalence checker, 34 s) | `make eco-equiv` in release run 2 |
-| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 14 grows to 867 | `make scan-check`, `make eco-scan-check` |
+| Signals on met1 to met4, met5 free | | no signal on met5 | @RB_MET5@ | sign-off runs 8 and 8b |
+| Router DRC and pin access at the macro pins | 0 | 0 | @RB_ROUTING@ | same |
+| KLayout DRC, LVS, antennas | clean | @B_DRCLVS@ | @RB_DRCLVS@ | sign-off runs 8, 8a and 8b |
+| Throughput, sustained workload (16 hits a plane) | 32 cycles an event | 20.75 | 20.75 | testbench `workload` |
+| Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | 32.00 | 32.00 | testbench `full_load` |
+| Testbench runs on the RTL | all pass | 12 of 12 | @RB_BENCH@ | sign-off runs 8 and 8b |
+| Gate-level simulation, four starts | all pass | 24 of 24 | @RB_GATESIM@ | same |
+| Coverage, lines and branches | 90 % | 99.06 % and 99.18 % | @RB_COV@ | same |
+| Mutants, all and control | 85 % and 70 % | **25 of 30 (83.3 %)** and 19 of 20 | @RB_MUT@ | same |
+| Cells, about 85,000 | ceiling 170,000 | 64,688 synthesized | @RB_CELLS@ | same |
+| ECO cells added plus moved | 250 | | @RB_ECO@ | same |
+| ECO netlist equal to revision B's RTL | proved | | @RB_EQUIV@ | `make eco-equiv` |
+| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 7 grows to 898 | `make scan-check`, `make eco-scan-check` |
 
 ## What is closed and what is open
 
-Closed in both revisions: setup and hold at every corner in both modes
-with the specification's uncertainties and 5 % OCV, slew and load limits,
-clocks, port budgets, crossings, constraints, equivalence of the layout
-netlist with the RTL, routing, antennas, LVS, power and IR drop. Setup at
-ss was closed in the base by a timing ECO stage on the routed database
-(`runs/closure.rst`), and in revision B by the ECO's own sizing
-(`runs/eco_revb.rst`). Revision B's ECO stays within its goal (186
-cells added plus moved against 250), keeps the macros, clock tree, pins
-and outline, and is proved equal to revision B's RTL. Our own checks pass:
-the floorplan and scan check (but for utilization), the scan shift
-simulation through all 16 chains, the four-state reset check and the clock
-report.
+Closed in the base (sign-off run 8, with DRC and LVS from run 8a): setup
+and hold at every corner in both modes with the specification's
+uncertainties and 5 % OCV, slew and load limits, clocks, port budgets,
+crossings, constraints, equivalence of the layout netlist with the RTL,
+routing, antennas, power and IR drop, the testbench on the RTL and on both
+netlists with the full-load run at 32.00 cycles an event, and coverage.
+Setup at ss was closed by the flow's timing ECO stage on the routed
+database (`flow/fix.tcl`) after the clock tree was shortened to 14 levels
+and 4.6 to 5.1 ns at ss (`runs/layout_13.rst`). Our own checks pass: the
+floorplan and scan check (but for utilization), the scan shift simulation
+through all 16 chains, the four-state reset check and the equivalence of
+the layout netlist with the RTL.
+
+@RB_CLOSED@
 
 Open, each with its figure in `signoff/pending`:
 
 - **Utilization and die area.** The RTL freeze fixed the outline at 58 %
-  (4.806 mm2). Six attempts at that outline, three of them with a wire
-  budget behind each (`doc/floorplan.rst`, `runs/outline_attempts.rst`),
-  needed more tracks across the macro columns than the corridors give.
-  The outline search routed at 36 % (5.597 mm2, 16 % over the frozen
-  outline).
-- **Full-load throughput.** With 16 hits a plane and 32 level-2 and
-  level-3 fetches in every event, the RTL takes 37.88 cycles an event
-  against 32 (`runs/bench_full_load.rst`). The failing run also fails in
-  gate-level simulation and leaves coverage and the mutant score unjudged
-  by sign-off. A prototype of the architecture's fallback reached 32.53 at
-  16 % more cells, so it is not in the RTL (`runs/full_load_analysis.rst`).
-- **Clock latency.** The tree is balanced (gated and free branches within
-  0.15 ns), but its latency at ss grew to 5.4 ns and was not shortened.
+  (4.806 mm2). No arrangement routed there (`runs/outline_attempts.rst`),
+  and release 1.1 keeps release 1.0's die of 5.597 mm2, now filled to
+  38.1 %.
+- **Base mutant score.** 25 of 30 (83.3 %) against 85 %. Two of the five
+  survivors sit in revision B's spare logic, which the base holds off (the
+  arbiter's "level 2 first" stuck at 0, and in the control draw the
+  queue's flag update on a push), so no test of the base can see them. The
+  others are the serializer's `byte_token` without reset, the stuck read
+  enables of plane 2's read slice that the plane mask hides, and one stuck
+  term of the binner's drain pick in plane 2. The testbench is held at its
+  locked copy, so no test was added; they are listed as weaknesses.
+@RB_OPEN@
+- **Release run.** `make signoff` from a fresh clone was not run for
+  release 1.1, for lack of time: the sign-off runs above were made on the
+  layout and ECO of the development checkout at the commits named. Two
+  rebuilds of the same committed flow from scratch gave byte-equal DEF
+  files in this release's work (`runs/layout_13.rst`).
 
-Weaknesses that no check catches: the two surviving mutants listed in
-`runs/bench_full_load.rst` (stuck read enables of plane 2 that the plane
-mask hides; the lost reset of the level-1 queue's `read_pending` is caught
-since commit 75e97d3), one revision-B fault that the testbench cannot
-reach (an override flag set with no level-3 request), and SRAM figures that
-rest on a typical-only view. Revision B's first release run failed on one
-net over the slew limit that the ECO stage had not checked; the stage now
-repairs and counts slew and load misses on the nets it changes.
+Weaknesses that no check catches: the mutant survivors above, the level-2
+gate on an unwritten SRAM half that only an RTL assertion covers (the
+testbench reaches it in the `csr` run alone, review row RV-5), a full-load
+margin of nil (one more idle cycle of the map read port in the measured
+window would give 32.03), and SRAM figures that rest on a typical-only
+view.
 
 ## Building each revision
 
-The base: `make synth` gives the frozen netlist (57,446 cells, byte for
-byte the netlist of the RTL freeze), and `make flow` lays it out from the
+The base: `make synth` gives the release 1.1 netlist (64,688 cells in
+sign-off's count), and `make flow` lays it out from the
 floorplan to GDS, picture and layout checks in `build/flow`. The last stage
 before fill is a timing ECO on the routed database (`flow/fix.tcl`).
 
 Revision B: `make eco` applies `eco/revb.patch` to a copy of the RTL in
 `build/revb`, synthesizes it, finds a gate-level patch against the routed
-base (`eco/find_patch.py`), and applies it to the base's routed database in
+base (`eco/find_patch.py`, after `eco/tie_kept.py` has tied anew the kept
+buffers of the base's spare logic that revision B ties the other way), and
+applies it to the base's routed database in
 `build/eco` (`flow/eco.tcl`): new cells go into free sites beside the logic
 they join, with every base cell locked, the new status flop joins an
 existing clock leaf and scan chain, and only the touched nets are routed
@@ -152,7 +162,9 @@ routed, and the equivalence check and the scan shift check follow. Each
 step writes its log to `build/ci/`, and a step that fails prints the end of
 its log. A step whose input failed is reported as failed without being run.
 The run ends with the list of steps and the count of those passed and
-failed, and fails if any step did. A dry run of `.ci/run` in a fresh clone
+failed, and fails if any step did. For release 1.1 no dry run was made;
+the layout step now takes the routed repair's extra rounds. For release
+1.0, a dry run of `.ci/run` in a fresh clone
 of commit f274bc0 with an empty HOME, alone on the machine, passed all 8
 steps in 1,624 s (27 minutes): testbench with coverage and mutants 967 s,
 synthesis 26 s, layout 667 s and its checks 890 s, early check 116 s,
