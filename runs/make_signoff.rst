@@ -33,13 +33,13 @@ one whole sign-off at a time, from 22:49 UTC on 2026-12-21.
        goals (die area)
    * - 8a
      - Base, ``--only lvs,drc`` again
-     - @R8A@
+     - lvs 10 of 10 and drc 3 of 3 passed (the finished GDS)
    * - 8b
      - Revision B, whole sign-off (5 jobs)
-     - @R8B@
+     - SIGNOFF FAIL, 25 passed; failed: gatesim (``level2_priority`` on the ECO netlist), equiv and rtl (the status register), slack (-0.032 ns at ss), record; open: goals (die area)
    * - 8c
      - Base, ``--only bench,size,slack,power,routing,exceptions,constrained,goals,record --record``
-     - @R8C@
+     - 7 items passed, goals open (die area); 17 figures written to ``runs/signoff.csv``
 
 Run 8 began while the GDS merge of the layout was still writing
 ``final.gds`` (the merge ended five minutes later), so its ``drc`` and
@@ -62,6 +62,21 @@ and 99.18 % of branches, gate-level simulation 24 of 24, mutants 25 of 30
     PASS  slack        45 of 45 items passed, 1893 s
     PASS  gatesim      24 of 24 items passed, 2358 s
     SIGNOFF FAIL road_finder-base (not signed off): 25 passed; failed: mutants, drc, lvs, record; open: goals
+
+Revision B's figures of run 8b: setup -0.032 ns at ss on 4 endpoints
+(+2.48 ns at tt, +3.20 ns at ff), hold +0.096 ns at ff, shift setup
++2.28 ns and hold +0.114 ns, 0 pins over a slew or load limit, router
+violations 0, DRC, LVS and antennas clean, IR drop 0.055 %, coverage
+99.07 % and 99.19 %, mutants 26 of 30 and 19 of 20, ECO cells 52 (35
+added, 17 moved, 19 removed, 27 resized), frozen 5 of 5. The gate-level
+``level2_priority`` run fails on the ECO netlist in all four starts:
+
+.. code-block:: text
+
+    phase 0: 384 roads pushed, L2_QUEUE_ROADS read ... 384 384 384 378, STATUS 00000002
+    ERROR 85087300 ps, cycle 8509: STATUS 00000002 after 384 roads in the level-2 queue
+    ERROR 119867300 ps, cycle 11987: STATUS after writing 1 to level2_priority: 020 reads 00000002, expected 00000000
+    fail registers: 1 of 13551 registers' next states differ from the synthesised netlist: u_csr.status_level2_priority
 
 Our own checks on the same layout and ECO: ``make xcheck``, ``make
 scan-check``, ``make equiv-final``, ``make check-floorplan``, ``make

@@ -37,29 +37,29 @@ specification's Changes after the freeze records it.
 
 | Target (specification) | Limit | Base | Revision B | Run |
 |---|---|---|---|---|
-| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.378 ns | @RB_SETUP@ | sign-off runs 8 and 8b |
-| Setup at tt and ff, `func` | slack >= 0 | +2.47 ns, +3.20 ns | @RB_SETUP_TTFF@ | same |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.114 ns (ff) | @RB_HOLD@ | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +7.97 ns, hold +0.114 ns | @RB_SHIFT@ | same |
-| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.35 ns | @RB_PORTS@ | same |
-| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | @RB_SLEW@ | same |
+| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.378 ns | **-0.032 ns** (4 endpoints) | sign-off runs 8 and 8b |
+| Setup at tt and ff, `func` | slack >= 0 | +2.47 ns, +3.20 ns | +2.48 ns, +3.20 ns | same |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.114 ns (ff) | +0.096 ns (ff) | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +7.97 ns, hold +0.114 ns | setup +2.28 ns, hold +0.114 ns | same |
+| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.35 ns | sign-off `sdc` and `constrained` pass | same |
+| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | 0 over | same |
 | Clock pin slew at tt | 150 ps | 116 ps | as the base (tree frozen) | same |
-| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (247 mW on the workload) | @RB_IR@ | same |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (247 mW on the workload) | 0.055 % | same |
 | Starting utilization | 58 % | **38.1 %** in release 1.0's die: no arrangement routed at 58 % | same outline | layout run 13j |
 | Die area of the frozen outline | 4.806 mm2 | **5.597 mm2** (2693.3 x 2078.1 um) | same | sign-off run 8 |
 | Outline under 7 mm2, width 1.3 x height | | met | met | same |
-| Signals on met1 to met4, met5 free | | no signal on met5 | @RB_MET5@ | sign-off runs 8 and 8b |
-| Router DRC and pin access at the macro pins | 0 | 0 | @RB_ROUTING@ | same |
-| KLayout DRC, LVS, antennas | clean | @B_DRCLVS@ | @RB_DRCLVS@ | sign-off runs 8, 8a and 8b |
+| Signals on met1 to met4, met5 free | | no signal on met5 | no signal on met5 | sign-off runs 8 and 8b |
+| Router DRC and pin access at the macro pins | 0 | 0 | 0 | same |
+| KLayout DRC, LVS, antennas | clean | clean (DRC and LVS from run 8a) | clean | sign-off runs 8, 8a and 8b |
 | Throughput, sustained workload (16 hits a plane) | 32 cycles an event | 20.75 | 20.75 | testbench `workload` |
 | Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | 32.00 | 32.00 | testbench `full_load` |
-| Testbench runs on the RTL | all pass | 12 of 12 | @RB_BENCH@ | sign-off runs 8 and 8b |
-| Gate-level simulation, four starts | all pass | 24 of 24 | @RB_GATESIM@ | same |
-| Coverage, lines and branches | 90 % | 99.06 % and 99.18 % | @RB_COV@ | same |
-| Mutants, all and control | 85 % and 70 % | **25 of 30 (83.3 %)** and 19 of 20 | @RB_MUT@ | same |
-| Cells, about 85,000 | ceiling 170,000 | 64,688 synthesized | @RB_CELLS@ | same |
-| ECO cells added plus moved | 250 | | @RB_ECO@ | same |
-| ECO netlist equal to revision B's RTL | proved | | @RB_EQUIV@ | `make eco-equiv` |
+| Testbench runs on the RTL | all pass | 12 of 12 | 12 of 12 | sign-off runs 8 and 8b |
+| Gate-level simulation, four starts | all pass | 24 of 24 | **23 of 24**: `level2_priority` fails on the ECO netlist | same |
+| Coverage, lines and branches | 90 % | 99.06 % and 99.18 % | pass | same |
+| Mutants, all and control | 85 % and 70 % | **25 of 30 (83.3 %)** and 19 of 20 | pass | same |
+| Cells, about 85,000 | ceiling 170,000 | 64,688 synthesized | as the base, plus the ECO | same |
+| ECO cells added plus moved | 250 | | 52 in sign-off's count (35 added, 17 moved; 19 removed, 27 resized) | same |
+| ECO netlist equal to revision B's RTL | proved | | **not proved**: sign-off finds the status register different, `make eco-equiv` inconclusive | `make eco-equiv` |
 | Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 7 grows to 898 | `make scan-check`, `make eco-scan-check` |
 
 ## What is closed and what is open
@@ -71,13 +71,23 @@ crossings, constraints, equivalence of the layout netlist with the RTL,
 routing, antennas, power and IR drop, the testbench on the RTL and on both
 netlists with the full-load run at 32.00 cycles an event, and coverage.
 Setup at ss was closed by the flow's timing ECO stage on the routed
-database (`flow/fix.tcl`) after the clock tree was shortened to 14 levels
-and 4.6 to 5.1 ns at ss (`runs/layout_13.rst`). Our own checks pass: the
+database (`flow/fix.tcl`) after the clock tree was rebuilt at 14 levels
+(mean clock arrival 5.26 ns at ss in sign-off, against 5.36 ns in release
+1.0; `runs/layout_13.rst`). Our own checks pass: the
 floorplan and scan check (but for utilization), the scan shift simulation
 through all 16 chains, the four-state reset check and the equivalence of
 the layout netlist with the RTL.
 
-@RB_CLOSED@
+Revision B (sign-off run 8b, on the ECO of commit d9e0372) is **not
+closed**. Its ECO stays within its goal (52 cells added plus moved against
+250), keeps the macros, clock tree, pins and outline (frozen 5 of 5), puts
+its new flop on an existing clock leaf and scan chain (chain 7 grows to
+898), and passes the scan shift check, its bench runs on the RTL, coverage
+and mutants. But the ECO's set term of `STATUS.level2_priority` is wrong:
+in gate-level simulation the bit is set with 384 roads in the level-2 queue
+and stays set after a clearing write, and sign-off's `equiv` and `rtl`
+items find that register different from revision B's. The level-2 grant
+itself is right. Setup at ss misses by 0.032 ns on 4 endpoints.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -93,7 +103,19 @@ Open, each with its figure in `signoff/pending`:
   enables of plane 2's read slice that the plane mask hides, and one stuck
   term of the binner's drain pick in plane 2. The testbench is held at its
   locked copy, so no test was added; they are listed as weaknesses.
-@RB_OPEN@
+- **Revision B's status register.** The patch search fitted the set term
+  of `STATUS.level2_priority` on simulated values, and its own check on
+  fresh values passed, but the term is wrong (gate-level `level2_priority`,
+  sign-off `equiv` and `rtl`). The fix is a base whose rule inputs (the
+  requests and the enable) are nets or registers that the ECO can take as
+  they are, so that the set term is the RTL's AND of three kept signals
+  (`runs/eco_revb.rst`).
+- **Revision B's setup at ss.** -0.032 ns on 4 endpoints, on paths from
+  the level-2 queue's head through the level-3 grant that carried the base's
+  constant enable, so the base's repair never worked on them.
+- **Pins.** 22 pins on the north and south edges (AXI4-Lite, clocks,
+  resets, scan) moved by up to 5.52 um against release 1.0 with the zones
+  of the larger netlist (`doc/integration.rst`).
 - **Release run.** `make signoff` from a fresh clone was not run for
   release 1.1, for lack of time: the sign-off runs above were made on the
   layout and ECO of the development checkout at the commits named. Two
