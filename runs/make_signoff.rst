@@ -65,7 +65,7 @@ and 99.18 % of branches, gate-level simulation 24 of 24, mutants 25 of 30
 
 Revision B's figures of run 8b: setup -0.032 ns at ss on 4 endpoints
 (+2.48 ns at tt, +3.20 ns at ff), hold +0.096 ns at ff, shift setup
-+2.28 ns and hold +0.114 ns, 0 pins over a slew or load limit, router
++7.98 ns and hold +0.114 ns, 0 pins over a slew or load limit, router
 violations 0, DRC, LVS and antennas clean, IR drop 0.055 %, coverage
 99.07 % and 99.19 %, mutants 26 of 30 and 19 of 20, ECO cells 52 (35
 added, 17 moved, 19 removed, 27 resized), frozen 5 of 5. The gate-level

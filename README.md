@@ -18,9 +18,9 @@ holds more than 384 roads.
 
 Release 1.1 changes the RTL for the specification's throughput at full
 load, lays the new netlist out in release 1.0's die and makes revision B's
-ECO on it again. Its figures come from layout run 13j (`runs/layout_13.rst`)
-at commit d9e0372 and from the whole sign-off runs named in the table, run
-on that layout and its ECO in the development checkout
+ECO on it again. Its figures come from layout run 13j (`runs/layout_13.rst`,
+commit b9ad929), revision B's ECO of commit d9e0372 on it, and the whole
+sign-off runs named in the table, run on those in the development checkout
 (`runs/make_signoff.rst`). `make signoff` from a fresh clone was not run
 for release 1.1. **Neither revision is signed off**; what is open stands
 below and, with its figure, in `signoff/pending`.
@@ -40,7 +40,7 @@ specification's Changes after the freeze records it.
 | Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.378 ns | **-0.032 ns** (4 endpoints) | sign-off runs 8 and 8b |
 | Setup at tt and ff, `func` | slack >= 0 | +2.47 ns, +3.20 ns | +2.48 ns, +3.20 ns | same |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.114 ns (ff) | +0.096 ns (ff) | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +7.97 ns, hold +0.114 ns | setup +2.28 ns, hold +0.114 ns | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +7.97 ns, hold +0.114 ns | setup +7.98 ns, hold +0.114 ns | same |
 | Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.35 ns | sign-off `sdc` and `constrained` pass | same |
 | Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | 0 over | same |
 | Clock pin slew at tt | 150 ps | 116 ps | as the base (tree frozen) | same |
@@ -55,8 +55,8 @@ specification's Changes after the freeze records it.
 | Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | 32.00 | 32.00 | testbench `full_load` |
 | Testbench runs on the RTL | all pass | 12 of 12 | 12 of 12 | sign-off runs 8 and 8b |
 | Gate-level simulation, four starts | all pass | 24 of 24 | **23 of 24**: `level2_priority` fails on the ECO netlist | same |
-| Coverage, lines and branches | 90 % | 99.06 % and 99.18 % | pass | same |
-| Mutants, all and control | 85 % and 70 % | **25 of 30 (83.3 %)** and 19 of 20 | pass | same |
+| Coverage, lines and branches | 90 % | 99.06 % and 99.18 % | 99.07 % and 99.19 % | same |
+| Mutants, all and control | 85 % and 70 % | **25 of 30 (83.3 %)** and 19 of 20 | 26 of 30 and 19 of 20 | same |
 | Cells, about 85,000 | ceiling 170,000 | 64,688 synthesized | as the base, plus the ECO | same |
 | ECO cells added plus moved | 250 | | 52 in sign-off's count (35 added, 17 moved; 19 removed, 27 resized) | same |
 | ECO netlist equal to revision B's RTL | proved | | **not proved**: sign-off finds the status register different, `make eco-equiv` inconclusive | `make eco-equiv` |
