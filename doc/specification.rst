@@ -958,10 +958,15 @@ leaf and scan chain, and feeds the read multiplexer. The base already holds the 
 engines' late paths: the level-2 queue keeps a registered flag of more than
 384 roads (updated from compares of its present count, so it equals the
 count's compare in every cycle), and the grant logic takes "level 2 first"
-as that flag ANDed with an enable that a buffer which synthesis keeps
-(``keep_buffer``) holds low. The grants leave through kept buffers too. The
-ECO ties the enable high and adds the status flop, and the grant logic and
-the queue and engine logic behind it do not change. Output order does not
+as that flag ANDed with an enable register that the base holds at its reset
+value 0 (its input is its own output). The grants leave through buffers that
+synthesis keeps (``keep_buffer``). Revision B loads the enable register with
+1 from the first cycle after reset on; the ECO ties its input high and adds
+the status flop, and the grant logic and the queue and engine logic behind it
+do not change. Because the enable is a register and not a constant, the
+base's timing covers the paths from the level-2 queue's head through the
+level-3 grant that the rule makes live. In the base no input reaches the
+enable, so the rule's parts change no output of the base. Output order does not
 change with the revision, so the reference model serves both.
 
 The base RTL is never edited for revision B. Its change stands as a patch in

@@ -55,7 +55,7 @@
        ADDR_HITS: access_rdata = count_value[COUNT_HITS];
 --- a/rtl/map_read_arbiter.sv
 +++ b/rtl/map_read_arbiter.sv
-@@ -4,7 +4,8 @@
+@@ -6,7 +6,8 @@
    input  logic level3_request,
    input  logic level2_queue_over,
    output logic level2_grant,
@@ -65,24 +65,29 @@
  );
  
    logic level2_rule;
-@@ -12,13 +13,10 @@
+@@ -14,17 +15,14 @@
    logic level2_wins;
    logic level3_wins;
  
 -  // Level 3 always wins. The level-2 queue's flag of more than 384 roads
--  // already reaches the grant logic, through an enable that a buffer which
--  // synthesis keeps holds low, so that a change of the priority rule after
--  // layout ties that buffer high and leaves the grant logic, on the engines'
--  // late paths, as it is.
-+  // Level 2 wins while its queue holds more than 384 roads: the enable of
-+  // the queue's flag, which the base holds low, is tied high.
-   keep_buffer u_level2_rule (
--    .in  (1'b0),
-+    .in  (1'b1),
-     .out (level2_rule)
-   );
+-  // already reaches the grant logic, through an enable register that the
+-  // base holds low from reset on. A change of the priority rule after layout
+-  // loads that register with 1 and leaves the grant logic, on the engines'
+-  // late paths, as it is; since the enable is a register and not a constant,
+-  // layout times and repairs those paths in the base too.
++  // Level 2 wins while its queue holds more than 384 roads: the enable
++  // register, which the base holds low, is loaded with 1 from the first
++  // cycle after reset on.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       level2_rule <= 1'b0;
+     end else begin
+-      level2_rule <= level2_rule;
++      level2_rule <= 1'b1;
+     end
+   end
  
-@@ -26,6 +24,7 @@
+@@ -32,6 +30,7 @@
      level2_first = level2_rule && level2_queue_over;
      level2_wins = level2_request && (level2_first || !level3_request);
      level3_wins = level3_request && !(level2_first && level2_request);
@@ -126,7 +131,7 @@
    output logic              seed_pushed,
    output logic              fetch_granted,
    output logic              road_written,
-@@ -240,9 +241,16 @@
+@@ -242,9 +243,16 @@
      .level3_request     (level3_request),
      .level2_queue_over  (queue_roads_over[1]),
      .level2_grant       (level2_grant),

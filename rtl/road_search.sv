@@ -236,6 +236,8 @@ module road_search
   );
 
   map_read_arbiter u_arbiter (
+    .clk                (clk),
+    .rst_n              (rst_n),
     .level2_request     (level2_request),
     .level3_request     (level3_request),
     .level2_queue_over  (queue_roads_over[1]),
