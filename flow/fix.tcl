@@ -8,6 +8,75 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding
 set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 
+# Buffers, inverters and tie cells whose outputs drive nothing: the scan
+# stitching takes the RTL's ties off the scan_out ports and leaves the
+# buffers that synthesis put between them, and the placement's repair then
+# buffered their tie net across the die (layout run 14: a 2.4 mm net whose
+# far end had a 1.25 ns slew in sign-off). They are taken out, with the nets
+# that are left without loads, before the repair. The antenna repair's gate
+# loads, whose outputs are open on purpose, stay.
+proc remove_dangling_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^sky130_fd_sc_hd__(buf|inv|clkbuf|clkinv|conb)_} $master]} {
+        continue
+      }
+      # the antenna repair's gate loads have open outputs on purpose
+      if {[string match antload* [$inst getName]]} {
+        continue
+      }
+      set used 0
+      set inputs {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+          continue
+        }
+        if {[$iterm isOutputSignal]} {
+          if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+            set used 1
+          }
+        } elseif {[$iterm isInputSignal]} {
+          lappend inputs $net
+        }
+      }
+      if {$used} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+          $iterm disconnect
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      foreach net $inputs {
+        if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      incr removed
+      set changed 1
+    }
+  }
+  puts "dangling cells removed: $removed"
+}
+remove_dangling_cells
+
+# The routed repair keeps this much setup in hand, for the difference between
+# the router's extraction and sign-off's: on layout run 14 the flow read
+# +0.03 ns at the level-2 queue's count where sign-off read -0.09 ns.
+if {![info exists fix_setup_margin]} {
+  set fix_setup_margin 0.15
+}
+set setup_margin $fix_setup_margin
+
 set hooks [file join [file dirname [info script]] .. tools hooks]
 source [file join $hooks routed_repair.tcl]
 
