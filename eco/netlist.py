@@ -129,6 +129,14 @@ class Netlist:
         self.instances = {}
         self.driver = {}
         self.loads = {}
+        # register names without synthesis's type suffix, to the names in the file
+        self.real_name = {}
+
+    def real(self, name):
+        return self.real_name.get(name, name)
+
+
+REGISTER_SUFFIX = re.compile(r'\$_[A-Z0-9_]*_$')
 
 
 def clean(name):
@@ -181,6 +189,16 @@ def read_verilog(path, library):
                     instance.pins[f'{pin}[{len(items) - 1 - index}]'] = item
             else:
                 instance.pins[pin] = clean(value)
+        # A register is known by its name without the suffix of the type
+        # that synthesis gave it, which a revision may change (a held
+        # register is an enable flop, the same register loaded with a
+        # constant a plain one).
+        if instance.cell.sequential and not instance.cell.gate_enable:
+            canonical = REGISTER_SUFFIX.sub('', instance.name)
+            if canonical != instance.name and canonical not in netlist.instances \
+                    and canonical not in netlist.real_name:
+                netlist.real_name[canonical] = instance.name
+                instance.name = canonical
         netlist.instances[instance.name] = instance
         for pin, net in instance.pins.items():
             base = pin.split('[')[0]
@@ -206,11 +224,26 @@ WEIGHTS = np.uint64(1) << np.arange(64, dtype=np.uint64)
 SALTS = ['']
 WORDS = BLOCK
 
+# Counterexamples of a proof, each a dict of source names to 0 or 1, added as
+# patterns of their own after the random blocks; a source that one does not
+# name takes a random bit there.
+EXTRA = []
+
+
+def extra_words():
+    return (len(EXTRA) + 63) // 64
+
 
 def use_salts(salts):
     global WORDS
     SALTS[:] = salts
-    WORDS = BLOCK * len(salts)
+    WORDS = BLOCK * len(salts) + extra_words()
+
+
+def add_patterns(models):
+    global WORDS
+    EXTRA.extend(models)
+    WORDS = BLOCK * len(SALTS) + extra_words()
 
 
 def random_word(name):
@@ -219,6 +252,13 @@ def random_word(name):
         seed = int.from_bytes(hashlib.sha256((salt + name).encode()).digest()[:8], 'little')
         bits = np.random.default_rng(seed).random((BLOCK, 64)) < BIASES[:, None]
         blocks.append((bits.astype(np.uint64) * WEIGHTS).sum(axis=1, dtype=np.uint64))
+    if EXTRA:
+        seed = int.from_bytes(hashlib.sha256(('extra:' + name).encode()).digest()[:8], 'little')
+        bits = np.random.default_rng(seed).random(extra_words() * 64) < 0.5
+        for index, model in enumerate(EXTRA):
+            if name in model:
+                bits[index] = bool(model[name])
+        blocks.append((bits.reshape(-1, 64).astype(np.uint64) * WEIGHTS).sum(axis=1, dtype=np.uint64))
     return np.concatenate(blocks)
 
 

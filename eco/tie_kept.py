@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
-"""Kept buffers whose input the revision ties to the other constant.
+"""Kept buffers whose input the revision ties to the other constant, and
+registers that the base holds and the revision loads with a constant.
 
 The base holds spare enables of the revision's logic in buffers that synthesis
 keeps (instances named *.u_keep), tied to a constant. Where the revised netlist
 ties such an input to the other constant, the base netlist for the patch search
 gets that constant on the pin, and the layout gets a new tie cell and the pin
-moved onto it, so that the search sees only the remaining change.
+moved onto it, so that the search sees only the remaining change. A register that the base
+holds at its reset value (its D on its own Q) and that the revision loads with
+a constant is treated the same way, on its D pin.
 """
 
 import argparse
@@ -79,7 +82,24 @@ def main():
                     sys.exit(f'{name}: load {load} is not in the layout netlist')
                 ties.append((load, load_pin, value))
 
-    lines = ['# Tie changes of kept buffers, written by eco/tie_kept.py', '']
+    # Registers that the synthesized base holds (D on its own Q) and that the
+    # revision loads with a constant: the base's name may carry another type
+    # suffix of synthesis.
+    suffix = re.compile(r'\$_[A-Z0-9_]*_$')
+    by_register = {suffix.sub('', name): name for name, (master, _) in base.items()
+                   if re.match(r'sky130_fd_sc_hd__s?df', master)}
+    for name, (master, pins) in sorted(revised.items()):
+        if not re.match(r'sky130_fd_sc_hd__s?df', master) or pins.get('D') not in revised_ties:
+            continue
+        base_name = by_register.get(suffix.sub('', name))
+        if base_name is None:
+            continue
+        held = synthesized.get(base_name)
+        if held is None or held[1].get('D') is None or held[1].get('D') != held[1].get('Q'):
+            continue
+        ties.append((base_name, 'D', revised_ties[pins['D']]))
+
+    lines = ['# Tie changes of kept buffers and held registers, written by eco/tie_kept.py', '']
     count = 0
     for name, pin, value in ties:
         base_net = base[name][1].get(pin)
@@ -98,7 +118,7 @@ def main():
         lines.append(f'lappend eco_rewires {{{{{name}}} {pin} eco_tie_net_{count}}}')
         print(f'tie: {name}/{pin} from {base_net} to {value}')
         count += 1
-    print(f'tie: {count} pins of kept buffers tied anew')
+    print(f'tie: {count} pins of kept buffers and held registers tied anew')
     open(arguments.out, 'w').write(base_text)
     open(arguments.tcl, 'w').write('\n'.join(lines) + '\n')
     return 0
