@@ -104,27 +104,21 @@ output_ns = [0.0, 4.0]
 start = "$base/final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 except = [
-  "u_csr_crossing._406_", "rebuffer8884",
-  "remap23090", "remap23087",
-  "u_csr_crossing._318_", "remap23089",
-  "u_csr_crossing._404_", "u_csr_crossing._320_",
-  "u_csr_crossing._417_", "u_csr_crossing._256_",
-  "rebuffer21442", "u_csr_crossing._416_",
-  "u_csr_crossing._329_", "u_csr_crossing._328_",
-  "u_csr_crossing._327_", "u_csr_crossing._415_",
-  "u_csr_crossing._414_", "u_csr_crossing._316_",
-  "u_csr_crossing._326_", "u_csr.status_level2_priority$_DFFE_PP0P_",
-  "_5151_", "_6505_",
-  "_6506_", "_6511_",
-  "_6512_", "_6515_",
-  "rebuffer10979", "rebuffer22148",
-  "rebuffer25427", "rebuffer7640",
-  "rebuffer7647", "rebuffer7650",
-  "rebuffer8117", "u_csr._0998_",
-  "u_road_search.g_queue\\[2\\].u_queue._316_", "u_road_search.g_queue\\[2\\].u_queue._318_",
-  "u_road_search.g_queue\\[2\\].u_queue._326_"
+  "u_csr_crossing._470_", "rebuffer8475",
+  "u_csr_crossing._347_", "u_csr_crossing._314_",
+  "u_csr_crossing._346_", "u_csr_crossing._294_",
+  "u_csr_crossing._292_", "u_csr_crossing._513_",
+  "u_csr_crossing._320_", "u_csr_crossing._512_",
+  "u_csr_crossing._511_", "u_csr_crossing._500_",
+  "u_csr_crossing._456_", "u_csr_crossing._337_",
+  "u_csr_crossing._277_", "u_csr_crossing._315_",
+  "u_csr_crossing._297_", "u_csr.status_level2_priority$_DFFE_PP0P_",
+  "_5358_", "load_slew28642",
+  "load_slew28686", "rebuffer11230",
+  "u_road_search.g_queue\\[1\\].u_queue._0580_", "u_road_search.u_seed_serializer._16004_",
+  "u_road_search.u_seed_serializer._21839_"
 ]
-reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells moved (one buffer, by one site, on layout run 12) are listed too"
+reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (7 on layout run 14)"
 
 [[goal]]
 figure = "eco_cells"
