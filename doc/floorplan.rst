@@ -183,11 +183,14 @@ region that ends at the middle of its column, and sizes the zones so that
 those regions hold the plane logic at about 72 % density.
 
 Release 1.1 adds the SRAM half hand-over (5 nets a plane and 6 shared) to
-these counts. Its placement (layout run 13j) puts 376, 453 and 186 nets
-across the middles of columns A, B and C, against 471, 432 and 141 for
-release 1.0. The excess is mostly binner nets that the timing-driven
-placement spreads across the column middle, and it grew to 810 and 953 in
-columns A and B as the target density fell to 0.58 (layout run 13).
+these counts. Its committed placement (layout run 14) puts 647, 759 and 101
+nets across the middles of columns A, B and C, against 471, 432 and 141 for
+release 1.0; the placement of layout run 13j, one register fewer, had put
+376, 453 and 186 there. The excess is mostly binner nets that the
+timing-driven placement spreads across the column middle, which changes
+with every netlist, and it grew to 810 and 953 in columns A and B as the
+target density fell to 0.58 (layout run 13). Both routed with 0 router
+violations.
 
 Macros
 ------
@@ -358,7 +361,9 @@ Clock tree and routing
 ----------------------
 
 The clock tree is built for ``clk`` and ``axi_clk`` with the SRAM clock
-pins as sinks of the same tree as the flops, at a skew limit of 150 ps. Its
+pins as sinks of the same tree as the flops, at a skew limit of 0.75 ns
+(at 150 ps the tree builder balanced the clock gates' branches by adding
+levels, up to 28 and 8.4 ns of latency; layout run 13). Its
 sink clusters hold up to 24 registers within 60 um, each driven by a
 ``clkbuf_8``, which keeps the clock slew at the registers near 100 ps at the
 typical corner, where sign-off allows 150 ps. Clusters of 48 within 120 um

@@ -358,7 +358,9 @@ plane counts and missed setup by 0.58 ns after routing. Synthesis of the final f
 -92 ns). With the parts that revision B's ECO needs (kept buffers on the
 map read grants and on the enable of the level-2 rule, and the level-2
 queue's registered flag of more than 384 roads, commit b9ad929) the netlist
-has 64,700 cells and 13,550 flops.
+has 64,700 cells and 13,550 flops; with the rule's enable a register held
+at 0 in place of the kept buffer (commit 6b1c970), 64,496 cells in
+sign-off's count and 13,551 flops.
 
 We chose B with the two-event cache and the third register of the level-2
 queue: it meets 32 with the fewest cells of the forms that do and adds no

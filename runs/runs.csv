@@ -52,3 +52,6 @@ layout_13i,detailed route,0.00,0,0.08,,0,
 layout_13j,detailed route,0.29,0,0.11,"0 gcell edges short at global route",0,
 eco_revb_d9e0372,ECO,-0.082,,,,0,
 signoff_8,sign-off,0.378,0,0.114,,0,920360
+layout_14_fix1,detailed route,0.03,0,0.07,"1 gcell edge short at global route",0,
+layout_14,detailed route,0.15,0,0.07,"1 gcell edge short at global route",0,
+eco_revb_12df917,ECO,0.104,,,,0,
