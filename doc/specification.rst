@@ -1060,3 +1060,10 @@ of the change found no functional fault, and its findings are rows RV-1 to
 RV-6 of the design review. The change is
 seen at the ports as shorter ``hit_ready`` stalls and an earlier start of the
 next event's search, and output order is unchanged.
+
+Release 1.1 also prepares the base for revision B without changing its
+function: the map read grants leave through buffers that synthesis keeps,
+the level-2 queue keeps a registered flag of more than 384 roads, and the
+grant logic takes "level 2 first" as that flag ANDed with an enable register
+that the base holds at its reset value 0 (section Revision B). In the base
+no input reaches that register, so the rule's parts change no output.

@@ -468,3 +468,53 @@ which may not move or buffer base cells, stopped there. A base whose enable
 is a register rather than a tie would have them timed and repaired in the
 base, and is the next step. ``make eco-equiv`` did not prove the ECO
 netlist equal to revision B's RTL (INCONCLUSIVE, see ``runs/make_signoff.rst``).
+
+ECO on layout run 14 (release 1.1, second base)
+-----------------------------------------------
+
+Two faults of the ECO on 13j had one cause each.
+
+*The status register.* ``eco/find_patch.py`` judged its patch by random
+patterns alone. The clearing write of ``STATUS.level2_priority`` needs a
+write strobe, data bit 1 and the 10-bit address of ``STATUS`` at once,
+which the biased random values almost never gave, so the search took the
+register's own output for the term "clear or not set" and dropped the
+clear. The search now proves each candidate, endpoint by endpoint, for every
+endpoint that the patch reaches: both cones are written as one
+combinational miter over the shared sources (register states by name,
+memory outputs and ports), and Yosys's SAT solver proves them equal or
+returns a counterexample, which joins the patterns with its neighbours (each
+with one source inverted) before the search runs again
+(``eco/prove_patch.py``). Run again on 13j's base and revision B of
+d9e0372, the proof failed the old patch on the status register's input
+(one counterexample: a clearing write), and the next search gave a patch
+that it proved on all four endpoints (25 gates against 22).
+
+*The setup miss.* With the rule's enable a tied buffer, the base's timing
+saw constants on the paths that revision B makes live. In layout run 14 the
+enable is a register that the base holds at 0 (``runs/layout_14.rst``);
+revision B loads it with 1, and ``eco/tie_kept.py`` ties its input high
+like a kept buffer (a register is matched by its name without synthesis's
+type suffix, which changes from an enable flop to a plain one).
+
+.. code-block:: text
+
+    tie: u_road_search.u_arbiter.level2_rule$_DFFE_PP0P_/D from \u_road_search.u_arbiter.level2_rule to 1
+    changed endpoints: 2, new: 2, gone: 0
+    check with 65536 fresh patterns: 0 endpoints differ
+    proof: 4 of 4 endpoints equal, 0 not (0 without an answer)
+    patch: 28 gates, 1 registers, 2 pins rewired, 17 gates removed
+    setup: 51 cells of the base resized
+    routed setup: round 2, worst slack 0.104 ns at ss
+    cells: 41 added, 17 removed, 7 moved, 55 resized
+
+``make eco-equiv`` proved the ECO netlist equal to revision B's RTL (pass,
+33 s), and ``make eco-scan-check`` shifted every chain without error (chain
+7 grows to 897 flops).
+
+Sign-off run 9b (``runs/make_signoff.rst``) passed every item of revision
+B but ``record``, which failed only on the pending row of revision B's
+release 1.0 figures that the same run renewed: equiv and rtl on all 13,552
+registers, gate-level ``level2_priority`` from all four starts, setup at ss
++0.027 ns, frozen 5 of 5 with 48 cells added plus moved (41 added, 7
+moved; 17 removed, 53 resized in sign-off's count).

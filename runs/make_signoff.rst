@@ -12,6 +12,81 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.1: sign-off runs 9 and 9b
+-----------------------------------
+
+Runs 9 and 9b judge layout run 14 (``runs/layout_14.rst``) and revision
+B's ECO on it, both built from commit 12df917 in the development checkout,
+one whole sign-off at a time, each with ``--record`` so that
+``runs/signoff.csv`` holds their figures (the ``record`` item is then not
+compared, N/A). Run 9 began at 02:35 UTC on 2026-12-22 and run 9b at
+03:28, each after its GDS merge had ended. A first start of run 9 without
+``--record``, at 02:08, was stopped after 27 minutes (every item it had
+judged by then passed) so that one run would both judge and record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Run
+     - What
+     - Result
+   * - 9
+     - Base, whole sign-off, ``--record`` (8 jobs)
+     - SIGNOFF OPEN, 28 passed; open: goals (die area); 20 figures written
+   * - 9b
+     - Revision B, whole sign-off, ``--record`` (8 jobs)
+     - SIGNOFF FAIL, 29 passed; failed: record (the pending row of revision B's release 1.0 figures, which this run renewed); open: goals (die area); 21 figures written
+
+.. code-block:: text
+
+    PASS  slack        45 of 45 items passed, 1587 s
+    PASS  gatesim      24 of 24 items passed, 1639 s
+    PASS  mutants      2 of 2 items passed, 2261 s
+    PASS  drc          3 of 3 items passed, 2975 s
+    OPEN  goals        2 of 3 items passed, 0 s
+            fail die_area_um2: 5.5969e+06 (at most 4.806e+06) [open: ...]
+    SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed, 351 s
+    PASS  frozen       5 of 5 items passed, 706 s
+    PASS  slack        45 of 45 items passed, 1112 s
+    PASS  rtl          6 of 6 items passed, 1320 s
+    PASS  gatesim      24 of 24 items passed, 1451 s
+    PASS  mutants      2 of 2 items passed, 1902 s
+    OPEN  goals        3 of 4 items passed, 0 s
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row road_finder_revb:record: remove the row
+    SIGNOFF FAIL road_finder-revb (not signed off): 29 passed; failed: record; open: goals; not applicable: rebuilt, levels, faults
+
+Base figures of run 9: setup +0.028 ns at ss (+2.24 ns at tt, +3.05 ns at
+ff), hold +0.095 ns at ff, shift setup +1.59 ns and hold +0.095 ns, slew 0
+pins over (worst 0.67 ns), clock pin slew 101 ps at tt, port register skew
+0.18 ns, power 246.8 mW, IR drop 0.055 %, coverage 99.07 % of lines and
+99.18 % of branches, gate-level simulation 24 of 24, mutants 26 of 30
+(86.7 %) with 2 more proved equivalent (the arbiter's "level 2 first" and
+the queue flag's push term, which the held enable makes inert) and 20 of
+20 in the control draw.
+
+Revision B figures of run 9b: setup +0.027 ns at ss (+2.24 ns at tt,
++3.05 ns at ff), hold +0.095 ns at ff, shift setup +1.54 ns and hold
++0.095 ns, slew 0 pins over (worst 0.67 ns), power 246.8 mW, IR drop
+0.055 %, coverage 99.08 % of lines and 99.19 % of branches, gate-level
+simulation 24 of 24 (``level2_priority`` passes on the ECO netlist), equiv
+and rtl 13,552 of 13,552 registers, mutants 26 of 30 (86.7 %) and 19 of 20
+in the control draw, frozen 5 of 5 with 41 cells added, 7 moved, 17
+removed and 53 resized (``make eco``'s report counts 55 resized; the two
+counts were not reconciled), 708 nets rerouted, ECO cells added plus
+moved 48 against 250.
+
+A clone of commit 12df917, made at 02:35 in a folder of its own with an
+empty build folder, rebuilt the base layout (``make finish``) and revision
+B's ECO (``make eco``) at the pinned thread counts: its ``5_fix.def``,
+``final.def`` and the ECO's ``final.def`` equal those of the development
+checkout byte for byte, and ``make eco`` wrote the same frozen exceptions.
+
 Release 1.1: sign-off runs 8 to 8c
 ----------------------------------
 
