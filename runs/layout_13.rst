@@ -78,7 +78,8 @@ Attempts
        router violations, setup +0.29 ns at ss, hold +0.11 ns at ff and 0
        pins over a limit in the flow's report.
 
-13j is the committed layout: the flow of 13e with the target density 0.66.
+13j was the committed layout until layout run 14 (``runs/layout_14.rst``)
+replaced it: the flow of 13e with the target density 0.66.
 The flow repeats exactly at its 8 threads: a fresh clone of commit 97df7b6
 rebuilt 13e from scratch to a final DEF equal byte for byte to the one of
 the development build.
@@ -143,7 +144,7 @@ totals of 13h and 13j:
      - 492
      - 554
      - 227
-   * - Total, 13j (the committed layout)
+   * - Total, 13j (committed until layout run 14)
      - 376
      - 453
      - 186
