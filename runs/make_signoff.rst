@@ -12,6 +12,41 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.1: release run 10
+---------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a clone of the project in a folder of
+its own, with its own empty build folder. The clone was made at commit
+12df917 at 02:35 UTC on 2026-12-22 and built the base layout (``make
+finish``) and revision B's ECO (``make eco``) there; at 04:18 it was moved
+to commit ef5efd9, whose changes after 12df917 are documents, records, the
+pending list and the frozen exceptions that its own ``make eco`` had
+written with the same names, and ``make signoff`` ran from there. It found
+synthesis, the layout and the ECO up to date, merged the base's GDS and ran
+every part in 7,004 s:
+
+.. code-block:: text
+
+    base sign-off: pass, 3141 s
+    base xcheck: pass, 1 s
+    base scan-check: pass, 9 s
+    base equiv-final: pass, 36 s
+    base check-floorplan: pass, 44 s
+    base check-route: pass, 82 s
+    base clock-report: pass, 452 s
+    revision B ECO: pass, 1 s
+    revision B sign-off: pass, 3189 s
+    revision B eco-equiv: pass, 41 s
+    revision B eco-scan-check: pass, 8 s
+    build/signoff_full.log:SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    build/signoff_revb.log:SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+
+Both ``record`` items passed (22 and 23 figures within 2 % of
+``runs/signoff.csv``), with the same setup and hold slacks as runs 9 and
+9b (+0.028463 and +0.027301 ns, +0.095118 and +0.094913 ns). The ``lock``
+item was not applicable in the clone, which has no locked copy beside it;
+runs 9 and 9b passed it in the development checkout.
+
 Release 1.1: sign-off runs 9 and 9b
 -----------------------------------
 

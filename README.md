@@ -21,18 +21,24 @@ load, lays the new netlist out in release 1.0's die and makes revision B's
 ECO on it again. Its figures come from layout run 14 (`runs/layout_14.rst`)
 and revision B's ECO on it, both built from commit 12df917, and from the
 whole sign-off runs 9 (base) and 9b (revision B) on them, run in the
-development checkout (`runs/make_signoff.rst`). A fresh clone of commit
-12df917 rebuilt the layout and the ECO byte for byte; `make signoff` itself
-was not run to its end from a fresh clone for release 1.1.
+development checkout (`runs/make_signoff.rst`). The release run, `make
+signoff` in a fresh clone (run 10: layout and ECO built in the clone from
+commit 12df917, byte for byte equal to the development build, then the
+clone moved to commit ef5efd9, which adds only documents, records and
+sign-off settings that the clone had already built alike), passed all 11
+parts in 7,004 s: the base's and revision B's whole sign-offs both end
+SIGNOFF OPEN with only the die area open, their `record` items compare
+22 and 23 figures with `runs/signoff.csv` and pass, and our own checks
+pass.
 
 Run 9 (base) ends SIGNOFF OPEN with only the die area open. Run 9b
-(revision B) ends SIGNOFF FAIL on one item: its `record` item failed
+(revision B) ended SIGNOFF FAIL on one item: its `record` item failed
 because the pending list still held a row for revision B's release 1.0
 figures, which that same run renewed with `--record`; every other item
-passed, and the die area is open. That row is now off the list. **Neither
-revision is signed off** (SIGNOFF PASS), since the outline stays larger
-than the specification's; what is open stands below and, with its figure,
-in `signoff/pending`.
+passed, and the die area is open. With that row off the list, run 10
+ends SIGNOFF OPEN for revision B too. **Neither revision is signed off**
+(SIGNOFF PASS), since the outline stays larger than the specification's;
+what is open stands below and, with its figure, in `signoff/pending`.
 
 The throughput change: the seed serializer overlaps events, a buffer's
 flop levels are freed when level 1 pops the event's end token, each
@@ -129,11 +135,14 @@ other items are open work that no sign-off item fails):
   in release 1.0 (`doc/floorplan.rst`, Wire budget). It routed with 0
   router violations, but the binners of columns A and B spread across their
   column middles further than the budget assumes.
-- **Release run.** `make signoff` from a fresh clone was not run for
-  release 1.1, for lack of time. A fresh clone of commit 12df917 rebuilt
-  the base layout (`make finish`) and revision B's ECO (`make eco`) to DEF
-  files equal byte for byte to those that sign-off runs 9 and 9b read, and
-  wrote the same frozen exceptions.
+- **Release run.** Run 10's clone was not made at the release's last
+  commit: it was built from commit 12df917 (`make finish`, `make eco`),
+  then moved to commit ef5efd9, whose changes are documents, records, the
+  pending list and the frozen exceptions that the clone's own `make eco`
+  had written with the same names, and `make signoff` found the layout and
+  the ECO up to date. Its
+  `lock` item was not applicable there (no locked copy beside the clone);
+  runs 9 and 9b passed it in the development checkout.
 
 Weaknesses that no check catches: the four mutant survivors of each
 revision's draw over all modules (the serializer's `byte_token` without
