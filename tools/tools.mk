@@ -36,3 +36,6 @@ EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) TOP=$(TOP) RTL_FILES="$(RTL_FILES)" CL
 
 # A testbench of its own with the kit's models: $(call SIM_RUN,top,files)
 SIM_RUN = $(SIM) sim --top $(1) --timescale 1ns/1ps $(KIT_MODELS) $(2)
+
+# Waveform dump of one simulator run: $(call DUMP_WAVES,file.vcd)
+DUMP_WAVES = -vcd $(1)
