@@ -44,7 +44,7 @@ SIGNOFF_INPUTS ?=
 -include flow/eco.mk
 -include flow/views.mk
 
-.PHONY: all lint rtl bench synth early signoff ci ci-bench ci-synth ci-early clean
+.PHONY: all lint rtl bench activity synth early signoff ci ci-bench ci-synth ci-early clean
 .PHONY: equiv equiv-final equiv-layout layout-netlist scan-check xcheck ci-equiv ci-scan ci-xcheck ci-layout
 
 all: synth
@@ -68,6 +68,17 @@ bench:
 	        echo "FAIL  $$name (build/bench/$$name.log)"; failed=1; \
 	    fi; \
 	done < build/bench/runs.txt; exit $$failed
+
+# Register and SRAM activity on the workload run, from the RTL's waveforms
+# and the synthesized netlist's flops
+ACTIVITY_DIR := build/activity
+activity: $(SYNTH_NETLIST)
+	@mkdir -p $(ACTIVITY_DIR)
+	$(call BENCH_RUN,+test=workload +period_ns=$(BENCH_PERIOD) $(call DUMP_WAVES,$(ACTIVITY_DIR)/workload.vcd)) \
+	    > $(ACTIVITY_DIR)/workload.log 2>&1
+	@grep -q '^BENCH PASS' $(ACTIVITY_DIR)/workload.log || (echo "workload run failed: $(ACTIVITY_DIR)/workload.log"; exit 1)
+	python3 scripts/rtl_activity.py $(ACTIVITY_DIR)/workload.vcd $(SYNTH_NETLIST) $(ACTIVITY_DIR)/activity.rpt
+	@sed -n '/^## SRAM/,/^$$/p' $(ACTIVITY_DIR)/activity.rpt
 
 # Synthesis
 SYNTH_SOURCES = $(RTL_FILES) constraints/func.sdc tools/synth.tcl tools/tools.mk

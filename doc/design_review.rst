@@ -207,3 +207,113 @@ not part of the project, because the testbench is held at its locked copy.
      - The rows were removed from the pending list.
      - signoff bench
      - pass
+
+Review of the clock gates
+-------------------------
+
+Release 1.3's clock gates were reviewed before layout by someone who had not
+written them, from the specification and the change alone, with the macro's
+behavioural model for what the macro does at its pins. The review worked
+failing cases through every gate: a hit to an entry in the cycle it drains,
+allocation in a full cache, the merge read-modify-write, a port 0 write then
+a port 1 read of one address, reset assertion and release with the clock
+running, the first cycle after reset, an X enable, scan shift, and setup and
+hold at the gates and the macros. It found no functional fault in the gates
+as first written, and one hazard in the macro, which the change then fixed
+(CG-1). The rows give the findings and what covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - CG-1
+     - In the macro's netlist the word line and, after a write, the write
+       driver are on while the clock is low and the registered chip select
+       is active. A gated port clock held low after an access keeps that
+       row open for hundreds of cycles, and a port 0 write can then land in
+       a row that port 1 holds open with its bit lines no longer
+       precharged. A free-running clock never leaves the macro so.
+     - high
+     - Each access is followed by one trailing edge with the chip select
+       off (a flop of last cycle's enable, set by reset, ORed into the
+       gate's enable), which returns the port to precharge as a
+       free-running clock did. The macro's clock is never stopped inside an
+       access.
+     - specification (SRAM wrapper), workload activity
+     - done
+   * - CG-2
+     - With gated clocks the model's read data held its last word in idle
+       cycles, where the free-running model gave X after every edge, so a
+       reader that took the data a cycle late would no longer be seen.
+     - medium
+     - The trailing edge of CG-1 gives the model its X again one edge after
+       every read, as before the gates.
+     - all twelve testbench runs
+     - pass
+   * - CG-3
+     - The cache gate's enable was written as a hit with a match or a miss
+       with a victim, which equals the entries' update condition only
+       through the definition of ``allocate``.
+     - low
+     - The enable is now written as the entries' own update condition,
+       a merging hit or an allocation of one of the group's four entries.
+     - merge_cache, full_load, workload, equivalence of the netlist
+     - pass
+   * - CG-4
+     - The child-mask FIFO gate is correct only if the FIFO's records change
+       in no cycle without a send or a store. A head record edited in place
+       while the gate is shut would push a child twice.
+     - medium
+     - An assertion in each engine checks that the records never change
+       while the gate is shut. With the enable cut to the send alone, it
+       fired in cases, csr, full_load and heavy_queues.
+     - engine assertion in every run
+     - pass
+   * - CG-5
+     - A write and a read of one address at the same edge is a race in the
+       model, and the two port clocks now come from two gates.
+     - low
+     - The design never does that (the ports use different halves of a map
+       SRAM, and a queue reads only what was written before). The model
+       prints a warning if it happens.
+     - no warning in any testbench log
+     - pass
+   * - CG-6
+     - The gate's enable setup is about 0.3 ns more than the macro's chip
+       select at ss, and the macro's clock comes one gate delay later,
+       which takes that delay from the read slices and the queue reads.
+     - medium
+     - None in the RTL. The gates' setup and the read paths are timed at
+       ss in the layout and in sign-off.
+     - sign-off timing at ss
+     - see the README
+   * - CG-7
+     - Hold at the macro pins and at the gated flops at ff, with the gated
+       clock later than the flops that launch into it.
+     - low
+     - Repaired in the layout at ff like any hold path.
+     - sign-off timing at ff
+     - see the README
+   * - CG-8
+     - Revision B's ECO flop must sit on an ungated leaf of ``clk``, or it
+       would load only when that gate opens.
+     - medium
+     - The ECO takes a leaf buffer whose net is driven from ``clk``
+       without a gate, and its patch is applied to the new RTL.
+     - revision B's ECO, equivalence and bench runs
+     - see the README
+   * - CG-9
+     - The specification's wrapper table called the read data "the word
+       read at the last edge", said the Liberty charges the rising edge
+       only, and gave no check for unchanged function.
+     - low
+     - Rewritten: SRAM wrapper, Clocks and modes and Changes after the
+       freeze.
+     - reading
+     - done

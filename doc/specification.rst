@@ -752,10 +752,64 @@ are 1. Every flop is a scan flop, and chains never mix clock domains: chains
 ``scan_out[15:0]``. The chains are stitched in the layout flow, so the RTL
 ties ``scan_out`` to 0. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind
 a wrapper, with the test enable on ``scan_en``. The map buffers and survivor
-registers are gated by plane and buffer.
+registers are gated by plane and buffer, each entry of a binner's merge cache
+by the hit that merges into it or allocates it, each engine's child-mask FIFO
+by its own send and store, and each SRAM port's clock by that port's enable
+(section SRAM wrapper).
 
 A register access crosses as a four-phase request and acknowledge on two-flop
 synchronizers, with qualified data held stable on either side.
+
+SRAM wrapper
+------------
+
+Each macro stands in a wrapper, ``sram_512x32``, with one clock gate a port.
+A port's gate passes the rising edge that ends a cycle in which the port is
+enabled, and the edge that ends the cycle after it. That trailing edge comes
+with the chip select off and returns the port to its idle state, because the
+macro's word line and write driver stay on while its clock is low after an
+access. A free-running clock gave that edge in every cycle. The table gives
+what the macro sees at its pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro pin
+     - Driven by
+     - What the macro sees
+   * - ``clk0``
+     - clock gate of port 0, enable ``p0_en`` or a flop of last cycle's
+       ``p0_en`` (set by reset), test enable ``scan_en``
+     - the edge that ends each cycle with ``p0_en`` at 1 and the edge after
+       it, every edge during reset and while ``scan_en`` is 1, and low
+       otherwise
+   * - ``clk1``
+     - the same for port 1
+     - the same for ``p1_en``
+   * - ``csb0``, ``csb1``
+     - ``~p0_en``, ``~p1_en``
+     - 0 at an access edge, 1 at a trailing edge
+   * - ``web0``, ``addr0``, ``din0``, ``addr1``
+     - the wrapper's inputs
+     - sampled only at the port's own edges
+   * - ``wmask0``
+     - tied to 1111
+     - whole words
+   * - ``dout0``, ``dout1``
+     - the macro
+     - valid only in the cycle after a read, as before, and read by no one
+       at any other time
+
+The wrapper's ports are the macro's, as ``p0_*`` and ``p1_*``, with
+``clk``, the core reset ``rst_n`` and ``scan_en`` added. The macro's Liberty
+gives each clock pin the same internal energy on each edge, whatever
+``csb`` and ``web`` are, so a port clock that runs in every cycle costs that
+energy whether the port is used or not. Each gate is a latch that is open
+while ``clk`` is low, so its enable must meet the latch's setup before the
+rising edge at the gate, which is about 0.3 ns more than the macro's chip
+select needs at ss, and the macro's clock comes one gate delay after the
+gate's. In scan shift the gates are open and the macros see the shift clock
+with whatever the chains put on the enables, as before the gates.
 
 Timing at the SRAMs
 -------------------
@@ -1071,3 +1125,30 @@ the level-2 queue keeps a registered flag of more than 384 roads, and the
 grant logic takes "level 2 first" as that flag ANDed with an enable register
 that the base holds at its reset value 0 (section Revision B). In the base
 no input reaches that register, so the rule's parts change no output.
+
+Release 1.3 adds clock gates for power, without a change of function, of
+throughput or of the order at the ports. On the workload run at the typical
+corner, release 1.2 drew 247.0 mW. Of this, 66.6 mW is the SRAMs' own clock
+energy, spent on both edges of both port clocks of all twelve macros in every
+cycle, and 38.9 mW is the flops, most of it on the clock pins of flops that
+load in few cycles. On that run the queue SRAMs' ports are never enabled
+(only the runs whose queues spill past their bypass registers use them), the
+map SRAMs' port 0 is enabled in about 52 % of the cycles and port 1 in
+31.5 %, one entry of a binner's merge cache loads in about 3.4 % of the
+cycles (the 16 together in 51 %), and the engines' child-mask FIFOs in under
+1 %. The change gates each SRAM port's clock by the port's enable with a
+trailing edge (section SRAM wrapper), each group of four binner cache
+entries by the update condition of its entries (a merging hit or an
+allocation), and each engine's child-mask FIFO by its send or store. Every
+gate is a clock gate of the wrapper above with its test enable on
+``scan_en``, and every flop behind a gate stays a scan flop on its chain.
+Each register holds the same value in every cycle with and without the
+gates. This follows from each gate's enable being the update condition of
+its registers, and an assertion in each engine checks it for the FIFO in
+every testbench run. The macros' read data outputs are undefined outside
+the cycle after a read, with or without the gates.
+
+The macro's Liberty is typical only, and it charges each clock edge the
+same energy whatever the chip select is. The saving that sign-off reports
+for the SRAMs is therefore the model's, and in silicon an idle edge would
+cost less than an access, so the real saving is smaller.

@@ -10,6 +10,7 @@ module binner
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  hit_x,
   input  logic [5:0]  hit_y,
   input  logic        hit_end,
@@ -187,18 +188,45 @@ module binner
     end
   end
 
-  // cache data
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (hit_take && match[i]) begin
-        entry_bits[i] <= entry_bits[i] | new_bits;
+  // Cache data, one clock gate for each four entries: an entry's word, index
+  // and flags load only in a cycle in which a hit merges into it or
+  // allocates it.
+  for (genvar g = 0; g < ENTRIES / 4; g++) begin : g_group
+    logic load;
+    logic group_clk;
+
+    assign load = (hit_take & (|match[4*g +: 4])) | (allocate & (|victim[4*g +: 4]));
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    for (genvar k = 0; k < 4; k++) begin : g_entry
+      localparam int I = 4 * g + k;
+      logic [7:0]               index_q;
+      logic [MAP_WORD_BITS-1:0] bits_q;
+      logic                     merge_q;
+      logic                     buffer_q;
+
+      always_ff @(posedge group_clk) begin
+        if (hit_take && match[I]) begin
+          bits_q <= bits_q | new_bits;
+        end
+        if (allocate && victim[I]) begin
+          index_q <= index;
+          bits_q <= new_bits;
+          merge_q <= level1_occupied;
+          buffer_q <= plane_buffer;
+        end
       end
-      if (allocate && victim[i]) begin
-        entry_index[i] <= index;
-        entry_bits[i] <= new_bits;
-        entry_merge[i] <= level1_occupied;
-        entry_buffer[i] <= plane_buffer;
-      end
+
+      assign entry_index[I] = index_q;
+      assign entry_bits[I] = bits_q;
+      assign entry_merge[I] = merge_q;
+      assign entry_buffer[I] = buffer_q;
     end
   end
 

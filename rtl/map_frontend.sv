@@ -129,6 +129,7 @@ module map_frontend
     binner u_binner (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .hit_x           (word[p].x),
       .hit_y           (word[p].y),
       .hit_end         (word[p].end_of_event),

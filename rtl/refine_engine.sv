@@ -17,6 +17,7 @@ module refine_engine
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [3:0]        threshold,
 
   // upstream queue head
@@ -266,7 +267,21 @@ module refine_engine
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The FIFO's records change only when the FIFO sends or takes a record,
+  // so their clock is gated by that.
+  logic pending_load;
+  logic pending_clk;
+
+  assign pending_load = from_fifo | store;
+
+  clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (pending_load),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending <= pending_next;
   end
 
@@ -431,6 +446,9 @@ module refine_engine
 
   a_slots: assert property (@(posedge clk) disable iff (!rst_n) pending_count_next <= 2'(SLOTS))
     else $error("refine_engine: child-mask FIFO overflow");
+
+  a_pending_gate: assert property (@(posedge clk) disable iff (!rst_n) pending_next !== pending |-> pending_load)
+    else $error("refine_engine: child-mask FIFO changes with its clock gate shut");
 
   a_credit: assert property (@(posedge clk) disable iff (!rst_n)
     11'(downstream_count) + 11'(reserved) <= 11'(QUEUE_DEPTH))

@@ -291,6 +291,8 @@ module road_finder #(
   // map SRAMs, one per plane
   sram_512x32 u_map_ram_0 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[0]),
     .p0_we    (map_p0_we[0]),
     .p0_addr  (map_p0_addr[0]),
@@ -303,6 +305,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_1 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[1]),
     .p0_we    (map_p0_we[1]),
     .p0_addr  (map_p0_addr[1]),
@@ -315,6 +319,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_2 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[2]),
     .p0_we    (map_p0_we[2]),
     .p0_addr  (map_p0_addr[2]),
@@ -327,6 +333,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_3 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[3]),
     .p0_we    (map_p0_we[3]),
     .p0_addr  (map_p0_addr[3]),
@@ -339,6 +347,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_4 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[4]),
     .p0_we    (map_p0_we[4]),
     .p0_addr  (map_p0_addr[4]),
@@ -351,6 +361,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_5 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[5]),
     .p0_we    (map_p0_we[5]),
     .p0_addr  (map_p0_addr[5]),
@@ -363,6 +375,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_6 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[6]),
     .p0_we    (map_p0_we[6]),
     .p0_addr  (map_p0_addr[6]),
@@ -375,6 +389,8 @@ module road_finder #(
 
   sram_512x32 u_map_ram_7 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (map_p0_en[7]),
     .p0_we    (map_p0_we[7]),
     .p0_addr  (map_p0_addr[7]),
@@ -388,6 +404,8 @@ module road_finder #(
   // queue SRAMs, written on port 0 and read on port 1
   sram_512x32 u_queue_ram_1 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (queue_p0_en[0]),
     .p0_we    (queue_p0_we[0]),
     .p0_addr  (queue_p0_addr[0]),
@@ -400,6 +418,8 @@ module road_finder #(
 
   sram_512x32 u_queue_ram_2 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (queue_p0_en[1]),
     .p0_we    (queue_p0_we[1]),
     .p0_addr  (queue_p0_addr[1]),
@@ -412,6 +432,8 @@ module road_finder #(
 
   sram_512x32 u_queue_ram_3 (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (queue_p0_en[2]),
     .p0_we    (queue_p0_we[2]),
     .p0_addr  (queue_p0_addr[2]),
@@ -424,6 +446,8 @@ module road_finder #(
 
   sram_512x32 u_queue_ram_out (
     .clk      (clk),
+    .rst_n    (core_rst_n),
+    .scan_en  (scan_en),
     .p0_en    (queue_p0_en[3]),
     .p0_we    (queue_p0_we[3]),
     .p0_addr  (queue_p0_addr[3]),

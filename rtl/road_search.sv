@@ -143,6 +143,7 @@ module road_search
   ) u_level1 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .threshold        (level1_threshold_q),
     .head_valid       (queue_head_valid[0]),
     .head             (queue_head_data[0]),
@@ -192,6 +193,7 @@ module road_search
   ) u_level2 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .threshold        (level2_threshold_q),
     .head_valid       (level2_head_valid),
     .head             (queue_head_data[1]),
@@ -216,6 +218,7 @@ module road_search
   ) u_level3 (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .threshold        (level3_threshold_q),
     .head_valid       (queue_head_valid[2]),
     .head             (queue_head_data[2]),
