@@ -23,7 +23,7 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
     || (tail -30 $(FLOW_BUILD)/logs/$(2).log; exit 1)
 
 .PHONY: flow floorplan place cts groute route fix finish gds picture check-floorplan check-route ci-flow \
-    clock-report corridor-traffic area-report trials
+    clock-report corridor-traffic area-report power-report trials
 
 flow: gds picture check-floorplan check-route clock-report
 
@@ -141,19 +141,41 @@ CI_FLOW_STEPS += ci-flow
 EARLY_INPUT := $(FLOW_BUILD)/2_place.def
 SIGNOFF_INPUTS += $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.gds
 
+# Class, unit and cause of every instance: $(call instance_classes,input,name),
+# with the net table and summary that the area report also reads
+instance_classes = $(FLOW_ENV) INPUT=$(1) INSTANCES=$(FLOW_BUILD)/reports/$(2)_instances.tsv \
+    NETS=$(FLOW_BUILD)/reports/$(2)_nets.tsv SUMMARY=$(FLOW_BUILD)/reports/$(2)_summary.tsv \
+    $(OPENROAD) -no_init -exit scripts/instance_classes.tcl > $(FLOW_BUILD)/logs/$(2)_classes.log 2>&1 \
+    || (tail -20 $(FLOW_BUILD)/logs/$(2)_classes.log; exit 1)
+area_tables = $(foreach table,instances nets summary,--$(table) $(FLOW_BUILD)/reports/$(1)_$(table).tsv)
+
 # Cell area by unit and cause, at synthesis, placement and global routing,
 # and the global routes' wire by net class
-AREA_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
-    $(FLOW_BUILD)/views/$(SRAM_NAME).lef
 area-report: $(FLOW_BUILD)/4_groute.odb
-	python3 scripts/area_breakdown.py --lef $(AREA_LEF) --netlist $(FLOW_NETLIST) --label synthesis \
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(call instance_classes,$(FLOW_NETLIST),synthesis)
+	$(call instance_classes,$(FLOW_BUILD)/2_place.def,placement)
+	$(call instance_classes,$(FLOW_BUILD)/4_groute.def,global_route)
+	python3 scripts/area_breakdown.py $(call area_tables,synthesis) --label synthesis \
 	    --json $(FLOW_BUILD)/reports/area_synthesis.json > $(FLOW_BUILD)/reports/area_synthesis.rpt
-	python3 scripts/area_breakdown.py --lef $(AREA_LEF) --def $(FLOW_BUILD)/2_place.def --label placement \
+	python3 scripts/area_breakdown.py $(call area_tables,placement) --label placement \
 	    --json $(FLOW_BUILD)/reports/area_placement.json > $(FLOW_BUILD)/reports/area_placement.rpt
-	python3 scripts/area_breakdown.py --lef $(AREA_LEF) --def $(FLOW_BUILD)/4_groute.def \
+	python3 scripts/area_breakdown.py $(call area_tables,global_route) \
 	    --wire $(FLOW_BUILD)/reports/groute_wire.txt --label global_route \
 	    --json $(FLOW_BUILD)/reports/area_global_route.json > $(FLOW_BUILD)/reports/area_global_route.rpt
 	grep -A10 '^1\. ' $(FLOW_BUILD)/reports/area_global_route.rpt
+
+# Power of a sign-off run by instance class, clock-tree level and unit, on
+# the layout that the run itself exported
+POWER_RUN ?= build/signoff_full
+power-report:
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(FLOW_ENV) INPUT=$(POWER_RUN)/layout/final.odb INSTANCES=$(FLOW_BUILD)/reports/power_instances.tsv \
+	    $(OPENROAD) -no_init -exit scripts/instance_classes.tcl > $(FLOW_BUILD)/logs/power_classes.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/logs/power_classes.log; exit 1)
+	python3 scripts/power_breakdown.py --classes $(FLOW_BUILD)/reports/power_instances.tsv --power-run $(POWER_RUN) \
+	    > $(FLOW_BUILD)/reports/power.rpt
+	sed -n '/^1\. /,/^$$/p;/^2\. /,/^$$/p' $(FLOW_BUILD)/reports/power.rpt
 
 # Layout trials: a settings file of flow/trials taken to global routing in a
 # build folder of its own (trial-NAME), or on to the routed timing ECO
