@@ -220,7 +220,11 @@ a port 1 read of one address, reset assertion and release with the clock
 running, the first cycle after reset, an X enable, scan shift, and setup and
 hold at the gates and the macros. It found no functional fault in the gates
 as first written, and one hazard in the macro, which the change then fixed
-(CG-1). The rows give the findings and what covers each.
+(CG-1). The 27 gates added after it for the smaller register groups were
+reviewed the same way, gate by gate (CG-10 to CG-13): every enable covers
+each cycle in which its registers could change, reset branches and
+synchronous clears included. The rows give the findings and what covers
+each.
 
 .. list-table::
    :header-rows: 1
@@ -317,3 +321,41 @@ as first written, and one hazard in the macro, which the change then fixed
        freeze.
      - reading
      - done
+   * - CG-10
+     - Where a gated block was split from a larger one (counters, expected
+       tags, hit skid word) or moved whole (plane buffers, level-3 road
+       count), a register left behind the gate that loads on another
+       condition would load only when the gate opens.
+     - medium
+     - Each of the five blocks was read in full: every register in a gated
+       block loads only under the gate's enable (the counters' ``ones``
+       flags only with their carry, the closed flags only on a release or
+       a close, the road count only on a push).
+     - reading, all twelve testbench runs
+     - pass
+   * - CG-11
+     - No run carries a counter into its third or fourth byte or saturates
+       the level-3 road count, so those enables are exercised only below
+       65,536 counts.
+     - low
+     - None in the testbench, which is locked. The gates' enables cover
+       every carry and the saturation by construction (CG-10).
+     - reading
+     - listed as a weakness
+   * - CG-12
+     - Three gated groups are port registers and three enables come from
+       input ports, so a late gated branch would move port timing.
+     - medium
+     - Timed with the port budgets at ss and ff in the layout and in
+       sign-off.
+     - sign-off timing, port skew
+     - see the README
+   * - CG-13
+     - No proof compares the old RTL with the new, since sign-off's
+       equivalence compares the RTL with its own netlist.
+     - medium
+     - None. Function rests on the enables being the update conditions,
+       on the assertions of the gates on next-value registers, and on the
+       twelve testbench runs.
+     - testbench, assertions
+     - listed as a weakness

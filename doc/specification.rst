@@ -751,11 +751,98 @@ are 1. Every flop is a scan flop, and chains never mix clock domains: chains
 0 to 14 are in ``clk`` and chain 15 in ``axi_clk``, on ``scan_in[15:0]`` and
 ``scan_out[15:0]``. The chains are stitched in the layout flow, so the RTL
 ties ``scan_out`` to 0. Clock gates are sky130_fd_sc_hd__sdlclkp cells behind
-a wrapper, with the test enable on ``scan_en``. The map buffers and survivor
-registers are gated by plane and buffer, each entry of a binner's merge cache
-by the hit that merges into it or allocates it, each engine's child-mask FIFO
-by its own send and store, and each SRAM port's clock by that port's enable
-(section SRAM wrapper).
+a wrapper, with the test enable on ``scan_en``, and every flop behind a gate
+stays a scan flop on its chain. A gate is open in every cycle in which
+its registers may load, so every register holds the same value as on a free
+clock. The table gives the gated registers. Each SRAM port's clock is gated
+by that port's enable as well (section SRAM wrapper). The gates of
+``axi_slave`` take ``axi_clk`` and all others ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 30 10
+
+   * - Unit
+     - Registers
+     - Gate opens on
+     - Gates
+   * - ``level0_map``, ``level1_map``
+     - occupancy of one buffer
+     - a set or a clear in that buffer
+     - 2 a plane each
+   * - ``binner``
+     - four merge cache entries
+     - a hit that merges into one of them or allocates one
+     - 4 a plane
+   * - ``hit_ingress``
+     - skid word
+     - a word accepted while the head waits
+     - 1 a plane
+   * - ``event_sync``
+     - expected tag of every plane
+     - alignment, or a close in any plane
+     - 1
+   * - ``buffer_ctrl``
+     - plane buffers and closed flags
+     - a release, or a close in any plane
+     - 1
+   * - ``seed_serializer``
+     - survivor rows of one bin group
+     - a seed result for that group
+     - 1 a group
+   * - ``seed_serializer``
+     - bins left
+     - the last seed result, or a row load
+     - 1
+   * - ``seed_serializer``
+     - working row and its bin
+     - a row load
+     - 1
+   * - ``refine_engine``
+     - child-mask FIFO
+     - a send or a store
+     - 1 an engine
+   * - ``refine_engine``, level 3
+     - road count of the event
+     - a push that changes the count
+     - 1
+   * - ``road_queue``, level 2, level 3 and output FIFO
+     - output registers
+     - a pop or an arriving entry
+     - 1 a queue
+   * - ``road_output``
+     - skid register
+     - a pop while the fitter stalls
+     - 1
+   * - ``csr_crossing``
+     - captured request fields
+     - the start of an access
+     - 1
+   * - ``csr_crossing``
+     - read data
+     - the access cycle
+     - 1
+   * - ``axi_slave``
+     - write data and strobes
+     - the W handshake
+     - 1
+   * - ``axi_slave``
+     - ``s_axi_rdata``
+     - the end of an access (OKAY or SLVERR)
+     - 1
+   * - ``csr``
+     - bin enables
+     - a write of either byte of BIN_ENABLE
+     - 1
+   * - ``csr``
+     - upper three bytes of each four-byte counter
+     - a clear, or a carry out of the low byte
+     - 1 a counter
+
+The other registers run on the free clock. They either load in most cycles
+of the workload run (the level-1 queue's output registers, the binner's
+write register and the road output register among them), have no load
+condition of their own, or come in groups of fewer than 16 flops.
 
 A register access crosses as a four-phase request and acknowledge on two-flop
 synchronizers, with qualified data held stable on either side.
@@ -1144,11 +1231,55 @@ gate is a clock gate of the wrapper above with its test enable on
 ``scan_en``, and every flop behind a gate stays a scan flop on its chain.
 Each register holds the same value in every cycle with and without the
 gates. This follows from each gate's enable being the update condition of
-its registers, and an assertion in each engine checks it for the FIFO in
-every testbench run. The macros' read data outputs are undefined outside
-the cycle after a read, with or without the gates.
+its registers. Where registers are written in every cycle from a next value
+(each engine's child-mask FIFO and the gated queues' output registers), an
+assertion checks in every testbench run that they never change while their
+gate is shut. The macros' read data outputs are undefined outside the cycle
+after a read, with or without the gates.
 
 The macro's Liberty is typical only, and it charges each clock edge the
 same energy whatever the chip select is. The saving that sign-off reports
 for the SRAMs is therefore the model's, and in silicon an idle edge would
 cost less than an access, so the real saving is smaller.
+
+With those gates, 3,111 of the 13,575 flops still ran on the free clock on
+the workload run, and 2,531 of them in registers that load in under half the
+cycles. Release 1.3 therefore also gates every register group of at least
+16 flops that no gate covers, that synthesis maps to enable flops, and that
+loads in under 50 % of its clock's edges. The enable is the group's update
+condition, kept as the ``if`` of its register, so the register holds in
+every cycle in which the gate is open and the condition is false. The
+queues' output registers are written in every cycle from a next value, so
+their gate opens on any pop or arriving entry, and an assertion checks that
+they never change while it is shut. Groups
+under 16 flops stay on the free clock, because a gate and its own clock leaf
+cost about as much as they save. A register that maps to plain flops has no
+update condition to gate by. Where a group's flops have several update
+conditions (one per plane for the expected tags, one per byte for the
+counters), one gate opens on any of them, which still happens in a small
+minority of the cycles. Small registers that load under the same condition
+as a gated group share its gate (the request address and strobes, the
+plane buffer flags, the working row's bin). The change adds 27 gates, 119 in
+all, and takes 779 flops off the free clock, which leaves 2,332 there.
+
+The rule looks at whether a register's value changes, and a gate opens
+whenever the condition holds, which can be more often. So three groups that
+qualify by their value stay on the free clock, because their gates would be
+open in most cycles. They are the level-1 queue's output registers (condition
+true in 53 % of the cycles), the binner's write register (52 %, every drain)
+and the road output register (100 %, since it loads whenever the fitter
+takes the word or the register is empty). The opposite holds for the event
+counters. Their low byte is written in every cycle and stays on the free
+clock, but their upper bytes change only on a carry. So all five four-byte
+counters are gated, the hit counter included, whose whole register changes
+in 55 % of the cycles while its upper bytes load in 1.7 %. On the workload
+run the new gates are open in 21 to 38 % of the cycles at the queues, in
+33 and 37 % at the seed serializer, and in under 13 % everywhere else.
+Three gated groups are port registers (the hit skid words, the AXI write
+data and strobes, and ``s_axi_rdata``), and three gates take their enables
+from input ports (``hit_valid``, ``s_axi_wvalid`` and ``road_ready``), so the
+timing budgets of the ports apply to the gated branches too.
+
+The hit skid words, the AXI write data and ``s_axi_rdata`` are port
+registers, so the clock tree must bring their gated branches to the same
+arrival as the other registers at the ports.

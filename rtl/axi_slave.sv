@@ -6,6 +6,7 @@
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // AXI4-Lite
   input  logic [11:0] s_axi_awaddr,
@@ -103,12 +104,25 @@ module axi_slave (
     if (aw_take) begin
       aw_addr <= s_axi_awaddr[11:2];
     end
+    if (ar_take) begin
+      ar_addr <= s_axi_araddr[11:2];
+    end
+  end
+
+  // write data, on a clock gated by its handshake
+  logic wdata_clk;
+
+  clock_gate u_wdata_gate (
+    .clk       (clk),
+    .enable    (w_take),
+    .scan_en   (scan_en),
+    .gated_clk (wdata_clk)
+  );
+
+  always_ff @(posedge wdata_clk) begin
     if (w_take) begin
       request_wdata <= s_axi_wdata;
       request_wstrb <= s_axi_wstrb;
-    end
-    if (ar_take) begin
-      ar_addr <= s_axi_araddr[11:2];
     end
   end
 
@@ -130,13 +144,11 @@ module axi_slave (
       s_axi_bvalid <= 1'b0;
       s_axi_rvalid <= 1'b0;
       response <= RESP_OKAY;
-      s_axi_rdata <= '0;
     end else if (idle) begin
       if (access_held & ~core_up) begin
         s_axi_bvalid <= write_held;
         s_axi_rvalid <= ~write_held;
         response <= RESP_SLVERR;
-        s_axi_rdata <= '0;
       end else if (access_held & ~acknowledge_sync) begin
         request <= 1'b1;
       end
@@ -146,13 +158,11 @@ module axi_slave (
         s_axi_bvalid <= request_write;
         s_axi_rvalid <= ~request_write;
         response <= RESP_OKAY;
-        s_axi_rdata <= request_write ? '0 : read_data;
       end else if (~core_up) begin
         request <= 1'b0;
         s_axi_bvalid <= request_write;
         s_axi_rvalid <= ~request_write;
         response <= RESP_SLVERR;
-        s_axi_rdata <= '0;
       end
     end else begin
       if (write_done) begin
@@ -160,6 +170,35 @@ module axi_slave (
       end
       if (read_done) begin
         s_axi_rvalid <= 1'b0;
+      end
+    end
+  end
+
+  // Read data loads only when an access ends, on a clock gated by that.
+  logic rdata_load;
+  logic rdata_clk;
+
+  assign rdata_load = idle ? (access_held & ~core_up) : (request & (acknowledge_sync | ~core_up));
+
+  clock_gate u_rdata_gate (
+    .clk       (clk),
+    .enable    (rdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s_axi_rdata <= '0;
+    end else if (idle) begin
+      if (access_held & ~core_up) begin
+        s_axi_rdata <= '0;
+      end
+    end else if (request) begin
+      if (acknowledge_sync) begin
+        s_axi_rdata <= request_write ? '0 : read_data;
+      end else if (~core_up) begin
+        s_axi_rdata <= '0;
       end
     end
   end

@@ -9,6 +9,7 @@
 module buffer_ctrl (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            start_valid,
   input  logic [2:0]      start_tag,
   input  logic [7:0]      event_close,
@@ -66,8 +67,21 @@ module buffer_ctrl (
   assign search_start = armed & search_ready;
   assign search_buffer = next_buffer;
 
-  // plane buffers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Plane buffers, on a clock gated by a release or a close, the only
+  // cycles in which they change.
+  logic plane_load;
+  logic plane_clk;
+
+  assign plane_load = release_valid || (|event_close);
+
+  clock_gate u_plane_gate (
+    .clk       (clk),
+    .enable    (plane_load),
+    .scan_en   (scan_en),
+    .gated_clk (plane_clk)
+  );
+
+  always_ff @(posedge plane_clk or negedge rst_n) begin
     if (!rst_n) begin
       plane_buffer <= '0;
       closed <= '0;

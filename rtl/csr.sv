@@ -4,6 +4,7 @@ module csr #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // register access, one cycle per request
   input  logic        access_valid,
@@ -87,7 +88,6 @@ module csr #(
       level1_threshold <= 4'd6;
       level2_threshold <= 4'd6;
       level3_threshold <= 4'd6;
-      bin_enable <= 16'hFFFF;
     end else if (write) begin
       if (access_addr == ADDR_THRESHOLDS) begin
         if (access_wstrb[0]) begin
@@ -103,6 +103,26 @@ module csr #(
           level3_threshold <= access_wdata[27:24];
         end
       end
+    end
+  end
+
+  // bin enables, on a clock gated by a write of either byte
+  logic bin_enable_load;
+  logic bin_enable_clk;
+
+  assign bin_enable_load = write && access_addr == ADDR_BIN_ENABLE && (access_wstrb[0] || access_wstrb[1]);
+
+  clock_gate u_bin_enable_gate (
+    .clk       (clk),
+    .enable    (bin_enable_load),
+    .scan_en   (scan_en),
+    .gated_clk (bin_enable_clk)
+  );
+
+  always_ff @(posedge bin_enable_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bin_enable <= 16'hFFFF;
+    end else if (write) begin
       if (access_addr == ADDR_BIN_ENABLE) begin
         if (access_wstrb[0]) begin
           bin_enable[7:0] <= access_wdata[7:0];
@@ -162,13 +182,16 @@ module csr #(
     localparam int BYTES = (k == COUNT_TAG_ERRORS) ? 2 : 4;
 
     logic                    clear;
-    logic [BYTES-1:0][7:0]   bytes;
+    logic [7:0]              low_byte;
+    logic [BYTES-1:1][7:0]   bytes;
     logic [BYTES-1:1]        ones;
     logic [BYTES-1:1]        carry;
     logic [8:0]              low_sum;
+    logic                    upper_load;
+    logic                    upper_clk;
 
     assign clear = write && any_strobe && access_addr == count_addr[k];
-    assign low_sum = {1'b0, bytes[0]} + 9'(count_step[k]);
+    assign low_sum = {1'b0, low_byte} + 9'(count_step[k]);
 
     always_comb begin
       carry[1] = low_sum[8];
@@ -179,13 +202,38 @@ module csr #(
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
+        low_byte <= '0;
+      end else if (clear) begin
+        low_byte <= '0;
+      end else begin
+        low_byte <= low_sum[7:0];
+      end
+    end
+
+    // The upper bytes change only on a clear or a carry out of the low byte,
+    // so they are clocked through a gate opened by that. The two-byte
+    // counter has too few upper flops to pay for a gate.
+    assign upper_load = clear || carry[1];
+
+    if (BYTES == 4) begin : g_gate
+      clock_gate u_gate (
+        .clk       (clk),
+        .enable    (upper_load),
+        .scan_en   (scan_en),
+        .gated_clk (upper_clk)
+      );
+    end else begin : g_free
+      assign upper_clk = clk;
+    end
+
+    always_ff @(posedge upper_clk or negedge rst_n) begin
+      if (!rst_n) begin
         bytes <= '0;
         ones <= '0;
       end else if (clear) begin
         bytes <= '0;
         ones <= '0;
       end else begin
-        bytes[0] <= low_sum[7:0];
         for (int b = 1; b < BYTES; b++) begin
           if (carry[b]) begin
             bytes[b] <= bytes[b] + 8'd1;
@@ -195,7 +243,7 @@ module csr #(
       end
     end
 
-    assign count_value[k] = 32'(bytes);
+    assign count_value[k] = 32'({bytes, low_byte});
   end
 
   assign tag_errors_full = count_value[COUNT_TAG_ERRORS][15:0] == 16'hFFFF;

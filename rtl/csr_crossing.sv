@@ -2,6 +2,7 @@
 module csr_crossing (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // from the AXI domain
   input  logic        request,
@@ -48,14 +49,35 @@ module csr_crossing (
   end
 
   // The captured fields and the read data have no reset, so a core reset
-  // never changes what the AXI side may be sampling.
-  always_ff @(posedge clk) begin
+  // never changes what the AXI side may be sampling. Each loads in a single
+  // cycle of an access, on a clock gated by that cycle.
+  logic access_clk;
+  logic read_clk;
+
+  clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access_valid),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     if (start) begin
       access_write <= request_write;
       access_addr <= request_addr;
       access_wdata <= request_wdata;
       access_wstrb <= request_wstrb;
     end
+  end
+
+  always_ff @(posedge read_clk) begin
     if (access_valid) begin
       read_data <= access_rdata;
     end

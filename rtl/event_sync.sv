@@ -9,6 +9,7 @@ module event_sync
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic      [7:0]      word_valid,
   input  hit_word_t [7:0]      word,
   input  logic      [7:0]      bin_ready,
@@ -86,7 +87,6 @@ module event_sync
     if (!rst_n) begin
       aligned <= 1'b0;
       seeking <= '0;
-      expected <= '0;
       start_valid <= 1'b0;
       start_tag <= '0;
     end else begin
@@ -96,14 +96,38 @@ module event_sync
         seeking <= '1;
         start_valid <= 1'b1;
         start_tag <= common_start;
-        for (int p = 0; p < 8; p++) begin
-          expected[p] <= common_start;
-        end
       end
       for (int p = 0; p < 8; p++) begin
         if (live[p] && matching[p]) begin
           seeking[p] <= 1'b0;
         end
+      end
+    end
+  end
+
+  // expected tags, loaded at the start and when a plane closes an event
+  logic expected_load;
+  logic expected_clk;
+
+  assign expected_load = (!aligned && (&word_valid)) || (|event_close);
+
+  clock_gate u_expected_gate (
+    .clk       (clk),
+    .enable    (expected_load),
+    .scan_en   (scan_en),
+    .gated_clk (expected_clk)
+  );
+
+  always_ff @(posedge expected_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      expected <= '0;
+    end else begin
+      if (!aligned && (&word_valid)) begin
+        for (int p = 0; p < 8; p++) begin
+          expected[p] <= common_start;
+        end
+      end
+      for (int p = 0; p < 8; p++) begin
         if (event_close[p]) begin
           expected[p] <= expected[p] + 3'd1;
         end

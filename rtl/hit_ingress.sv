@@ -4,6 +4,7 @@ module hit_ingress
 (
   input  logic      clk,
   input  logic      rst_n,
+  input  logic      scan_en,
   input  hit_word_t hit_data,
   input  logic      hit_valid,
   output logic      hit_ready,
@@ -54,6 +55,22 @@ module hit_ingress
         word <= hit_data;
       end
     end
+  end
+
+  // skid entry, loaded only when a word arrives behind a stalled head
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !head_free && accept;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
     if (!head_free && accept) begin
       skid_word <= hit_data;
     end

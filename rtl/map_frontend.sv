@@ -69,6 +69,7 @@ module map_frontend
     hit_ingress u_ingress (
       .clk        (clk),
       .rst_n      (rst_n),
+      .scan_en    (scan_en),
       .hit_data   (port_word[p]),
       .hit_valid  (hit_valid[p]),
       .hit_ready  (hit_ready[p]),
@@ -82,6 +83,7 @@ module map_frontend
   event_sync u_event_sync (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .word_valid  (word_valid),
     .word        (word),
     .bin_ready   (bin_ready),
@@ -99,6 +101,7 @@ module map_frontend
   buffer_ctrl u_buffer_ctrl (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start_valid    (start_valid),
     .start_tag      (start_tag),
     .event_close    (event_close),

@@ -374,12 +374,24 @@ module refine_engine
     if (LEVEL == 3) begin : g_last_level
       logic low_ones;
       logic high_ones;
+      logic count_load;
+      logic count_clk;
 
       // The count is kept in two bytes, with a flag register for a full high
       // byte, so that no carry chain runs behind the push decision.
       assign low_ones = &event_roads[7:0];
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      // the count changes only on a push
+      assign count_load = push && (push_token || !(low_ones && high_ones));
+
+      clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (count_load),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+      );
+
+      always_ff @(posedge count_clk or negedge rst_n) begin
         if (!rst_n) begin
           event_roads <= '0;
           high_ones <= 1'b0;

@@ -134,6 +134,7 @@ module road_finder #(
   axi_slave u_axi_slave (
     .clk           (axi_clk),
     .rst_n         (axi_sync_rst_n),
+    .scan_en       (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -164,6 +165,7 @@ module road_finder #(
   csr_crossing u_csr_crossing (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .request       (request),
     .request_write (request_write),
     .request_addr  (request_addr),
@@ -185,6 +187,7 @@ module road_finder #(
   ) u_csr (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .access_valid     (access_valid),
     .access_write     (access_write),
     .access_addr      (access_addr),

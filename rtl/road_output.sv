@@ -6,6 +6,7 @@
 module road_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        head_valid,
   input  logic [31:0] head_data,
@@ -38,7 +39,24 @@ module road_output (
   always_ff @(posedge clk) begin
     if (advance) begin
       road_data <= skid_valid ? skid_data : head_data;
-    end else if (pop) begin
+    end
+  end
+
+  // skid register, loaded only while the fitter stalls
+  logic skid_load;
+  logic skid_clk;
+
+  assign skid_load = !advance && pop;
+
+  clock_gate u_skid_gate (
+    .clk       (clk),
+    .enable    (skid_load),
+    .scan_en   (scan_en),
+    .gated_clk (skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    if (!advance && pop) begin
       skid_data <= head_data;
     end
   end

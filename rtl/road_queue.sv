@@ -13,10 +13,12 @@ module road_queue
   import road_finder_pkg::*;
 #(
   parameter int OUTPUTS = 2,
-  parameter int OVER_ROADS = 0
+  parameter int OVER_ROADS = 0,
+  parameter bit GATE_OUTPUTS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        push,
   input  logic [31:0] push_data,
@@ -160,10 +162,35 @@ module road_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    slot_data <= slot_next;
-  end
+  // The output registers change only on a pop or an arriving entry, so
+  // their clock is gated by that where it saves.
+  logic slot_load;
 
+  assign slot_load = pop | incoming_valid;
+
+  generate
+    if (GATE_OUTPUTS) begin : g_slot_gate
+      logic slot_clk;
+
+      clock_gate u_slot_gate (
+        .clk       (clk),
+        .enable    (slot_load),
+        .scan_en   (scan_en),
+        .gated_clk (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        slot_data <= slot_next;
+      end
+    end else begin : g_slot_free
+      always_ff @(posedge clk) begin
+        slot_data <= slot_next;
+      end
+    end
+  endgenerate
+
+  a_slot_gate: assert property (@(posedge clk) disable iff (!rst_n) slot_next !== slot_data |-> slot_load)
+    else $error("road_queue: output registers change with their clock gate shut");
   a_push_full: assert property (@(posedge clk) disable iff (!rst_n) push |-> count < 10'(QUEUE_DEPTH))
     else $error("road_queue: push while full");
   a_pop_empty: assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)

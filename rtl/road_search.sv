@@ -278,15 +278,18 @@ module road_search
     end
   endgenerate
 
-  // queues
+  // Queues. The level-1 queue's output registers load in over half the
+  // cycles, so they stay on the free clock.
   generate
     for (genvar q = 0; q < 4; q++) begin : g_queue
       road_queue #(
-        .OUTPUTS    (q == 1 ? 3 : 2),
-        .OVER_ROADS (q == 1 ? 384 : 0)
+        .OUTPUTS      (q == 1 ? 3 : 2),
+        .OVER_ROADS   (q == 1 ? 384 : 0),
+        .GATE_OUTPUTS (q != 0)
       ) u_queue (
         .clk          (clk),
         .rst_n        (rst_n),
+        .scan_en      (scan_en),
         .push         (queue_push[q]),
         .push_data    (queue_push_data[q]),
         .pop          (queue_pop[q]),
@@ -320,6 +323,7 @@ module road_search
   road_output u_output (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .head_valid (queue_head_valid[3]),
     .head_data  (queue_head_data[3]),
     .pop        (queue_pop[3]),

@@ -215,7 +215,6 @@ module seed_serializer
     if (!rst_n) begin
       busy <= 1'b0;
       scanning <= 1'b0;
-      bins_left <= '0;
       token_pending <= 1'b0;
       row_token <= 1'b0;
       row_bytes <= '0;
@@ -231,14 +230,8 @@ module seed_serializer
 
       if (result_valid && result_last) begin
         scanning <= 1'b1;
-        bins_left <= '1;
-      end else begin
-        if (scan_finish) begin
-          scanning <= 1'b0;
-        end
-        if (row_load) begin
-          bins_left <= bins_left & ~pick;
-        end
+      end else if (scan_finish) begin
+        scanning <= 1'b0;
       end
 
       if (scan_finish) begin
@@ -279,6 +272,46 @@ module seed_serializer
     end
   end
 
+  // bins still to load, on their own gated clock
+  logic bins_load;
+  logic bins_clk;
+
+  assign bins_load = (result_valid && result_last) || row_load;
+
+  clock_gate u_bins_gate (
+    .clk       (clk),
+    .enable    (bins_load),
+    .scan_en   (scan_en),
+    .gated_clk (bins_clk)
+  );
+
+  always_ff @(posedge bins_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bins_left <= '0;
+    end else if (result_valid && result_last) begin
+      bins_left <= '1;
+    end else if (row_load) begin
+      bins_left <= bins_left & ~pick;
+    end
+  end
+
+  // working row, gated by its load
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk       (clk),
+    .enable    (row_load),
+    .scan_en   (scan_en),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    if (row_load) begin
+      row <= pick_row;
+      row_bin <= pick_bin;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (search_start) begin
       event_buffer <= search_buffer;
@@ -289,8 +322,6 @@ module seed_serializer
       token_tag <= event_tag;
     end
     if (row_load) begin
-      row <= pick_row;
-      row_bin <= pick_bin;
       row_buffer <= event_buffer;
       row_tag <= event_tag;
     end else if (token_load) begin
