@@ -51,6 +51,15 @@ foreach net [$block getNets] {
   dict set start_nets [$net getName] 1
 }
 
+# The planned trees of the test and reset nets are kept from repair, and a
+# new load joins such a net with that hold lifted for the connection only
+proc join_net {iterm net} {
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $kept
+}
+
 proc find_net {name} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} {
@@ -93,7 +102,7 @@ foreach cell $eco_cells {
   }
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net_name} $pins {
-    [$inst findITerm $pin] connect [find_net $net_name]
+    join_net [$inst findITerm $pin] [find_net $net_name]
     touch_net [$block findNet $net_name]
   }
   lappend added $inst
@@ -107,7 +116,7 @@ foreach register $eco_registers {
   set master [$db findMaster [scan_twin $master_name]]
   set inst [odb::dbInst_create $block $master $name]
   foreach {pin net_name} $pins {
-    [$inst findITerm $pin] connect [find_net $net_name]
+    join_net [$inst findITerm $pin] [find_net $net_name]
     touch_net [$block findNet $net_name]
   }
   lappend added $inst
@@ -118,9 +127,13 @@ foreach register $eco_registers {
 foreach rewire $eco_rewires {
   lassign $rewire name pin net_name
   set iterm [[$block findInst $name] findITerm $pin]
-  touch_net [$iterm getNet]
+  set old_net [$iterm getNet]
+  touch_net $old_net
+  set kept [$old_net isDoNotTouch]
+  $old_net setDoNotTouch 0
   $iterm disconnect
-  $iterm connect [find_net $net_name]
+  $old_net setDoNotTouch $kept
+  join_net $iterm [find_net $net_name]
   touch_net [$block findNet $net_name]
 }
 
@@ -326,7 +339,7 @@ foreach register $new_registers {
   $next_scd disconnect
   $next_scd connect [[$flop findITerm Q] getNet]
   [$flop findITerm SCD] connect $q_net
-  [$flop findITerm SCE] connect [[$best findITerm SCE] getNet]
+  join_net [$flop findITerm SCE] [[$best findITerm SCE] getNet]
   touch_net $q_net
   touch_net [[$flop findITerm Q] getNet]
   touch_net [[$best findITerm SCE] getNet]

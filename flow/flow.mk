@@ -46,8 +46,8 @@ STAGE_SOURCES := $(FLOW_SCRIPTS) $(FLOW_SDC)
 $(STAMPS)/1_floorplan.sha256: STAMP_INPUTS = $(FLOW_NETLIST) $(STAGE_SOURCES) \
     flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/scan.tcl
 $(STAMPS)/1_floorplan.sha256: | $(FLOW_NETLIST)
-$(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/scan.tcl
-$(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl
+$(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/scan.tcl flow/fanout_trees.tcl
+$(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl flow/clock_tree.tcl
 $(STAMPS)/4_groute.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/global_route.tcl
 $(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl
 $(STAMPS)/5_fix.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/fix.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl

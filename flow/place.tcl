@@ -169,7 +169,7 @@ place_scan_pins $chains [expr {([$clk_pin xMin] + [$clk_pin xMax]) / 2.0 / $dbu}
 # (resets, scan enable, the level-1 maps' clears and buffer selects) gets one
 # buffer for each tile of its loads, placed at their centre, so that the
 # repair buffers each tile locally and only the trunk crosses a column.
-if {$cluster_min_loads > 0} {
+if {!$fanout_planned && $cluster_min_loads > 0} {
   set tile [expr {round($cluster_tile * $dbu)}]
   set cluster_master [[ord::get_db] findMaster $cluster_buffer]
   set clustered_nets 0
@@ -341,6 +341,12 @@ if {$seed_region_density > 0} {
   puts [format "region seed: %d cells, %.0f um of the spine's height" [llength $seed_members] [expr {$height / double($dbu)}]]
 }
 
+# The planned trees' root nets stay unbuffered through placement for timing
+if {$fanout_planned} {
+  source [file join [file dirname [info script]] fanout_trees.tcl]
+  set_dont_touch [get_nets [lmap net [fanout_root_nets] {$net getName}]]
+}
+
 global_placement -timing_driven -routability_driven -density $place_density -skip_initial_place \
   -keep_resize_below_overflow $place_keep_resize
 
@@ -351,6 +357,13 @@ foreach group [$block getGroups] {
 }
 foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
+}
+
+# Planned trees of the test and reset nets, built once the loads have
+# their places, and kept by the repairs
+if {$fanout_planned} {
+  unset_dont_touch [get_nets [lmap net [fanout_root_nets] {$net getName}]]
+  build_fanout_trees
 }
 
 # Port buffers and electrical repair

@@ -125,6 +125,21 @@ set cluster_min_loads 200
 set cluster_min_tile_loads 16
 set cluster_tile 300.0
 set cluster_buffer sky130_fd_sc_hd__buf_8
+# Planned buffer trees of flow/fanout_trees.tcl for scan_en, test_mode and
+# the core reset, built after the placement for timing in place of the
+# tiles above (0: tiles). A leaf buf_16 drives up to 48 loads within 200 um,
+# about 0.8 ns at ss with room for the leaf's wire to double at global
+# route, eight leaves hang on a rib buffer within 500 um along a corridor,
+# and a tap in the spine drives each corridor's ribs.
+set fanout_planned 1
+set fanout_leaf_buffer sky130_fd_sc_hd__buf_16
+set fanout_leaf_loads 48
+set fanout_leaf_min_loads 8
+set fanout_leaf_span 200.0
+set fanout_trunk_buffer sky130_fd_sc_hd__buf_16
+set fanout_rib_leaves 8
+set fanout_rib_span 500.0
+set fanout_repeater_spacing 700.0
 # Registers that capture SRAM read data, and the gates before them, are held
 # in a strip this deep in front of the read data pins through placement for
 # timing (0 turns this off)
@@ -151,17 +166,42 @@ set cts_max_skew 0.75
 set cts_cluster_size 24
 set cts_cluster_diameter 60
 set cts_leaf_buffer sky130_fd_sc_hd__clkbuf_8
-# Columns and rows of clock tiles, each with a tap buffer of the trunk
-# (empty: the tree builder builds the whole tree)
-set cts_trunk_tiles {}
-set cts_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+# Designed distribution of flow/clock_tree.tcl (doc/floorplan.rst, Clock
+# tree and routing): a trunk of clkbuf_16 and clkinv_16 pairs to a tap for
+# each plane zone and each corridor of the spine and the queue column, the
+# clock gates at their taps and a matched clkbuf_2 stage for the registers
+# that no gate reaches, the builder's leaf trees below them, and delay cells
+# at the taps that balance the stages (0: the builder builds the whole tree)
+set cts_designed 1
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_repeater_spacing 1000
+set clock_trunk_inverter sky130_fd_sc_hd__clkinv_16
+set clock_inverter_spacing 500
+# The stage's delay at 30 fF comes nearest the clock gate's of the buffers
+# that give the same slew
+set clock_stage_buffer sky130_fd_sc_hd__clkbuf_2
+set clock_leaf_cluster_size 32
+set clock_leaf_cluster_diameter 160
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_max_slew 0.163
+# Delay cells for the balance, with their delays in place at ss
+set clock_pad_delays {
+  sky130_fd_sc_hd__clkbuf_1 0.21 sky130_fd_sc_hd__clkbuf_16 0.28 sky130_fd_sc_hd__clkdlybuf4s15_1 0.43
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.47 sky130_fd_sc_hd__clkdlybuf4s25_1 0.59 sky130_fd_sc_hd__clkdlybuf4s50_1 0.94
+}
+set clock_balance_tolerance 0.04
+set clock_balance_rounds 4
 set hold_margin 0.05
 set setup_margin 0.0
 
 # Routing
 set signal_layers met1-met4
 set clock_layers met3-met4
-set groute_allow_congestion 0
+# Global routing may end with gcell edges over the tracks that the
+# adjustments leave, since detailed routing has cleared such ends with no
+# violation (doc/floorplan.rst, Clock tree and routing); the route and fix
+# stages and check-route then stop on any router violation.
+set groute_allow_congestion 1
 set groute_adjustment {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
 set antenna_margin 30
 # Slew and load limits are repaired with this margin in percent, for what
