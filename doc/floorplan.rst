@@ -42,7 +42,10 @@ wire of the release 1.1 netlist go, tried six cuts of them at the frozen
 outline, none of which routed, and searched the outline upward from it
 (layout run 15, ``runs/area_recovery.rst``). The smallest outline that
 routed and closed has a core of 2637.6 x 2029.1 um and a die of
-2657.9 x 2050.9 um (5.451 mm2), 40.9 % of the free core. This is a miss
+2657.9 x 2050.9 um (5.451 mm2), 40.9 % of the free core. Release 1.3's
+netlist fills it to 41.1 %, and the search down from it at 8 threads found
+5.394 mm2 ending detailed routing with 1,194 violations
+(``runs/power_recovery.rst``), so the outline stays. This is a miss
 against the specification's utilization, listed as open in
 ``signoff/pending``. The die adds
 10.12 um on the east and west sides and 10.88 um on the north and south
@@ -374,30 +377,160 @@ for timing then starts again with the chains in place.
 Clock tree and routing
 ----------------------
 
-The clock tree is built for ``clk`` and ``axi_clk`` with the SRAM clock
-pins as sinks of the same tree as the flops, at a skew limit of 0.75 ns
-(at 150 ps the tree builder balanced the clock gates' branches by adding
-levels, up to 28 and 8.4 ns of latency; layout run 13). Its
-sink clusters hold up to 24 registers within 60 um, each driven by a
-``clkbuf_8``, which keeps the clock slew at the registers near 100 ps at the
-typical corner, where sign-off allows 150 ps. Clusters of 48 within 120 um
-on the tree builder's ``clkbuf_4`` gave a shallower tree but 214 ps of slew,
-and clusters of 16 deepened it to 23 to 28 levels. Clusters of 32 within
-100 um on ``clkbuf_16`` halved the leaves but gave 18 levels, since the
-builder joins far cells in twos to fours. A planned trunk (``cts_trunk_tiles``:
-a root at the clk pin, a buffer for each band of columns and a tap for each
-of twelve tiles, with the builder's trees below the taps and the clock
-gates) reached the taps at 2.6 ns at ss, but the builder does not balance
-the gated branches below it, and these came 3 ns late (layout run 15). In
-layout run 15 the tree has 15 levels and 2,118 buffers for ``clk``; ``make
-clock-report`` reads 5.16 to 6.51 ns at ss and 2.91 to 3.63 ns at tt with
-derates, and a worst clock slew of 113 ps at tt. The constraints are read
-again once the tree is built, so that the port budgets count from the built
-tree, and setup and then hold are repaired with both corners loaded (ss
-1.60 V 100 C and ff 1.95 V -40 C), hold with a margin of 0.05 ns above the
-uncertainty of the constraints. The SRAM has a typical view only, which both
-corners use with the derate of the constraints, so every SRAM figure is an
-estimate.
+The two clocks reach 119 clock gates (``sdlclkp_2`` behind the
+``clock_gate`` wrapper, two of them on ``axi_clk``) in front of 11,243
+registers and the 24 SRAM ports, and 2,332 registers that no gate reaches. We lay its distribution
+ourselves (``flow/clock_tree.tcl``, ``cts_designed`` 1): a trunk from the
+``clk`` pin to one tap for each region, every clock gate at its tap, a
+matched stage at each tap for the registers that no gate reaches, and the
+tree builder's leaf trees below the gates and stages. ``axi_clk`` has 108
+registers at the north end of the spine and gets a small tree of its own
+from the builder with its two gates (0.76 to 1.80 ns at ss routed, its gated branches unbalanced). The script finds the
+macro columns and rows, the gates, the registers and each plane's cells by
+query (``plane_of``), so it serves any netlist of the design.
+
+The tree has these levels. Latencies are the latest rising arrival at ss
+with the 5 % derate, from the placement estimate of the CTS stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 20 20
+
+   * - Level
+     - Cells and place
+     - Arrival at its output
+     - Stage delay
+   * - Root
+     - two ``clkbuf_16`` beside the ``clk`` pin, one for each main line
+     - 0.75 ns
+     - 0.45 ns, after 0.3 ns of the port's driving cell
+   * - Main lines
+     - west along the south corridor to the A-B channel, up it to the middle
+       corridor and along that to the west zone, and east along the south
+       corridor to the spine and up it to the middle corridor
+     - 1.2 ns at the A-B and spine nodes, 1.7 ns at the west-zone node
+     - 0.45 to 0.5 ns for an inverter pair or a buffer
+   * - Tap lines
+     - one for each tap from its node, along its channel (and for a queue tap
+       along its corridor), one ``clkbuf_16`` for each 1 mm
+     - 1.55 to 1.8 ns, west zone 2.15 to 2.3 ns
+     - 0.3 to 0.55 ns
+   * - Stage
+     - the clock gates of the tap and one ``clkbuf_2`` for its other
+       registers, all at the tap
+     -
+     - 0.35 to 0.45 ns
+   * - Delay cells
+     - up to three between a tap and a stage (``clkbuf_1``, ``clkbuf_16``,
+       ``clkdlybuf4s15`` to ``s50``)
+     -
+     - 0.2 to 0.95 ns each
+   * - Leaf trees
+     - the builder's, 1 to 4 levels (6 for the seed serializer's gate)
+     - 4.1 to 4.3 ns at the registers
+     - 0.3 ns (SRAM) to 2.0 ns (1,024 registers of the seed serializer)
+
+Taps stand where the data flow puts the registers. Each plane has one in
+the channel at its map macro's port-0 end (the west zone for planes 0 to 3,
+the A-B channel for planes 4 to 7), at the mean height of the plane's
+sinks, so its binners and level-1 maps hang on it, with the port-0 gates
+of the map SRAMs beside them. The spine has one at each of the five
+corridors, for the level-0 maps, the seed lanes and serializer, the engines
+and the CSR, and the queue column one in each corridor that holds queue
+registers. Every gate goes to
+the tap nearest the mean of its sinks and every other register to the tap
+nearest itself, which gives 18 taps with up to 14 gates and 5 to 438
+registers each (layout run 16). The port-1 gates of the map SRAMs go to the spine or
+the A-B channel, since port 1 is at the macro's east end.
+
+The main lines follow the corridors and channels, since the SRAMs block
+met1 to met4. The ``clk`` pin lies under column B, 431 um from the A-B
+channel and 464 um from the spine, so the two main lines start together
+and reach their nodes at the middle corridor at about the same time. Each
+tap then has its own line, so that every line ends in the stages of one
+tap and a node carries only the input of one buffer for each line.
+
+Repeaters are spaced for the wire at ss. met3 has 0.157 ohm and 0.201 fF
+per um there, so a millimetre's own delay (0.5 RC) is 16 ps and the
+repeater sets the pace by the load it drives, about 1 ps per fF for a
+``clkbuf_16``. Chains of equal stages at ss gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Repeater
+     - Spacing
+     - Delay per mm
+     - Slew
+   * - ``clkbuf_16``
+     - 700 um
+     - 0.64 ns
+     - 250 ps
+   * - ``clkbuf_16``
+     - 1,000 um
+     - 0.55 ns
+     - 330 ps
+   * - ``clkbuf_16``
+     - 1,400 um
+     - 0.49 ns
+     - 450 ps
+   * - ``clkinv_16``
+     - 500 um
+     - 0.40 ns
+     - 160 ps
+   * - ``clkinv_16``
+     - 700 um
+     - 0.36 ns
+     - 200 ps
+
+A line of up to 1 mm (``clock_repeater_spacing``) therefore gets one
+``clkbuf_16``, and a longer one a ``clkbuf_16`` followed by pairs of
+``clkinv_16`` every 500 um (``clock_inverter_spacing``), which keep their
+own polarity and a slew near 160 ps. The inverter's 41 fF input is why
+every line starts with the buffer. The main lines of 1.43 and 1.49 mm get
+a buffer and one inverter pair, and the west-zone line of 0.82 mm a buffer.
+
+The builder does not balance one leaf tree against another, and its trees
+below the taps end between 2.4 ns (an SRAM port) and 4.2 ns (a level-1 map
+of plane 3, 256 registers reached from the farthest tap). The script
+therefore measures the latest arrival behind every gate and stage with the
+placement estimate and gives each stage that ends early up to three delay
+cells between its tap and its input, chosen for the delay it lacks from
+the cells' delays at ss (``clock_pad_delays``). In up to four rounds after
+that the cells of a stage are chosen afresh, with their delays scaled as
+measured in place, and changed only where that comes nearer the latest
+stage. The
+latest stage sets the target, so no branch is made deeper than the tree
+needs. In layout run 16, 315 delay cells bring the 135 stages within 4.21
+to 4.49 ns. An SRAM port's gate has a single sink at the macro
+edge, for which the builder leaves one buffer beside the gate and a long
+wire, so each SRAM clock pin gets a ``clkbuf_16`` beside it.
+
+The leaf trees use clusters of up to 32 sinks within 160 um. The builder
+forms its clusters from the sinks of one gate, which placement spreads
+among those of other gates, so they hold about 13 registers on average
+(11 at 24 within 100 um, 1,261 leaves against 1,010), and the wider limit
+mostly cuts the levels above them, by 0.1 ns. The leaves keep the clock
+slew at the registers under 105 ps at tt. The trunk cells are laid before
+the builder runs, the gates are moved to their taps and the placement is
+legalized, so the builder sees the gates where they stay.
+
+With ``cts_designed`` 0 the builder builds the whole tree at a skew limit
+of 0.75 ns, as in release 1.2 (layout run 15: 15 levels, 2,118 buffers,
+5.16 to 6.51 ns at ss). On the release 1.3 netlist and placement it gives
+19 levels, 3,188 cells and 5.47 to 6.35 ns, and our distribution 12 levels,
+1,892 cells (the 315 delay cells included) and 3.88 to 4.61 ns. Routed,
+``make clock-report`` reads 3.91 to 4.78 ns at ss for ours against 5.73 to
+6.77 ns, and a worst clock slew of 108 ps at tt against 156 ps. The balance
+holds less well once routed, and the global skew is 0.86 ns, of which
+0.44 ns is the derate; sign-off reads 0.91 ns (``runs/clock_tree.rst``). The
+constraints are read again once the tree is built, so that the port
+budgets count from the built tree, and setup and then hold are repaired
+with both corners loaded (ss 1.60 V 100 C and ff 1.95 V -40 C), hold with
+a margin of 0.05 ns above the uncertainty of the constraints. The SRAM has
+a typical view only, which both corners use with the derate of the
+constraints, so every SRAM figure is an estimate.
 
 ``make clock-report`` runs ``scripts/clock_report.tcl`` on the routed
 design at ss, tt and ff, with the wires extracted by the rules of that
@@ -408,13 +541,25 @@ the earliest, mean and latest arrival behind each clock gate next to those
 of the registers that no gate reaches.
 
 Signals route on met1 to met4 and clocks on met3 and met4. Global routing
-keeps 45%, 35%, 10% and 10% of met1 to met4 in reserve for detailed routing,
-and stops the flow if any overflow is left. Timing is repaired once more on
-the global routes, which detour round the macros. Antennas are repaired
-after global routing with a 30% margin below the ratio, against a run-time
-copy of the SRAM's abstract that gives each input pin an antenna gate area
-of 0.06 um2. Detailed routing is started only from a global route without
-overflow.
+keeps 45%, 35%, 10% and 10% of met1 to met4 in reserve for detailed routing.
+Timing is repaired once more on the global routes, which detour round the
+macros. Antennas are repaired after global routing with a 30% margin below
+the ratio, against a run-time copy of the SRAM's abstract that gives each
+input pin an antenna gate area of 0.06 um2.
+
+The flow lets global routing end with gcell edges that carry more wires
+than the tracks left after the reserve (``groute_allow_congestion`` 1), and
+starts detailed routing from there. The reserve is the detailed router's
+own room, and on this block it has used it: layout run 15 went on with 20
+such edges and layout run 16 with 1,097, most of them one track over in the
+A-B channel beside plane 0 and plane 4 (release 1.3's trees of the test and
+reset nets leave more of them there than the tile repair's 253; see
+``runs/fanout_trees.rst``), and both ended with 0 router violations. What the
+flow does not take is a routed layout with a violation: the timing ECO
+stage writes the router's own check of its result
+(``reports/route_drc_final.rpt``), and sign-off's routing check fails on any
+marker, open or short. A trial at 5.394 mm2 with 2,860 such edges did not route clean
+(``runs/power_recovery.rst``, Outline).
 
 After detailed routing, timing is repaired on the extracted wires in
 rounds that are routed again, each kept only if it gains, and slew and load

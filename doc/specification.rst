@@ -910,7 +910,12 @@ from ``dout0`` to ``din0`` fits in the same half cycle, so a read-modify-write
 takes two port cycles. The engines drive the map read ports and the queue
 write ports from the spine, up to about 1.5 mm away, in one cycle. Captured
 bits are counted, and the first passing child reaches the next queue's write
-port in the following cycle, in about 6 ns at the slow corner. No cell meets
+port in the following cycle, in about 6 ns at the slow corner. The clock
+distribution balances each port's gate with the other registers' stages,
+so the macro clocks arrive within the registers' spread (4.03 to 4.66 ns
+at ss against 3.91 to 4.78 ns in layout run 16) and the read figures above
+hold. The gate's delay falls on the enables instead, which must settle at
+the gate, ahead of the macro's own clock pin. No cell meets
 the macro's 0.04 ns transition limit on its address and mask pins, so those
 pins are listed as macro-pin exceptions for that reason.
 
@@ -998,7 +1003,8 @@ freeze). Its netlist has 64,700 cells and 0.794 mm2 of standard cells at the
 floorplan, and it kept release 1.0's die of 2693.3 x 2078.1 um, where the
 utilization became 38.1%. Release 1.2 lays the same netlist out in the
 smallest die that routed and closed in a second search, 2657.9 x 2050.9 um,
-at 40.9%.
+at 40.9%. Release 1.3's netlist, with its clock gates, fills the same die
+to 41.1%, and a search down from it did not route at 5.394 mm2.
 
 The 58% outline is the one that the specification's rule gives. No
 placement of it routed, because the SRAMs block met1 to met4 and the five

@@ -549,3 +549,28 @@ separate worktree), the ECO reported ``41 added, 17 removed, 7 moved,
 53 resized (2 sized back to the base's master)``, which is sign-off's count.
 That run stopped afterwards at the frozen exceptions, because the copy of
 the base held no final DEF; its ECO is not used anywhere else.
+
+ECO on layout run 16 (release 1.3)
+----------------------------------
+
+The patch applies to release 1.3's RTL with its clock gates, and ``make
+eco`` on layout run 16 found a patch of 25 gates, 1 register and 3 rewired
+pins, with 22 gates of the base removed, and closed it at +0.139 ns at ss
+after routing, with no cell of the base resized:
+
+.. code-block:: text
+
+    logic: 25 cells added, 22 removed, 3 pins rewired
+    routing: 86 nets with changed pins rerouted
+    routed limits: 0 cells resized, 0 buffers added
+    routed setup: round 1, worst slack 0.139 ns at ss
+    cells: 29 added, 22 removed, 0 moved, 0 resized (0 sized back to the base's master)
+
+The new flop joined ``clkbuf_leaf_3_clknet_stage_spine_3`` 27.6 um away, a
+leaf below the matched stage of the spine's fourth tap and so on a branch
+that no clock gate reaches (review row CG-8), and scan chain 14, which
+grows to 899 flops. Its reset joins the core reset tree's root net, which
+the layout keeps from repair; the ECO lifts that hold for the one
+connection. ``make eco-equiv`` passed (34 s) and ``make eco-scan-check``
+shifted every chain without error. Sign-off run 13b counts 26 cells added
+plus moved (``runs/make_signoff.rst``).

@@ -12,6 +12,24 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.3: sign-off runs 13 and 13b
+-------------------------------------
+
+``signoff run -j 7 --record`` in the development checkout on layout run 16
+(commit a89c6e9) and on revision B's ECO on it, each with its own output
+folder; the two ran side by side in 26 and 29 minutes:
+
+.. code-block:: text
+
+    SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    base:  setup_slack_ns=0.174 hold_slack_ns=0.0895 power_mw=181.32 cell_area_um2=928206 wire_length_um=5.527e+06
+    revb:  setup_slack_ns=0.174 hold_slack_ns=0.0895 power_mw=181.34 eco_cells=26
+
+Both wrote their figures to ``runs/signoff.csv``. An earlier whole run on
+the first build of this netlist failed only the electrical check, on the
+slew of 52 clock gates' test enables (``runs/layout_16.rst``).
+
 Release 1.2: release run 12
 ---------------------------
 

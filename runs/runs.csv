@@ -72,3 +72,13 @@ layout_15_outline_540,global route,-0.81,-6.00,0.13,"888 gcell edges short",,920
 layout_15,global route,-2.66,-42.61,0.13,"20 gcell edges short",,928305
 layout_15,detailed route,0.16,0,0.08,"20 gcell edges short at global route",0,
 eco_revb_c2f1265,ECO,0.163,,,,0,
+layout_16_clock_builder,global route,-3.18,-15.72,0.12,"2279 gcell edges short",,928138
+layout_16_clock_trunk,global route,-2.59,-197.44,0.13,"1599 gcell edges short",,938588
+layout_16_clock_inverter,global route,-0.36,-1.91,0.11,"1330 gcell edges short",,945364
+layout_16_fanout_reference,global route,-0.18,-0.21,0.11,"240 gcell edges short",,932363
+layout_16_outline_539,global route,-0.42,-3.44,0.12,"2810 gcell edges short",,944605
+layout_16_outline_539,detailed route,-0.22,,,"2860 gcell edges short at global route",1194,
+layout_16_frozen,global route,-0.29,-19.53,0.05,"92939 gcell edges short",,955939
+layout_16,global route,-2.87,-17.07,0.11,"1241 gcell edges short",,926813
+layout_16,detailed route,0.21,0,0.09,"1097 gcell edges short at global route",0,
+eco_revb_a89c6e9,ECO,0.139,,,,0,

@@ -104,20 +104,20 @@ output_ns = [0.0, 4.0]
 start = "$base/final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 except = [
-  "u_csr_crossing._470_", "rebuffer8884",
-  "u_csr_crossing._347_", "u_csr_crossing._314_",
-  "u_csr_crossing._346_", "u_csr_crossing._294_",
-  "u_csr_crossing._292_", "u_csr_crossing._513_",
-  "u_csr_crossing._320_", "u_csr_crossing._512_",
-  "u_csr_crossing._511_", "u_csr_crossing._500_",
-  "u_csr_crossing._456_", "u_csr_crossing._337_",
-  "u_csr_crossing._277_", "u_csr_crossing._315_",
-  "u_csr_crossing._297_", "u_csr.status_level2_priority$_DFFE_PP0P_",
-  "load_slew33535", "load_slew33640",
-  "rebuffer14735", "rebuffer14736",
-  "rebuffer26496"
+  "u_csr_crossing._505_", "rebuffer9613",
+  "u_csr_crossing._504_", "rebuffer9383",
+  "u_csr_crossing._493_", "u_csr_crossing._426_",
+  "u_csr_crossing._425_", "u_csr_crossing._333_",
+  "u_csr_crossing._444_", "u_csr_crossing._427_",
+  "u_csr_crossing._497_", "u_csr_crossing._289_",
+  "rebuffer9235", "u_csr_crossing._496_",
+  "u_csr_crossing._457_", "u_csr_crossing._381_",
+  "u_csr_crossing._459_", "u_csr_crossing._287_",
+  "rebuffer7779", "u_csr_crossing._286_",
+  "u_csr_crossing._386_", "u_csr_crossing._288_",
+  "u_csr.status_level2_priority$_DFFE_PP0P_"
 ]
-reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (5 on layout run 15)"
+reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (none on layout run 16)"
 
 [[goal]]
 figure = "eco_cells"

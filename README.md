@@ -12,59 +12,73 @@ in which level 3 always wins the map read ports, and revision B, a
 functional ECO on the routed base in which level 2 wins while its queue
 holds more than 384 roads.
 
-![Routed layout of the base revision, layout run 15 (commit c2f1265)](doc/layout.png)
+![Routed layout of the base revision, layout run 16 (commit a89c6e9)](doc/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 recovers part of the die. We measured where the cell area and
-the wire of release 1.1's netlist go from synthesis to global routing, cut
-the largest causes one at a time at the frozen outline of 4.806 mm2, and,
-since none of these attempts routed there, searched the outline upward from
-it (`runs/area_recovery.rst`). The smallest outline that routed and closed
-is 2657.9 x 2050.9 um (5.451 mm2), 2.6 % under release 1.1's 5.597 mm2; the
-plane zones give a tenth of their width to the spine, where global routing
-overflowed, and the scan stitching now removes the RTL's `scan_out` ties
-at their cause. The RTL and the netlist are release 1.1's.
+Release 1.3 cuts the block's power, which the tagger board pays twelve
+times. We measured where release 1.2's 247.0 mW go on the workload
+(`runs/power_recovery.rst`): two thirds of what can be cut was the SRAMs'
+clock pins, whose Liberty charges every edge whether the port is used or
+not, the clock pins of flops that load in few cycles, and the clock tree.
+The RTL now gates each SRAM port's clock by its enable, with one trailing
+edge after each access, and puts 62 more clock gates in front of register
+groups that load in a minority of cycles (119 gates in all, reviewed
+before layout, `doc/design_review.rst` rows CG-1 to CG-13). The layout
+gets a designed clock distribution in place of the tree builder's whole
+tree (`flow/clock_tree.tcl`, `doc/floorplan.rst`) and planned buffer trees
+for the scan enable, test mode and core reset (`flow/fanout_trees.tcl`).
+Function, throughput and the order at the ports are unchanged, and the
+outline stays release 1.2's 5.451 mm2, since the search down from it did
+not route at 5.394 mm2.
 
-Its figures come from layout run 15 (`runs/layout_15.rst`, built from
-commit c2f1265) and revision B's ECO on it (commit cdc4381, the same base),
-and from the whole sign-off runs 11 (base) and 11b (revision B) on them in
-the development checkout, each with `--record` (`runs/make_signoff.rst`).
-Both end SIGNOFF OPEN with only the die area open.
-The release run, `make signoff` in a fresh clone of the release commit
-6a73367 (run 12), passed all 11 parts in 3,598 s with the same verdicts,
-its `record` items passing against `runs/signoff.csv`, and its layout and ECO
-equal to the development build byte for byte. **Neither revision is
-signed off** (SIGNOFF PASS), since the outline stays larger than the
+Its figures come from layout run 16 (`runs/layout_16.rst`, built from
+commit a89c6e9) and revision B's ECO on it, and from the whole sign-off runs
+13 (base) and 13b (revision B) on them in the development checkout, each
+with `--record` (`runs/make_signoff.rst`). Both end SIGNOFF OPEN with only
+the die area open. The release run, `make signoff` in a fresh clone of the release commit, and a
+dry run of `.ci/run` there follow the release commit and are recorded in
+`runs/make_signoff.rst`. **Neither revision is signed
+off** (SIGNOFF PASS), since the outline stays larger than the
 specification's; what is open stands below and, with its figure, in
 `signoff/pending`.
 
-| Target (specification) | Limit | Base | Revision B | Run |
-|---|---|---|---|---|
-| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.031 ns, TNS 0 (release 1.1: +0.028) | +0.031 ns, TNS 0 | sign-off runs 11 and 11b |
-| Setup at tt and ff, `func` | slack >= 0 | +2.18 ns, +2.92 ns | +2.37 ns, +3.05 ns | same |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.106 ns (ff) | +0.105 ns (ff) | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +1.79 ns, hold +0.106 ns | setup +1.77 ns, hold +0.105 ns | same |
-| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.16 ns | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.16 ns | same |
-| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.77 ns) | 0 over (worst 0.77 ns) | same |
-| Clock pin slew at tt | 150 ps | 113 ps | as the base (tree frozen) | same |
-| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.055 % (247 mW on the workload) | 0.055 % (247 mW) | same |
-| Starting utilization | 58 % | **40.9 %**: no attempt routed at 58 % | same outline | layout run 15 |
-| Die area of the frozen outline | 4.806 mm2 | **5.451 mm2** (2657.9 x 2050.9 um; release 1.1: 5.597 mm2) | same | sign-off runs 11 and 11b |
-| Outline under 7 mm2, width 1.3 x height | | met | met | same |
-| Signals on met1 to met4, met5 free | | no signal on met5 | no signal on met5 | same |
-| Router DRC and pin access at the macro pins | 0 | 0 | 0 | same |
-| KLayout DRC, LVS, antennas | clean | clean | clean | same |
-| Throughput, sustained workload (16 hits a plane) | 32 cycles an event | 20.75 | 20.75 | testbench `workload` |
-| Throughput, full load (16 hits a plane, 32 fetches) | 32 cycles an event | 32.00 | 32.00 | testbench `full_load` |
-| Testbench runs on the RTL | all pass | 12 of 12 | 12 of 12 | sign-off runs 11 and 11b |
-| Gate-level simulation, four starts | all pass | 24 of 24 | 24 of 24 | same |
-| Coverage, lines and branches | 90 % | 99.07 % and 99.18 % | 99.08 % and 99.19 % | same |
-| Mutants, all and control | 85 % and 70 % | 26 of 30 (86.7 %) and 20 of 20 | 26 of 30 (86.7 %) and 19 of 20 | same |
-| Cells, about 85,000 | ceiling 170,000 | 64,496 synthesized (63,064 without buffers and ties); 930,190 um2 of cells in the layout (release 1.1: 912,086) | as the base, plus the ECO | same |
-| ECO cells added plus moved | 250 | | 48 in sign-off's count (43 added, 5 moved; 17 removed, 13 resized, as `make eco` reports) | sign-off run 11b, `make eco` |
-| ECO netlist equal to revision B's RTL | proved | | proved: `make eco-equiv` pass, sign-off `equiv` and `rtl` pass (13,552 registers) | same |
-| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 14 grows to 898 | `make scan-check`, `make eco-scan-check` |
+| Target (specification, work item) | Limit | Base | Revision B | Release 1.2 base | Run |
+|---|---|---|---|---|---|
+| Power on the workload at tt (sign-off) | 210 mW (15 % under release 1.2) | **181.3 mW** (clock 24.5, sequential 21.1, combinational 17.0, macro 118.7) | 181.3 mW | 247.0 mW | sign-off runs 13 and 13b |
+| Clock latency at ss with derates (`make clock-report`) | latest 4.5 ns | 3.91 to **4.78 ns** | as the base (tree frozen) | 5.16 to 6.51 ns | layout run 16 |
+| Global clock skew at ss | 0.5 ns | **0.86 ns** (sign-off: 0.91 ns) | 0.91 ns in sign-off | 1.35 ns (sign-off: 0.77 ns) | same, sign-off runs 13 and 13b |
+| Clock tree levels, cells, wire at global route | under 15, 2,118, 0.33 m | 12, 1,892, **0.41 m** | as the base | 15, 2,118, 0.33 m | layout run 16 |
+| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.174 ns, TNS 0 | +0.174 ns, TNS 0 | +0.031 ns | sign-off runs 13 and 13b |
+| Setup at tt and ff, `func` | slack >= 0 | +2.29 ns, +3.01 ns | as the base | +2.18 ns, +2.92 ns | same |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.090 ns (ff) | +0.090 ns (ff) | +0.106 ns | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +0.883 ns, hold +0.090 ns | as the base | +1.79 ns, +0.106 ns | same |
+| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.25 ns (clk), 0.47 ns (axi_clk) | the same | port skew 0.16 ns | same |
+| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | 0 over | 0 over (0.77 ns) | same |
+| Clock pin slew at tt | 150 ps | 108 ps | 108 ps | 113 ps | same |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.048 % | 0.048 % | 0.055 % | same |
+| Starting utilization | 58 % | **41.1 %** | same outline | 40.9 % | layout run 16 |
+| Die area of the frozen outline | 4.806 mm2 | **5.451 mm2** (2657.9 x 2050.9 um) | same | 5.451 mm2 | sign-off runs 13 and 13b |
+| Signals on met1 to met4, met5 free; router DRC and pin access | 0 | 0 | 0 | 0 | same |
+| KLayout DRC, LVS, antennas | clean | clean | clean | clean | same |
+| Throughput, workload and full load | 32 cycles an event | 20.75 and 32.00 | 20.75 and 32.00 | 20.75 and 32.00 | testbench |
+| Testbench runs on the RTL; gate-level, four starts | all pass | 12 of 12; 24 of 24 | 12 of 12; 24 of 24 | the same | sign-off runs 13 and 13b |
+| Coverage, lines and branches | 90 % | 98.89 % and 95.44 % | 98.90 % and 95.49 % | 99.07 % and 99.18 % | same |
+| Mutants, all and control | 85 % and 70 % | 26 of 30 and 20 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 20 of 20 | same |
+| Cells, about 85,000 | ceiling 170,000 | 64,253 synthesized; 928,206 um2 of cells in the layout | as the base, plus the ECO | 64,496; 930,190 um2 | same |
+| ECO cells added plus moved | 250 | | 26 in sign-off's count (`make eco`: 29 added, 22 removed, 0 moved, 0 resized) | 48 | sign-off run 13b, `make eco` |
+| ECO netlist equal to revision B's RTL | proved | | proved: `make eco-equiv`, sign-off `equiv` and `rtl` (13,600 registers) | proved | same |
+| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 14 grows to 899 | pass | `make scan-check`, `make eco-scan-check` |
+
+### Release 1.2
+
+Release 1.2 measured where the cell area and the wire of release 1.1's
+netlist go, cut the largest causes one at a time at the frozen outline of
+4.806 mm2 and, since none of these attempts routed there, searched the
+outline upward from it (`runs/area_recovery.rst`). The smallest outline that
+routed and closed is 2657.9 x 2050.9 um (5.451 mm2), 2.6 % under release
+1.1's 5.597 mm2 (layout run 15, sign-off runs 11 and 11b, release run 12 of
+commit 6a73367).
 
 ### Design changes of release 1.1
 
@@ -89,89 +103,88 @@ RTL.
 
 ## What is closed and what is open
 
-Closed in the base (sign-off run 11, SIGNOFF OPEN with only the die area
+Closed in the base (sign-off run 13, SIGNOFF OPEN with only the die area
 open): setup and hold at every corner in both modes with the
 specification's uncertainties and 5 % OCV, slew and load limits, clocks,
 port budgets, crossings, constraints, equivalence of the layout netlist with
 the RTL, routing, DRC, LVS, antennas, power and IR drop, the testbench on
 the RTL and on both netlists with the full-load run at 32.00 cycles an
-event, coverage and the mutant score. Setup at ss was closed by the flow's
-timing ECO stage on the routed database (`flow/fix.tcl`), which keeps
-0.15 ns of setup in hand for the difference between the router's extraction
-and sign-off's, and takes back a setup miss that its last slew repair
-causes (`runs/layout_15.rst`). Our own checks pass: the floorplan and scan
-check (but for utilization), the scan shift simulation through all 16
-chains, the four-state reset check and the equivalence of the layout
-netlist with the RTL.
+event, coverage and the mutant score. Power on the workload is 181.3 mW,
+26.6 % under release 1.2's, against the work item's 15 %. Setup at ss now
+closes at detailed routing within 0.36 ns, and the timing ECO stage
+(`flow/fix.tcl`) takes only the last misses. Our own checks pass: the
+floorplan and scan check (but for utilization), the scan shift simulation
+through all 16 chains, the four-state reset check and the equivalence of
+the layout netlist with the RTL.
 
-Closed in revision B (sign-off run 11b): the same items as the base, and
-the ECO's own: 48 cells added plus moved against 250, macros, clock tree,
+Closed in revision B (sign-off run 13b): the same items as the base, and
+the ECO's own: 26 cells added plus moved against 250, macros, clock tree,
 pins, outline and base placement frozen but for the 23 listed exceptions
-(17 gates that the patch left unused, 5 cells that legalization pushed by
-a site or a few, and the new flop on its clock leaf), the new flop
-`STATUS.level2_priority` on an existing clock leaf and scan chain (chain 14
-grows to 898), gate-level simulation of `level2_priority` and every other
-run on the ECO netlist, and the ECO netlist proved equal to revision B's
-RTL (sign-off `equiv` and `rtl`, and `make eco-equiv`). `make eco` and
-sign-off now agree on the resized cells (13): the ECO report no longer
-counts a cell that a later round sized back to its base master.
+(22 gates that the patch left unused and the new flop on its clock leaf),
+the new flop `STATUS.level2_priority` on an ungated clock leaf and on scan
+chain 14 (899 flops), gate-level simulation of every run on the ECO
+netlist, and the ECO netlist proved equal to revision B's RTL (sign-off
+`equiv` and `rtl`, and `make eco-equiv`).
 
 Open (the outline's rows stand with their figures in `signoff/pending`; the
 other items are open work that no sign-off item fails):
 
 - **Utilization and die area.** The RTL freeze fixed the outline at 58 %
-  (4.806 mm2). Three arrangements (layout runs 8 to 10) and six cuts of the
-  release 1.1 netlist's area and wire (layout run 15: placement repair,
-  clock clusters, a clock trunk, halos, scan-out ties and the spine's
-  width) failed there: the frozen outline's wire asks for 99 to 120 % of
-  its tracks, where the layouts that routed use 50 to 56 %. Release 1.2 takes
-  the smallest outline of the search that routed and closed, 5.451 mm2,
-  filled to 40.9 % (`runs/area_recovery.rst`).
-- **Clock tree.** The tree is the builder's own: 15 levels and 2,118
-  buffers (release 1.1: 17 and 2,208), 5.16 to 6.51 ns at ss with derates
-  (release 1.1: 5.35 to 6.44 ns), and sign-off reads 0.77 ns of clock
-  skew at ss, where the builder was given 0.75 ns. A planned trunk reached
-  its taps at 2.6 ns, but the builder left the gated branches below it
-  3 ns late, so no designed tree with less latency was delivered.
-- **High-fanout nets.** The scan enable, reset, clears and selects keep
-  the repair's buffer trees (1,149, 619 and 470 buffers in release 1.1's
-  layout); no planned distribution was built.
-- **Setup margin.** +0.031 ns at ss in the base, on a path from the level-1
-  engine's fetch buffer to a level-1 map read register of plane 4:
-  positive, and no thinner than release 1.1's +0.028 ns.
-- **Pins.** Every pin moves along its own edge with the smaller die, by up
-  to 40.9 um against release 1.1 (`doc/integration.rst`).
-- **Wire budget.** Layout run 15 puts 754, 872 and 279 nets across the
-  middles of columns A, B and C (release 1.1: 647, 759 and 101;
-  `doc/floorplan.rst`, Wire budget). It routed with 0 router violations.
-- **Global route.** The release layout went to detailed routing with 20
-  gcell edges short after repair and antennas (0 at the first global
-  route); detailed routing cleared them.
+  (4.806 mm2). No arrangement or cut has routed there (layout runs 8 to 10
+  and 15), and release 1.3's netlist with all its cuts asks for more tracks
+  there still (94,838 gcell edges over at global route). The search down
+  from 5.451 mm2 failed at 5.394 mm2 with 1,194 router violations, so the
+  outline stays at 5.451 mm2, filled to 41.1 % (`runs/power_recovery.rst`).
+- **Clock tree targets.** The designed distribution meets the levels (12),
+  the cells (1,892), the clock slew (108 ps) and the clock power (24.5 mW),
+  but misses the latest arrival (4.78 ns routed against 4.5), the skew
+  (0.86 ns against 0.5; sign-off reads 0.91 ns, release 1.2 0.77 ns) and
+  the clock wire (0.41 m against 0.33) in all three designed attempts
+  (`runs/clock_tree.rst`). `axi_clk`'s two gated branches are not balanced
+  (0.76 to 1.80 ns at ss).
+- **High-fanout nets.** The planned trees use 467 buffers on the scan
+  enable against the repair's 1,184, with 7 % less wire, and 229 on the core
+  reset against 584, but the placement with them leaves about 1,100 gcell
+  edges over the free tracks at global route against about 250 with the
+  repair's trees (detailed routing cleared them). The maps' clears, selects
+  and level-0 bits were not replicated per zone (`runs/fanout_trees.rst`).
+- **Global route.** The flow goes to detailed routing with gcell edges over
+  the tracks left after the reserve (1,097 in layout run 16) and requires a
+  clean detailed route; `doc/floorplan.rst` says why.
+- **Pins.** The north-edge AXI4-Lite pins and `rst_n`, `scan_en` and
+  `test_mode` move 0.92 um along their edges against release 1.2
+  (`doc/integration.rst`).
+- **Clock gates.** No proof compares the old RTL with the new: function
+  rests on each gate's enable being its registers' update condition, on
+  the assertions of the two gates on next-value registers, and on the
+  twelve testbench runs (review row CG-13). No run carries a counter into
+  its third byte or saturates the level-3 road count (CG-11). The SRAM
+  power saving is the Liberty's, which charges every edge alike.
 
 Weaknesses that no check catches: the four mutant survivors of each
 revision's draw over all modules (the serializer's `byte_token` without
 reset, the stuck read enables of plane 2's read slice that the plane mask
-hides, and one stuck term of plane 2's drain pick) and revision B's
-survivor in the control draw (the level-2 queue's push-only term held at
-0, which makes the flag of more than 384 roads one cycle late when a push
-alone takes the queue from 384 to 385 roads; no bench run checks the grant
-in that cycle, and the RTL assertion `a_roads_over`, which would, is not
-part of a mutant run); the testbench is held at its locked copy, so no test
-was added; the level-2 gate on an unwritten SRAM half that only an RTL
-assertion covers (the testbench reaches it in the `csr` run alone, review
-row RV-5), a full-load margin of nil (one more idle cycle of the map read
-port in the measured window would give 32.03), and SRAM figures that rest
-on a typical-only view.
+hides, and one stuck term of plane 2's drain pick, none of them in the new
+gates' enable logic) and revision B's survivor in the control draw (the
+level-2 queue's push-only term held at 0); the testbench is held at its locked copy, so
+no test was added; the level-2 gate on an unwritten SRAM half that only an
+RTL assertion covers (review row RV-5), a full-load margin of nil, and SRAM
+figures that rest on a typical-only view.
 
 ## Building each revision
 
-The base: `make synth` gives the release 1.1 netlist (64,496 cells in
+The base: `make synth` gives the release 1.3 netlist (64,253 cells in
 sign-off's count), and `make flow` lays it out from the
 floorplan to GDS, picture and layout checks in `build/flow`. `make
+activity` counts register and SRAM port activity on the workload run, and
+`make power-report POWER_RUN=DIR` groups a sign-off run's power by class,
+clock level and unit. `make
 area-report` measures its cell area and wire by unit, class and cause, and
 `make trial-NAME` takes a settings file of `flow/trials` to global routing
 in a build folder of its own (`make trial-route-NAME` to the routed timing
-ECO); these are the runs of `runs/area_recovery.rst`. The last stage
+ECO); these are the attempts of `runs/clock_tree.rst`,
+`runs/fanout_trees.rst` and the outline search of
+`runs/power_recovery.rst`. The last stage
 before fill is a timing ECO on the routed database (`flow/fix.tcl`).
 
 Revision B: `make eco` applies `eco/revb.patch` to a copy of the RTL in
