@@ -12,6 +12,41 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.3: release run 14
+---------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a clone of commit f884436, the release
+commit, in a folder of its own with its own empty build folder, started at
+01:29 UTC on 2026-12-23 and not moved between commits, while a dry run of
+``.ci/run`` shared the machine. It synthesized the netlist, laid out the
+base (its timing ECO and final DEFs equal to the development build's byte
+for byte), ran the base's sign-off and our checks, made revision B's ECO
+(its final DEF equal to the development build's too) and ran revision B's
+sign-off and checks, all 11 parts in 4,887 s:
+
+.. code-block:: text
+
+    base sign-off: pass, 1379 s
+    base xcheck: pass, 0 s
+    base scan-check: pass, 4 s
+    base equiv-final: pass, 16 s
+    base check-floorplan: pass, 24 s
+    base check-route: pass, 40 s
+    base clock-report: pass, 269 s
+    revision B ECO: pass, 248 s
+    revision B sign-off: pass, 1372 s
+    revision B eco-equiv: pass, 20 s
+    revision B eco-scan-check: pass, 4 s
+    build/signoff_full.log:SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    build/signoff_revb.log:SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+
+Both ``record`` items passed against ``runs/signoff.csv``, with the setup
+and hold slacks of runs 13 and 13b (+0.173616 and +0.173773 ns, +0.089534
+and +0.089541 ns) and 181.32 and 181.34 mW, so the release run agrees with
+the README's table. The ``lock`` item was not applicable in the clone,
+which has no locked copy beside it; runs 13 and 13b passed it in the
+development checkout.
+
 Release 1.3: sign-off runs 13 and 13b
 -------------------------------------
 

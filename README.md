@@ -36,9 +36,10 @@ Its figures come from layout run 16 (`runs/layout_16.rst`, built from
 commit a89c6e9) and revision B's ECO on it, and from the whole sign-off runs
 13 (base) and 13b (revision B) on them in the development checkout, each
 with `--record` (`runs/make_signoff.rst`). Both end SIGNOFF OPEN with only
-the die area open. The release run, `make signoff` in a fresh clone of the release commit, and a
-dry run of `.ci/run` there follow the release commit and are recorded in
-`runs/make_signoff.rst`. **Neither revision is signed
+the die area open. The release run, `make signoff` in a fresh clone of the
+release commit f884436 (run 14), passed all 11 parts in 4,887 s with the
+same verdicts, its `record` items passing against `runs/signoff.csv`, and
+its layout and ECO equal to the development build byte for byte. **Neither revision is signed
 off** (SIGNOFF PASS), since the outline stays larger than the
 specification's; what is open stands below and, with its figure, in
 `signoff/pending`.
@@ -50,9 +51,9 @@ specification's; what is open stands below and, with its figure, in
 | Global clock skew at ss | 0.5 ns | **0.86 ns** (sign-off: 0.91 ns) | 0.91 ns in sign-off | 1.35 ns (sign-off: 0.77 ns) | same, sign-off runs 13 and 13b |
 | Clock tree levels, cells, wire at global route | under 15, 2,118, 0.33 m | 12, 1,892, **0.41 m** | as the base | 15, 2,118, 0.33 m | layout run 16 |
 | Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.174 ns, TNS 0 | +0.174 ns, TNS 0 | +0.031 ns | sign-off runs 13 and 13b |
-| Setup at tt and ff, `func` | slack >= 0 | +2.29 ns, +3.01 ns | as the base | +2.18 ns, +2.92 ns | same |
+| Setup at tt and ff, `func` | slack >= 0 | +2.29 ns, +3.01 ns | +2.30 ns, +3.01 ns | +2.18 ns, +2.92 ns | same |
 | Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.090 ns (ff) | +0.090 ns (ff) | +0.106 ns | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +0.883 ns, hold +0.090 ns | as the base | +1.79 ns, +0.106 ns | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +0.883 ns, hold +0.090 ns | setup +0.614 ns, hold +0.090 ns | +1.79 ns, +0.106 ns | same |
 | Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.25 ns (clk), 0.47 ns (axi_clk) | the same | port skew 0.16 ns | same |
 | Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | 0 over | 0 over (0.77 ns) | same |
 | Clock pin slew at tt | 150 ps | 108 ps | 108 ps | 113 ps | same |
@@ -237,12 +238,12 @@ routed, and the equivalence check and the scan shift check follow. Each
 step writes its log to `build/ci/`, and a step that fails prints the end of
 its log. A step whose input failed is reported as failed without being run.
 The run ends with the list of steps and the count of those passed and
-failed, and fails if any step did. For release 1.2, a dry run of `.ci/run`
-in a fresh clone of the release commit 6a73367 with an empty HOME, alone on
-the machine, passed all 8 steps in 874 s (15 minutes): testbench with
-coverage and mutants 858 s, synthesis 11 s, layout 282 s and its sign-off
-checks 554 s, early check 64 s, equivalence 19 s, scan shift 3 s. The CI
-service's last run, of release 1.1's commit 8683098, passed in 2,272 s.
+failed, and fails if any step did. For release 1.3, a dry run of `.ci/run`
+in a fresh clone of the release commit f884436 with an empty HOME passed
+all 8 steps in 1,937 s (32 minutes), sharing the machine with the release
+run: testbench with coverage and mutants 1,021 s, synthesis 11 s, layout
+1,393 s and its sign-off checks 510 s, early check 61 s, equivalence 17 s,
+scan shift 2 s. Release 1.2's dry run, alone on the machine, took 874 s.
 
 ## Tools
 
