@@ -55,10 +55,14 @@ lint:
 
 rtl: lint
 
-# Testbench, every run of design.json in the simulator
+# Testbench, every run of design.json in the simulator, then the runs of the RTL alone.
+# Those stay out of design.json, which holds the sign-off maximum of twelve.
+BENCH_RTL_RUNS := +test=short_reset
+
 bench:
 	@mkdir -p build/bench
 	@python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]' > build/bench/runs.txt
+	@for run in $(BENCH_RTL_RUNS); do echo $$run; done >> build/bench/runs.txt
 	@failed=0; while read -r args; do \
 	    name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
 	    $(call BENCH_RUN,$$args +period_ns=$(BENCH_PERIOD)) > build/bench/$$name.log 2>&1; \

@@ -6,7 +6,7 @@ module road_finder_tb;
 
   // clocks and resets
   real period_ns = 10.0;
-  localparam real AXI_PERIOD_NS = 20.0;
+  real axi_period_ns = 20.0;
 
   logic clk = 1'b0;
   logic axi_clk = 1'b0;
@@ -22,7 +22,7 @@ module road_finder_tb;
   // The AXI clock starts 7.3 ns late, so its edges never line up with the core clock.
   initial begin
     #7.3;
-    forever #(AXI_PERIOD_NS / 2.0) axi_clk = ~axi_clk;
+    forever #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
   end
 
   longint cycle = 0;
@@ -2098,6 +2098,458 @@ module road_finder_tb;
     end
   endtask
 
+  // Core reset pulses against the register crossing. rst_n has no minimum width in func
+  // mode and may come from any clock or none, so the pulses are a few ns to tens of ns
+  // wide and fall at steps that are no fraction of either clock period.
+  localparam bit [31:0] RESET_SWEEP_DATA = 32'h0304_0506;
+  localparam bit [11:0] ADDR_UNMAPPED = 12'h05C;
+  localparam int        HANDSHAKE_WAIT = 50;
+
+  // AXI handshake times, from valid and ready seen between two edges
+  bit      aw_offered = 1'b0;
+  bit      w_offered = 1'b0;
+  bit      ar_offered = 1'b0;
+  realtime aw_taken_at = 0.0;
+  realtime w_taken_at = 0.0;
+  realtime ar_taken_at = 0.0;
+
+  task automatic watch_handshakes();
+    forever begin
+      @(negedge axi_clk);
+      #1.0;
+      aw_offered = s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1;
+      w_offered = s_axi_wvalid === 1'b1 && s_axi_wready === 1'b1;
+      ar_offered = s_axi_arvalid === 1'b1 && s_axi_arready === 1'b1;
+      @(posedge axi_clk);
+      if (aw_offered)
+        aw_taken_at = $realtime;
+      if (w_offered)
+        w_taken_at = $realtime;
+      if (ar_offered)
+        ar_taken_at = $realtime;
+    end
+  endtask
+
+  // AXI ready signals low at one of the first four axi_clk edges after every fall of rst_n.
+  // A pulse shorter than an axi_clk period may be seen for two edges only, so the ready
+  // signals can be 1 again at the fourth edge.
+  bit      watch_ready_drop = 1'b0;
+  int      ready_drop_checks = 0;
+  realtime ready_drop_at = 0.0;
+  string   reset_label = "";
+
+  task automatic watch_reset_falls();
+    forever begin
+      @(negedge rst_n);
+      if (watch_ready_drop)
+        fork
+          check_ready_drop(reset_label);
+        join_none
+    end
+  endtask
+
+  task automatic check_ready_drop(string label);
+    bit    dropped;
+    string seen;
+    dropped = 1'b0;
+    seen = "";
+    ready_drop_at = 1.0e12;
+    for (int edges = 1; edges <= 4; edges++) begin
+      @(posedge axi_clk);
+      #1.0;
+      seen = $sformatf("%s %0d%0d%0d", seen, s_axi_awready, s_axi_wready, s_axi_arready);
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000 && !dropped) begin
+        dropped = 1'b1;
+        ready_drop_at = $realtime - 1.0;
+      end
+      if (edges == 4 && !dropped)
+        ready_drop_at = $realtime - 1.0;
+    end
+    ready_drop_checks++;
+    if (verbose)
+      $display("%s: AXI ready signals (aw w ar) after the first four edges:%s", label, seen);
+    if (!dropped)
+      error($sformatf("%s: AXI ready signals not all 0 at any of the first four axi_clk edges after rst_n fell (aw w ar:%s)",
+                      label, seen));
+  endtask
+
+  task automatic wait_axi_ready(string label);
+    for (int edges = 0; edges < 200; edges++) begin
+      @(posedge axi_clk);
+      #1.0;
+      if ({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b111)
+        return;
+    end
+    error($sformatf("%s: AXI ready signals not back 200 axi_clk cycles after the reset", label));
+  endtask
+
+  function automatic string access_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
+
+  // Returns at the edge that takes the write (AW and W together) or the read on offer.
+  task automatic wait_handshake_edge(bit write, string label, output bit taken);
+    taken = 1'b0;
+    for (int edges = 0; edges < HANDSHAKE_WAIT && !taken; edges++) begin
+      @(negedge axi_clk);
+      #1.0;
+      if (write)
+        taken = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+      else
+        taken = s_axi_arvalid && s_axi_arready;
+    end
+    if (taken)
+      @(posedge axi_clk);
+    else
+      error($sformatf("%s: %s not taken within %0d axi_clk cycles", label, access_name(write),
+                      HANDSHAKE_WAIT));
+  endtask
+
+  task automatic wait_response_valid(bit write, string label);
+    for (int edges = 0; edges < 200; edges++) begin
+      @(negedge axi_clk);
+      if (write ? s_axi_bvalid === 1'b1 : s_axi_rvalid === 1'b1)
+        return;
+    end
+    error($sformatf("%s: no %s response within 200 axi_clk cycles", label, access_name(write)));
+  endtask
+
+  task automatic check_reset_values(string label);
+    shadow_thresholds = THRESHOLDS_RESET;
+    shadow_bin_enable = BIN_ENABLE_RESET;
+    foreach (shadow_counter[address])
+      shadow_counter[address] = 0;
+    check_all_registers({label, ": register after the reset"});
+  endtask
+
+  // A read that meets a reset ends with SLVERR and data 0, or with OKAY and a value that
+  // the register held on one side of the reset.
+  function automatic void check_read_across_reset(string label, bit [31:0] allowed[$]);
+    string values;
+    if (read_lost) begin
+      error($sformatf("%s: read of %03h lost", label, read_address));
+      return;
+    end
+    if (read_resp == RESP_SLVERR) begin
+      if (read_data !== 32'h0)
+        error($sformatf("%s: read of %03h ended SLVERR with data %08h, not 0", label, read_address,
+                        read_data));
+      return;
+    end
+    if (read_resp != RESP_OKAY) begin
+      error($sformatf("%s: read of %03h answered %0d", label, read_address, read_resp));
+      return;
+    end
+    foreach (allowed[i])
+      if (read_data === allowed[i])
+        return;
+    values = "";
+    foreach (allowed[i])
+      values = $sformatf("%s %08h", values, allowed[i]);
+    error($sformatf("%s: read of %03h ended OKAY with %08h, expected SLVERR or OKAY with one of%s",
+                    label, read_address, read_data, values));
+  endfunction
+
+  // True within 0.2 ns of an edge of either clock. A reset that moves at the same time step
+  // as an edge races with the bench's own samples, so the sweep steps around it.
+  function automatic bit near_clock_edge(realtime moment);
+    realtime clk_phase;
+    realtime axi_phase;
+    realtime since_axi_rise;
+    clk_phase = moment - period_ns / 2.0 * $floor(moment / (period_ns / 2.0));
+    since_axi_rise = moment - last_axi_rise;
+    axi_phase = since_axi_rise - axi_period_ns / 2.0 * $floor(since_axi_rise / (axi_period_ns / 2.0));
+    return clk_phase < 0.2 || clk_phase > period_ns / 2.0 - 0.2 ||
+           axi_phase < 0.2 || axi_phase > axi_period_ns / 2.0 - 0.2;
+  endfunction
+
+  int        reset_cases = 0;
+  int        reset_cases_missed = 0;
+  bit [31:0] sweep_bin_enable = BIN_ENABLE_RESET;
+
+  // A write taken at an edge, rst_n low for width from offset after that edge, and in the
+  // variants with a read, the read handed to the master read_lead before the fall. Variant
+  // 2 writes an unmapped address, so only the read can show what the reset did.
+  task automatic short_reset_case(realtime offset, realtime width, int variant);
+    bit [11:0] write_address;
+    bit [11:0] address;
+    realtime   read_lead;
+    realtime   handshake;
+    realtime   fall;
+    bit [31:0] allowed[$];
+    bit        taken;
+    string     label;
+    int        errors_before;
+    errors_before = errors;
+    write_address = (variant == 2) ? ADDR_UNMAPPED : ADDR_THRESHOLDS;
+    case (variant)
+      1:       begin address = ADDR_VERSION;    read_lead = 0.0;  end
+      2:       begin address = ADDR_VERSION;    read_lead = 10.0; end
+      3:       begin address = ADDR_THRESHOLDS; read_lead = 25.0; end
+      4:       begin address = ADDR_BIN_ENABLE; read_lead = 15.0; end
+      default: begin address = ADDR_VERSION;    read_lead = 0.0;  end
+    endcase
+    label = $sformatf("rst_n low %0.1f ns from %0.1f ns after a write of %03h", width, offset,
+                      write_address);
+    if (variant != 0)
+      label = $sformatf("%s, read of %03h handed over %0.1f ns before the fall", label, address,
+                        read_lead);
+
+    axi_write_start(write_address, RESET_SWEEP_DATA, 4'hF);
+    wait_handshake_edge(1'b1, label, taken);
+    if (!taken) begin
+      axi_write_finish();
+      return;
+    end
+    handshake = $realtime;
+    fall = handshake + offset;
+    while (near_clock_edge(fall) || near_clock_edge(fall + width))
+      fall += 0.3;
+    if (fall != handshake + offset)
+      label = $sformatf("%s (moved to %0.1f ns, off a clock edge)", label, fall - handshake);
+    reset_label = label;
+    fork
+      begin
+        #(fall - $realtime);
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+      end
+      begin
+        if (variant != 0) begin
+          if (fall - read_lead > $realtime)
+            #(fall - read_lead - $realtime);
+          axi_read_start(address);
+        end
+      end
+    join
+
+    // responses
+    axi_write_finish();
+    if (write_lost)
+      error($sformatf("%s: write lost", label));
+    else if (write_resp != RESP_OKAY && write_resp != RESP_SLVERR)
+      error($sformatf("%s: write answered %0d", label, write_resp));
+    if (variant != 0) begin
+      axi_read_finish();
+      case (address)
+        ADDR_VERSION:    allowed = '{version_value};
+        ADDR_THRESHOLDS: allowed = '{THRESHOLDS_RESET, RESET_SWEEP_DATA & THRESHOLDS_MASK};
+        default:         allowed = '{sweep_bin_enable, BIN_ENABLE_RESET};
+      endcase
+      if (ar_taken_at > fall && ar_taken_at < fall + width && (read_resp != RESP_SLVERR || read_data !== 32'h0))
+        error($sformatf("%s: read taken %0.1f ns after rst_n fell, during the pulse, answered %0d with %08h, expected SLVERR with 0",
+                        label, ar_taken_at - fall, read_resp, read_data));
+      else
+        check_read_across_reset(label, allowed);
+    end
+
+    // the write is gone after the reset, and the block works again
+    while ($realtime < fall + 5.0 * axi_period_ns)
+      @(posedge axi_clk);
+    wait_axi_ready(label);
+    expect_register(ADDR_THRESHOLDS, THRESHOLDS_RESET, {label, ": THRESHOLDS after the reset"});
+    expect_register(ADDR_BIN_ENABLE, BIN_ENABLE_RESET, {label, ": BIN_ENABLE after the reset"});
+    sweep_bin_enable = {16'h0, 16'($urandom()) & 16'h7FFF};
+    write_register(ADDR_BIN_ENABLE, sweep_bin_enable);
+    expect_register(ADDR_BIN_ENABLE, sweep_bin_enable, {label, ": BIN_ENABLE written after the reset"});
+
+    reset_cases++;
+    if (errors > errors_before)
+      reset_cases_missed++;
+  endtask
+
+  // An access handed to the master after_edges axi_clk edges into a reset. Taken while
+  // rst_n is low, or before the ready signals have dropped, it ends with SLVERR and has no
+  // effect. Taken later, it is an ordinary access.
+  task automatic access_in_reset_case(realtime width, realtime phase, int after_edges, bit write);
+    realtime fall;
+    realtime rise;
+    realtime taken_at;
+    bit      in_reset;
+    string   label;
+    int      errors_before;
+    errors_before = errors;
+    label = $sformatf("%s of %03h handed over %0d axi_clk edges into rst_n low for %0.1f ns",
+                      access_name(write), write ? ADDR_THRESHOLDS : ADDR_VERSION, after_edges, width);
+
+    @(posedge axi_clk);
+    #(phase);
+    fall = $realtime;
+    rise = fall + width;
+    reset_label = label;
+    fork
+      begin
+        rst_n = 1'b0;
+        #(width);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (after_edges) @(posedge axi_clk);
+        if (write)
+          axi_write_start(ADDR_THRESHOLDS, RESET_SWEEP_DATA, 4'hF);
+        else
+          axi_read_start(ADDR_VERSION);
+      end
+    join
+
+    if (write) begin
+      axi_write_finish();
+      taken_at = (aw_taken_at > w_taken_at) ? aw_taken_at : w_taken_at;
+    end
+    else begin
+      axi_read_finish();
+      taken_at = ar_taken_at;
+    end
+    in_reset = taken_at > fall && (taken_at < rise || taken_at <= ready_drop_at);
+    label = $sformatf("%s, taken %0.1f ns after the fall", label, taken_at - fall);
+
+    if (write) begin
+      if (write_lost)
+        error($sformatf("%s: write lost", label));
+      else if (in_reset && write_resp != RESP_SLVERR)
+        error($sformatf("%s: write answered %0d, expected SLVERR", label, write_resp));
+      else if (!in_reset && write_resp != RESP_OKAY)
+        error($sformatf("%s: write taken after the reset and the ready drop answered %0d", label,
+                        write_resp));
+    end
+    else begin
+      if (read_lost)
+        error($sformatf("%s: read lost", label));
+      else if (in_reset && (read_resp != RESP_SLVERR || read_data !== 32'h0))
+        error($sformatf("%s: read answered %0d with %08h, expected SLVERR with 0", label,
+                        read_resp, read_data));
+      else if (!in_reset && (read_resp != RESP_OKAY || read_data !== version_value))
+        error($sformatf("%s: read taken after the reset and the ready drop answered %0d with %08h",
+                        label, read_resp, read_data));
+    end
+
+    wait_axi_ready(label);
+    if (write && !in_reset && write_resp == RESP_OKAY) begin
+      expect_register(ADDR_THRESHOLDS, RESET_SWEEP_DATA & THRESHOLDS_MASK,
+                      {label, ": THRESHOLDS written after the reset"});
+      write_register(ADDR_THRESHOLDS, THRESHOLDS_RESET);
+    end
+    check_reset_values(label);
+
+    reset_cases++;
+    if (errors > errors_before)
+      reset_cases_missed++;
+  endtask
+
+  // A write waiting in its slot behind a read response that the master does not take yet,
+  // or a read waiting behind a write response, when rst_n falls lead after the waiting
+  // access was taken. The answered access keeps its OKAY, the waiting one ends with SLVERR.
+  task automatic access_in_slot_case(realtime width, realtime lead, bit write_waits);
+    int    hold;
+    bit    taken;
+    string label;
+    int    errors_before;
+    errors_before = errors;
+    label = $sformatf("%s of %03h waiting behind a %s response, rst_n low for %0.1f ns from %0.1f ns after its handshake",
+                      access_name(write_waits), write_waits ? ADDR_THRESHOLDS : ADDR_VERSION,
+                      access_name(!write_waits), width, lead);
+    // response taken well after the core is up again
+    hold = 30 + int'(width / axi_period_ns);
+
+    if (write_waits) begin
+      axi_read_start(ADDR_VERSION, 0, hold);
+      wait_response_valid(1'b0, label);
+      axi_write_start(ADDR_THRESHOLDS, RESET_SWEEP_DATA, 4'hF);
+    end
+    else begin
+      axi_write_start(ADDR_BIN_ENABLE, 32'h0000_1234, 4'hF, 0, 0, hold);
+      wait_response_valid(1'b1, label);
+      axi_read_start(ADDR_VERSION);
+    end
+    wait_handshake_edge(write_waits, label, taken);
+    reset_label = label;
+    #(lead);
+    rst_n = 1'b0;
+    #(width);
+    rst_n = 1'b1;
+
+    axi_write_finish();
+    axi_read_finish();
+    if (write_lost || read_lost)
+      error($sformatf("%s: write lost %0d, read lost %0d", label, write_lost, read_lost));
+    if (write_waits) begin
+      if (read_resp != RESP_OKAY || read_data !== version_value)
+        error($sformatf("%s: read answered before the reset ended %0d with %08h", label, read_resp,
+                        read_data));
+      if (write_resp != RESP_SLVERR)
+        error($sformatf("%s: waiting write answered %0d, expected SLVERR", label, write_resp));
+    end
+    else begin
+      if (write_resp != RESP_OKAY)
+        error($sformatf("%s: write answered before the reset ended %0d", label, write_resp));
+      if (read_resp != RESP_SLVERR || read_data !== 32'h0)
+        error($sformatf("%s: waiting read answered %0d with %08h, expected SLVERR with 0", label,
+                        read_resp, read_data));
+    end
+
+    wait_axi_ready(label);
+    check_reset_values(label);
+
+    reset_cases++;
+    if (errors > errors_before)
+      reset_cases_missed++;
+  endtask
+
+  task automatic test_short_reset();
+    realtime widths[8] = '{3.0, 4.6, 5.3, 7.0, 9.9, 16.0, 37.0, 60.0};
+    realtime long_widths[5] = '{25.0, 60.0, 200.0, 350.0, 500.0};
+    bit [11:0] counted[7] = '{ADDR_STATUS, ADDR_EVENTS, ADDR_ROADS, ADDR_HITS, ADDR_SEEDS,
+                              ADDR_FETCHES, ADDR_TAG_ERRORS};
+    realtime offset_end;
+    int      step;
+    int      swept;
+    int      swept_missed;
+    watchdog_cycles = cycle + 150000;
+    read_register(ADDR_CONFIG, shadow_config);
+    foreach (counted[i])
+      shadow_counter[counted[i]] = 0;
+    fork
+      watch_handshakes();
+      watch_reset_falls();
+    join_none
+    watch_ready_drop = 1'b1;
+
+    // usual write latency, from a harmless write, and the sweep to two cycles past it
+    write_register(ADDR_STATUS, 32'h0);
+    offset_end = real'(write_latency + 2) * axi_period_ns;
+    $display("write answered %0d axi_clk cycles after its handshake, offsets up to %0.1f ns",
+             write_latency, offset_end);
+
+    // accesses taken while rst_n is low, and accesses waiting in their slot
+    foreach (long_widths[w]) begin
+      for (int after_edges = 0; after_edges < 4; after_edges++) begin
+        access_in_reset_case(long_widths[w], 3.1 + 4.7 * after_edges, after_edges, 1'b1);
+        access_in_reset_case(long_widths[w], 13.9 - 4.1 * after_edges, after_edges, 1'b0);
+      end
+      access_in_slot_case(long_widths[w], 3.0 + 5.3 * w, 1'b1);
+      access_in_slot_case(long_widths[w], 1.7 + 6.1 * w, 1'b0);
+    end
+
+    // pulses across a write in flight, with and without a read
+    swept = reset_cases;
+    swept_missed = reset_cases_missed;
+    step = 0;
+    foreach (widths[w])
+      for (realtime offset = 0.6; offset < offset_end; offset += 2.9) begin
+        short_reset_case(offset, widths[w], step % 5);
+        step++;
+      end
+    $display("short resets across a write: %0d cases, %0d with a miss", reset_cases - swept,
+             reset_cases_missed - swept_missed);
+
+    watch_ready_drop = 1'b0;
+    $display("short_reset: %0d reset cases, %0d with a miss, %0d ready checks", reset_cases,
+             reset_cases_missed, ready_drop_checks);
+  endtask
+
   // Two watchdogs: one on the length of the run, and one on any hit taken, road word
   // given or register access answered.
   longint watchdog_cycles = 200000;
@@ -2167,6 +2619,7 @@ module road_finder_tb;
       "csr":                 test_csr();
       "merge_cache":         test_merge_cache();
       "test_mode_reset":     test_test_mode_reset();
+      "short_reset":         test_short_reset();
       default:               error({"unknown run ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
