@@ -2550,6 +2550,101 @@ module road_finder_tb;
              reset_cases_missed, ready_drop_checks);
   endtask
 
+  // One template track, one hit a plane at the same position inside the road's level-0
+  // tiles, with noise hits around it in every plane when asked
+  function automatic void add_template_event(bit [2:0] tag, int noise);
+    int        bin;
+    int        low;
+    int        high;
+    int        offset;
+    int        seed_x;
+    int        seed_y;
+    int        fine_x;
+    int        fine_y;
+    int        swap_with;
+    bit [15:0] held;
+    bit [15:0] words[$];
+
+    // a seed whose tile stays on the map in every plane
+    bin = $urandom_range(15, 0);
+    low = 0;
+    high = 7;
+    for (int p = 0; p < 8; p++) begin
+      offset = slope_offset(bin, p);
+      if (-offset > low)
+        low = -offset;
+      if (7 - offset < high)
+        high = 7 - offset;
+    end
+    seed_x = $urandom_range(high, low);
+    seed_y = $urandom_range(7, 0);
+    fine_x = $urandom_range(7, 0);
+    fine_y = $urandom_range(7, 0);
+
+    for (int p = 0; p < 8; p++) begin
+      words.delete();
+      words.push_back({1'b0, tag, 6'(8 * seed_y + fine_y), 6'(8 * (seed_x + slope_offset(bin, p)) + fine_x)});
+      repeat (noise)
+        words.push_back({1'b0, tag, 12'($urandom())});
+      for (int i = words.size() - 1; i > 0; i--) begin
+        swap_with = $urandom_range(i, 0);
+        held = words[i];
+        words[i] = words[swap_with];
+        words[swap_with] = held;
+      end
+      foreach (words[i])
+        stream[p].push_back(words[i]);
+      stream[p].push_back({1'b1, tag, 12'($urandom())});
+    end
+  endfunction
+
+  // Every clock gate held open by scan_en, then the same traffic with the gates working.
+  // A gate opens in every cycle in which its registers may load, so the road words must
+  // not change. Both clocks run at the shift period and test_mode is 1 in both passes, so
+  // scan_en is the only difference.
+  localparam int GATES_OPEN_EVENTS = 24;
+
+  bit [15:0] gates_open_traffic[8][$];
+
+  task automatic gates_open_pass(bit scan_enable);
+    string what;
+    what = $sformatf("gates_open, scan_en %0d", scan_enable);
+    scan_en = scan_enable;
+    power_up();
+    clear_streams();
+    for (int p = 0; p < 8; p++)
+      stream[p] = gates_open_traffic[p];
+    run_model_all(THRESHOLDS_RESET, BIN_ENABLE_RESET);
+    if (model.events != GATES_OPEN_EVENTS || model.roads < GATES_OPEN_EVENTS)
+      error($sformatf("%s: bench model gives %0d events and %0d roads", what, model.events,
+                      model.roads));
+    expected_words = model.words;
+    feeding = 1'b1;
+    wait_drain(0, expected_words.size());
+    compare_words(what, 0, got_words.size(), expected_words, 1'b0);
+    check_model_counters(what);
+    $display("%s: %0d events, %0d roads expected, %0d words out", what, model.events, model.roads,
+             got_words.size());
+  endtask
+
+  task automatic test_gates_open();
+    watchdog_cycles = cycle + 60000;
+    period_ns = 40.0;
+    axi_period_ns = 40.0;
+    test_mode = 1'b1;
+
+    clear_streams();
+    add_sacrificial_event();
+    for (int n = 0; n < GATES_OPEN_EVENTS; n++)
+      add_template_event(3'(n), (n % 2) ? 15 : 0);
+    for (int p = 0; p < 8; p++)
+      gates_open_traffic[p] = stream[p];
+
+    gates_open_pass(1'b1);
+    restart();
+    gates_open_pass(1'b0);
+  endtask
+
   // Two watchdogs: one on the length of the run, and one on any hit taken, road word
   // given or register access answered.
   longint watchdog_cycles = 200000;
@@ -2620,6 +2715,7 @@ module road_finder_tb;
       "merge_cache":         test_merge_cache();
       "test_mode_reset":     test_test_mode_reset();
       "short_reset":         test_short_reset();
+      "gates_open":          test_gates_open();
       default:               error({"unknown run ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
