@@ -359,3 +359,50 @@ each.
        twelve testbench runs.
      - testbench, assertions
      - listed as a weakness
+
+Faults found after release 1.3
+------------------------------
+
+Two faults in release 1.3's RTL, each shown by directed traffic at the
+ports, are mended in release 1.4. Each has a testbench run of its own that
+fails on release 1.3's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - RC-1
+     - A ``rst_n`` pulse of a few ns to about 60 ns across a register
+       access: the core's ready flag fell for two or three ``clk`` cycles,
+       which the AXI side's synchronizer saw late or missed. A write ended
+       SLVERR and still took effect after the reset, accesses held in their
+       slots were issued once the core was up and ended OKAY, and a read
+       took the acknowledge and data of a replayed write.
+     - high
+     - A third reset synchronizer, in ``axi_clk``, takes either reset and
+       clears the slave's synchronizers of the core's state at once. An
+       access held in a slot while the core is down is marked failed and
+       ends with SLVERR without reaching the core. The core's request
+       synchronizer leaves reset showing a request, and the core is ready
+       only once it has seen the request line low.
+     - short_reset, reset_core, reset_axi, csr
+     - pass
+   * - CG-14
+     - The seed serializer's survivor rows loaded on every edge of their
+       gated clock with no update condition, so only the gate kept them.
+       With every gate held open by its test enable, road words were lost
+       within the first two events.
+     - low (no functional mode holds the gates open)
+     - The group's write is the ``if`` of its rows. Every other gated
+       register loads under its update condition, or from a next value that
+       equals the register while the condition is false (map occupancy by
+       construction; the child-mask FIFOs and queue output registers under
+       their assertions).
+     - gates_open
+     - pass

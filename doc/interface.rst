@@ -227,14 +227,16 @@ No port accepts a transfer while the logic behind it is in reset.
      - Seen at the ports
    * - ``rst_n``
      - ``hit_ready`` and ``road_valid`` are 0 from assertion until the core
-       synchronizer releases. ``s_axi_awready``, ``s_axi_wready`` and
-       ``s_axi_arready`` are 0 while the synchronized core reset is seen in
-       the AXI domain, which is from the fourth ``axi_clk`` edge after
-       ``rst_n`` falls at the latest (two synchronizer stages and the
-       registered ready). An access accepted before that ends with SLVERR. An access in flight ends with SLVERR (``s_axi_rdata``
-       0 on a read), and no new one starts until the crossing's acknowledge
-       is low. After release every register holds its reset value, and the
-       first event offered is dropped by alignment.
+       synchronizer releases. A ``rst_n`` pulse of any width resets the
+       core and is seen by the AXI side at once: ``s_axi_awready``,
+       ``s_axi_wready`` and ``s_axi_arready`` are 0 from the second
+       ``axi_clk`` edge after ``rst_n`` falls at the latest (the registered
+       ready), until the core is up again. An access accepted before that,
+       one held in its slot and one in flight end with SLVERR
+       (``s_axi_rdata`` 0 on a read) and have no effect, and the core serves
+       no request raised before its reset. After release every register
+       holds its reset value, and the first event offered is dropped by
+       alignment.
    * - ``axi_rst_n``
      - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``,
        ``s_axi_bvalid`` and ``s_axi_rvalid`` are 0 while in reset. Registers,
@@ -429,7 +431,9 @@ Where requests meet
    * - Write to ``THRESHOLDS`` or ``BIN_ENABLE`` during a search
      - Order free. Each test uses the value of its own cycle.
    * - Core reset during an AXI access
-     - SLVERR on the response, ``s_axi_rdata`` 0 on a read. A write that
-       the core had not yet sampled has no effect.
+     - SLVERR on the response, ``s_axi_rdata`` 0 on a read, for the access
+       in flight and every one held or accepted before the readies fall.
+       None of them reaches the core, and every register leaves reset with
+       its reset value.
    * - AXI reset during an access the core has seen
      - The access completes in the core, and its response is lost.

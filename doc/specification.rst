@@ -692,9 +692,11 @@ Resets
 ------
 
 ``rst_n`` and ``axi_rst_n`` are active low, asserted asynchronously and
-released through a two-flop synchronizer in their own domain. In test mode a
-multiplexer after each synchronizer takes the reset straight from its port,
-so that shifting a chain never resets the block.
+released through a two-flop synchronizer in their own domain. A third, in
+``axi_clk``, takes either reset and clears the AXI side's view of the core,
+so a ``rst_n`` pulse of any width resets the core and is seen by the AXI
+side. In test mode a multiplexer after each synchronizer takes the reset
+straight from its port, so that shifting a chain never resets the block.
 
 .. list-table::
    :header-rows: 1
@@ -708,11 +710,11 @@ so that shifting a chain never resets the block.
        values (to their defaults), counters (0), sticky bits (0). The block
        aligns again after release.
      - ``hit_ready`` and ``road_valid`` are 0 from assertion until the
-       synchronizer releases. The AXI side sees the synchronized core reset
-       and holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready``
-       low. An access already in flight completes with SLVERR once the
-       synchronized reset is seen, and no new request starts until the
-       acknowledge is low.
+       synchronizer releases. The AXI side sees the reset at once and holds
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until
+       the core is up again. The access in flight and those held in the
+       slave's slots end with SLVERR without reaching the core, and the core
+       serves no request raised before its reset.
    * - ``axi_rst_n`` alone
      - The AXI protocol logic and its synchronizers only. Thresholds,
        counters and the search are untouched.
@@ -1289,3 +1291,11 @@ timing budgets of the ports apply to the gated branches too.
 The hit skid words, the AXI write data and ``s_axi_rdata`` are port
 registers, so the clock tree must bring their gated branches to the same
 arrival as the other registers at the ports.
+
+Release 1.4 mends two faults of release 1.3, both rows of the design review.
+A core reset shorter than a few ``clk`` cycles could go unseen by the AXI
+side, so that accesses it should have failed were served or replayed; the
+reset now reaches the AXI side through a third synchronizer (section
+Resets). And the seed serializer's survivor rows loaded on every edge of
+their gated clock, which was right only while the gate worked; they now load
+under their group's write, like every other gated register.

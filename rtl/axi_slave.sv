@@ -1,11 +1,13 @@
 // AXI4-Lite slave on axi_clk, one register access at a time.
 // AW, W and AR each wait in a slot of their own, and a whole access goes to
 // the core as a four-phase request whose fields stay still until it is done.
-// If the synchronized core reset is seen before the acknowledge, the access
-// ends with SLVERR.
+// A core reset clears the synchronizers of the core's state at once, so the
+// slave sees every core reset, however short. The access in flight and those
+// held in their slots then end with SLVERR and never reach the core.
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        scan_en,
 
   // AXI4-Lite
@@ -60,11 +62,16 @@ module axi_slave (
   logic        write_held;
   logic        access_held;
   logic        idle;
+  logic        write_failed;
+  logic        read_failed;
+  logic        held_failed;
+  logic        fail_held;
+  logic        issue;
 
-  // core state into axi_clk
+  // core state into axi_clk, cleared by a core or an AXI reset
   sync_2ff #(.WIDTH(2)) u_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     ({core_ready, acknowledge}),
     .q     ({core_up, acknowledge_sync})
   );
@@ -95,6 +102,17 @@ module axi_slave (
       s_axi_awready <= core_up & ~aw_full_next;
       s_axi_wready <= core_up & ~w_full_next;
       s_axi_arready <= core_up & ~ar_full_next;
+    end
+  end
+
+  // An access that a slot holds while the core is down has failed.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_failed <= 1'b0;
+      read_failed <= 1'b0;
+    end else begin
+      write_failed <= (write_failed & ~write_done) | (~core_up & (aw_full_next | w_full_next));
+      read_failed <= (read_failed & ~read_done) | (~core_up & ar_full_next);
     end
   end
 
@@ -130,9 +148,12 @@ module axi_slave (
   assign write_held = aw_full & w_full;
   assign access_held = write_held | ar_full;
   assign idle = ~request & ~s_axi_bvalid & ~s_axi_rvalid;
+  assign held_failed = write_held ? write_failed : read_failed;
+  assign fail_held = idle & access_held & (held_failed | ~core_up);
+  assign issue = idle & access_held & ~held_failed & core_up & ~acknowledge_sync;
 
   always_ff @(posedge clk) begin
-    if (idle & access_held & core_up & ~acknowledge_sync) begin
+    if (issue) begin
       request_write <= write_held;
       request_addr <= write_held ? aw_addr : ar_addr;
     end
@@ -145,11 +166,11 @@ module axi_slave (
       s_axi_rvalid <= 1'b0;
       response <= RESP_OKAY;
     end else if (idle) begin
-      if (access_held & ~core_up) begin
+      if (fail_held) begin
         s_axi_bvalid <= write_held;
         s_axi_rvalid <= ~write_held;
         response <= RESP_SLVERR;
-      end else if (access_held & ~acknowledge_sync) begin
+      end else if (issue) begin
         request <= 1'b1;
       end
     end else if (request) begin
@@ -178,7 +199,7 @@ module axi_slave (
   logic rdata_load;
   logic rdata_clk;
 
-  assign rdata_load = idle ? (access_held & ~core_up) : (request & (acknowledge_sync | ~core_up));
+  assign rdata_load = idle ? fail_held : (request & (acknowledge_sync | ~core_up));
 
   clock_gate u_rdata_gate (
     .clk       (clk),
@@ -191,7 +212,7 @@ module axi_slave (
     if (!rst_n) begin
       s_axi_rdata <= '0;
     end else if (idle) begin
-      if (access_held & ~core_up) begin
+      if (fail_held) begin
         s_axi_rdata <= '0;
       end
     end else if (request) begin

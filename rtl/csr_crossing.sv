@@ -26,14 +26,18 @@ module csr_crossing (
   logic request_sync;
   logic start;
 
-  sync_2ff #(.WIDTH(1)) u_sync (
+  // The request synchronizer leaves reset showing a request, and the core
+  // is ready only once it has seen the request line low. So a request raised
+  // before a core reset is never served: the AXI side drops it when it sees
+  // the reset.
+  sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
     .q     (request_sync)
   );
 
-  assign start = request_sync & ~acknowledge & ~access_valid;
+  assign start = core_ready & request_sync & ~acknowledge & ~access_valid;
 
   // handshake
   always_ff @(posedge clk or negedge rst_n) begin
@@ -44,7 +48,7 @@ module csr_crossing (
     end else begin
       access_valid <= start;
       acknowledge <= access_valid | (acknowledge & request_sync);
-      core_ready <= 1'b1;
+      core_ready <= core_ready | ~request_sync;
     end
   end
 

@@ -47,6 +47,7 @@ module road_finder #(
 
   logic             core_rst_n;
   logic             axi_sync_rst_n;
+  logic             axi_core_rst_n;
 
   logic             request;
   logic             request_write;
@@ -130,10 +131,20 @@ module road_finder #(
     .rst_n      (axi_sync_rst_n)
   );
 
+  // Either reset, in axi_clk: the register slave's view of the core's state
+  // is cleared at once by every core reset, however short.
+  reset_sync u_axi_core_reset (
+    .clk        (axi_clk),
+    .rst_n_port (rst_n & axi_rst_n),
+    .test_mode  (test_mode),
+    .rst_n      (axi_core_rst_n)
+  );
+
   // register access
   axi_slave u_axi_slave (
     .clk           (axi_clk),
     .rst_n         (axi_sync_rst_n),
+    .core_rst_n    (axi_core_rst_n),
     .scan_en       (scan_en),
     .s_axi_awaddr  (s_axi_awaddr),
     .s_axi_awvalid (s_axi_awvalid),

@@ -54,7 +54,9 @@ module seed_serializer
       );
 
       always_ff @(posedge group_clk) begin
-        rows <= result_survivors;
+        if (group_write) begin
+          rows <= result_survivors;
+        end
       end
 
       assign survivors[LANES * g +: LANES] = rows;
