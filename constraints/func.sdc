@@ -30,11 +30,11 @@ set_load 0.020 [all_inputs]
 set_load 0.020 [all_outputs]
 
 # Transition limit
-# Two thirds of the cells' own 1.5 ns at ss. The SRAM view keeps 0.5 ns on
-# its inputs, and asks for 0.04 ns on its address and mask pins, which no cell
-# can drive: the flow's copy of the view holds those to 0.5 ns as well, and
-# sign-off holds them to this limit. A limit of 0.5 ns on every net filled the
-# free rows with buffers at the specification's outline.
+# Two thirds of the cells' own 1.5 ns at ss. A limit of 0.5 ns on every net
+# filled the free rows with buffers at the specification's outline. The SRAM
+# view keeps 0.5 ns on its inputs, and asks for 0.04 ns on its address and
+# mask pins, which no cell can drive: the run-time copy of the view that the
+# flow and sign-off read holds those pins to 0.5 ns as well.
 set_max_transition 1.0 [current_design]
 
 # Port budgets count from the mean clock arrival at the registers

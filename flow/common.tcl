@@ -5,11 +5,15 @@ source [file join [file dirname [info script]] settings.tcl]
 set_thread_count $thread_count
 
 proc read_corners {} {
-  global corners corner_lib sram_lib
+  global corners corner_lib sram_lib sram_lib_relaxed sram_pins_late
+  set view $sram_lib
+  if {$sram_pins_late && [info exists ::before_fix] && $::before_fix} {
+    set view $sram_lib_relaxed
+  }
   define_corners {*}$corners
   foreach corner $corners {
     read_liberty -corner $corner $corner_lib($corner)
-    read_liberty -corner $corner $sram_lib
+    read_liberty -corner $corner $view
   }
 }
 

@@ -1,6 +1,7 @@
 # Clock tree and timing repair at both corners
 
 source [file join [file dirname [info script]] common.tcl]
+set before_fix 1
 
 load_stage 2_place 0
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $conb_padding -right $conb_padding

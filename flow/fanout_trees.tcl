@@ -192,14 +192,24 @@ proc build_spine_tree {prefix root_net loads spine_x corridors} {
   return $buffers
 }
 
-# Core reset: the test mode multiplexer after the synchronizer drives it
+# Core reset: the test mode multiplexer after the synchronizer drives it.
+# Placement for timing may have put buffers between the two.
 proc core_reset_net {block} {
   set stage [lindex [lsearch -all -inline -regexp [lmap inst [$block getInsts] {$inst getName}] {^u_core_reset\..*stage2}] 0]
-  set synchronized [[[$block findInst $stage] findITerm Q] getNet]
-  foreach iterm [$synchronized getITerms] {
-    set select [[$iterm getInst] findITerm S]
-    if {$select ne "NULL" && [$iterm isInputSignal]} {
-      return [[[$iterm getInst] findITerm X] getNet]
+  set nets [list [[[$block findInst $stage] findITerm Q] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm S] ne "NULL"} {
+        return [[$inst findITerm X] getNet]
+      }
+      if {[string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
     }
   }
   error "no reset multiplexer after the core reset synchronizer"

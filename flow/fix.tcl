@@ -13,8 +13,11 @@ set route_args [list -bottom_routing_layer met1 -top_routing_layer met4]
 # buffers that synthesis put between them, and the placement's repair then
 # buffered their tie net across the die (layout run 14: a 2.4 mm net whose
 # far end had a 1.25 ns slew in sign-off). They are taken out, with the nets
-# that are left without loads, before the repair. The antenna repair's gate
-# loads, whose outputs are open on purpose, stay.
+# that are left without loads, before the repair, also where a tree marked
+# them to be kept: synthesis may buffer scan_en through an inverter pair that
+# placement then repairs, and once the clock gates take their test enables
+# from the planned tree's leaves, that branch drives nothing. The antenna
+# repair's gate loads, whose outputs are open on purpose, stay.
 proc remove_dangling_cells {} {
   set block [ord::get_db_block]
   set removed 0
@@ -48,9 +51,18 @@ proc remove_dangling_cells {} {
       if {$used} {
         continue
       }
+      $inst setDoNotTouch 0
+      set kept {}
+      foreach net $inputs {
+        if {[$net isDoNotTouch]} {
+          lappend kept $net
+          $net setDoNotTouch 0
+        }
+      }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial] && [$iterm isOutputSignal]} {
+          $net setDoNotTouch 0
           $iterm disconnect
           odb::dbNet_destroy $net
         }
@@ -59,6 +71,8 @@ proc remove_dangling_cells {} {
       foreach net $inputs {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
           odb::dbNet_destroy $net
+        } elseif {[lsearch -exact $kept $net] >= 0} {
+          $net setDoNotTouch 1
         }
       }
       incr removed
@@ -78,17 +92,29 @@ if {![info exists fix_setup_margin]} {
 set setup_margin $fix_setup_margin
 
 set hooks [file join [file dirname [info script]] .. tools hooks]
+
+# Slew and load first. Nets that the router took round crowded places come
+# to this stage far over their limits (release 1.4's first build: 128 pins,
+# up to 2.26 ns at the level-2 queue SRAM's data pins), and repairing them
+# only after the timing rounds cost that build 0.5 ns of setup that no later
+# round could route back. Buffered here, they are timed in every round.
+proc repair_limits {} {
+  global final_limit_margin build_dir route_args extraction_rules
+  extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
+  repair_design -slew_margin $final_limit_margin -cap_margin $final_limit_margin
+  detailed_placement
+  check_placement
+  detailed_route -output_drc $build_dir/reports/fix_drc.rpt {*}$route_args
+}
+repair_limits
+
 source [file join $hooks routed_repair.tcl]
 
 # Last slew and load misses: the repair above prices most nets quickly, and
 # sign-off's extraction read 16 ps over the limit on a net that it passed.
 # Nets within the margin of a limit get a larger driver or a buffer, and
 # only their wires are routed again.
-extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
-repair_design -slew_margin $final_limit_margin -cap_margin $final_limit_margin
-detailed_placement
-check_placement
-detailed_route -output_drc $build_dir/reports/fix_drc.rpt {*}$route_args
+repair_limits
 
 # The nets that this repair buffers are routed again, and a detour there can
 # cost setup (layout outline trial at 5.50 mm2: +0.19 ns before it, -0.45 ns
@@ -98,6 +124,9 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
 if {[sta::worst_slack -max] < 0.0} {
   source [file join $hooks routed_repair.tcl]
 }
+
+# Markers that the last routing left, mended in place
+source [file join $hooks route_mend.tcl]
 
 extract_parasitics -for_timing -ext_model_file $extraction_rules(ss)
 report_worst_slack -max

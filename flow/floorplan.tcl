@@ -1,6 +1,7 @@
 # Floorplan: outline, macros, pins, taps, scan flops and power grid
 
 source [file join [file dirname [info script]] common.tcl]
+set before_fix 1
 source [file join [file dirname [info script]] scan.tcl]
 
 read_lef $tech_lef

@@ -12,7 +12,8 @@ FLOW_NETLIST ?= build/synth/road_finder.v
 FLOW_SDC ?= constraints/func.sdc
 SRAM_NAME := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-FLOW_VIEWS := $(FLOW_BUILD)/views/$(SRAM_NAME).lef $(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib
+FLOW_VIEWS := $(FLOW_BUILD)/views/$(SRAM_NAME).lef $(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib \
+    $(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C_relaxed.lib
 FLOW_SCRIPTS := flow/settings.tcl flow/common.tcl
 FLOW_ENV := FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(FLOW_NETLIST) SDC=$(FLOW_SDC)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
@@ -27,13 +28,18 @@ flow_stage = mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports && \
 
 flow: gds picture check-floorplan check-route clock-report
 
-# Run-time SRAM views: antenna gate area on every input pin, and no 0.04 ns
-# transition limit, which no cell of the library can meet
+# Run-time SRAM views: antenna gate area on every input pin, and the 0.04 ns
+# transition limit of the address and mask pins, which no cell of the library
+# can meet, raised to the 0.5 ns that the view keeps on its other inputs
 $(FLOW_BUILD)/views/$(SRAM_NAME).lef: $(SRAM_KIT)/lef/$(SRAM_NAME).lef
 	@mkdir -p $(@D)
 	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $< > $@
 
 $(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C.lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
+	@mkdir -p $(@D)
+	sed 's/max_transition *: *0.04 *;/max_transition : 0.5 ;/' $< > $@
+
+$(FLOW_BUILD)/views/$(SRAM_NAME)_TT_1p8V_25C_relaxed.lib: $(SRAM_KIT)/lib/$(SRAM_NAME)_TT_1p8V_25C.lib
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
@@ -50,7 +56,7 @@ $(STAMPS)/2_place.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/place.tcl flow/sc
 $(STAMPS)/3_cts.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/cts.tcl flow/clock_tree.tcl
 $(STAMPS)/4_groute.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/global_route.tcl
 $(STAMPS)/5_route.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/route.tcl
-$(STAMPS)/5_fix.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/fix.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl
+$(STAMPS)/5_fix.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/fix.tcl tools/hooks/routed_repair.tcl tools/hooks/wiring_check.tcl tools/hooks/route_mend.tcl
 $(STAMPS)/6_finish.sha256: STAMP_INPUTS = $(STAGE_SOURCES) flow/finish.tcl
 $(STAMPS)/7_gds.sha256: STAMP_INPUTS = flow/merge_gds.py
 $(STAMPS)/picture.sha256: STAMP_INPUTS = $(FLOW_SCRIPTS) flow/picture.tcl

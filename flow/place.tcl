@@ -1,6 +1,7 @@
 # Placement: first placement, scan stitching, timing-driven placement and repair
 
 source [file join [file dirname [info script]] common.tcl]
+set before_fix 1
 source [file join [file dirname [info script]] scan.tcl]
 
 load_stage 1_floorplan 0
@@ -155,6 +156,41 @@ if {$plane_regions} {
     $group addInst $inst
   }
   puts [format "region spine: %d cells in a strip %.1f um wide" [llength $spine_members] [expr {$strip / $dbu}]]
+}
+
+# Corridor mouths of the queue column
+# Where two queue SRAMs face each other across a corridor with their port-0
+# edges, the pins of both lie along the corridor and down the west edges
+# beside the spine, and all their nets come in from the spine through the
+# corridor's west end. Release 1.4's first builds left that corner the most
+# crowded place at global routing, and detailed routing there ended with 724
+# shorts and spacing faults (more nets than tracks). A soft blockage keeps
+# placement out of the corner, while buffers may still sit there.
+if {$queue_mouth_keepout} {
+  set queue_x0 [$queue_box xMin]
+  set queue_macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [[$inst getBBox] xMin] == $queue_x0} {
+      lappend queue_macros [list [[$inst getBBox] yMin] $inst]
+    }
+  }
+  set queue_macros [lsort -integer -index 0 $queue_macros]
+  foreach lower [lrange $queue_macros 0 end-1] upper [lrange $queue_macros 1 end] {
+    set lower [lindex $lower 1]
+    set upper [lindex $upper 1]
+    # port-0 edge on top for MX, at the bottom for R0
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0"} {
+      continue
+    }
+    set x0 [expr {$queue_x0 - round($queue_mouth_spine * $dbu)}]
+    set x1 [expr {$queue_x0 + round($queue_mouth_corridor * $dbu)}]
+    set y0 [expr {[[$lower getBBox] yMax] - round($queue_mouth_reach * $dbu)}]
+    set y1 [expr {[[$upper getBBox] yMin] + round($queue_mouth_reach * $dbu)}]
+    set keepout [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $keepout setSoft
+    puts [format "corridor mouth keep-out: %.1f %.1f %.1f %.1f um" \
+      [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+  }
 }
 
 # First placement, only to order the scan chains by location

@@ -1,6 +1,7 @@
 # Detailed routing
 
 source [file join [file dirname [info script]] common.tcl]
+set before_fix 1
 
 load_stage 4_groute 1
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -10,6 +10,13 @@ set cell_lef $platform_dir/lef/sky130_fd_sc_hd_merged.lef
 set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
 set sram_lef $build_dir/views/$sram_master.lef
 set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
+# Copy of the view without the address and mask pins' own limit, which then
+# work to the SDC's 1.0 ns. With sram_pins_late 1, floorplan to detailed
+# routing read it, and only the routed repair holds those pins to 0.5 ns:
+# buffering them to 0.5 ns from placement on crowds the macros' port-0
+# corners, which then did not route (runs/layout_17.rst).
+set sram_lib_relaxed $build_dir/views/${sram_master}_TT_1p8V_25C_relaxed.lib
+set sram_pins_late 1
 set corners {ss ff}
 set corner_lib(ss) $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
 set corner_lib(ff) $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
@@ -109,6 +116,13 @@ set plane_regions 1
 # heaped (overflow 0.3) and keeps what it adds up to this overflow: 1 keeps
 # every pass, 0 leaves the repair to the placed design
 set place_keep_resize 1.0
+# Soft blockage at the west end of each queue column corridor that two
+# port-0 edges face (place.tcl): this far into the spine, into the corridor,
+# and up and down the macros' west edges, in um
+set queue_mouth_keepout 1
+set queue_mouth_spine 25.0
+set queue_mouth_corridor 40.0
+set queue_mouth_reach 40.0
 set plane_fences 0
 set plane_neighbour_halves 0
 set spine_pattern {^u_map_frontend\.g_plane\[\d\]\.u_level0\.}

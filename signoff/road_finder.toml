@@ -25,14 +25,14 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 
 # The kit's abstract has no antenna values, so the flow copies it with
-# ANTENNAGATEAREA on each input pin
+# ANTENNAGATEAREA on each input pin. The kit's timing view limits the address
+# and mask pins to 0.04 ns, which no cell of the library drives; the flow's
+# copy holds them to 0.5 ns, the view's limit on its other inputs, and
+# sign-off reads that copy.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-
-[[timing.macro_pin]]
-name = ["u_*_ram_*.u_macro/addr0", "u_*_ram_*.u_macro/addr1", "u_*_ram_*.u_macro/wmask0"]
-reason = "The SRAM view limits address and mask pins to 0.04 ns, which no cell of the library drives; they are held to the SDC's limit, and the layout flow repairs them to 0.5 ns, the view's limit on its other inputs"
+lib = "$layout/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib"
 
 # Scan
 [[inserted]]
@@ -57,7 +57,7 @@ reason = "Request fields held in axi_clk while the request is up, and read data 
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
-reason = "Asynchronous reset ports, asserted at once and released through a two-flop reset synchronizer in each domain"
+reason = "Asynchronous reset ports, asserted at once and released through a two-flop reset synchronizer in each domain; a third, in axi_clk, takes either reset and clears the register slave's synchronizers of the core's state"
 
 [[crossing]]
 scheme = "other"
@@ -89,3 +89,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Testbench runs outside design.json's list: short core resets against the
+# register crossing, and every clock gate held open by its test enable.
+# gates_open holds scan_en at 1, which would shift a netlist's chains, so
+# both count for coverage and mutants on the RTL only.
+[[extra_bench]]
+top = "road_finder_tb"
+files = ["tb/road_finder_tb_pkg.sv", "tb/road_finder_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=short_reset", "+test=gates_open"]
