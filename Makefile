@@ -74,6 +74,27 @@ bench:
 	    fi; \
 	done < build/bench/runs.txt; exit $$failed
 
+# Full-load throughput against the seeds of an event at one LANES value (16
+# when unset), for runs/seed_bound.rst: the full-load case, 300 random
+# full-load events, EVENTS full-load events of exactly each count in SEEDS,
+# with SEED_CAP 300 of at most that many seeds, and two heavy kinds of event.
+# SEED_DRAW draws every event again from another start. The SRAM model's
+# access lines are left out of the log.
+SEEDS ?= 20,24,25,26,27,28,29,30,31,32,34,36,40
+SEED_CAP ?=
+SEED_DRAW ?=
+EVENTS ?= 64
+SEED_BOUND_LANES = $(or $(LANES),16)
+SEED_BOUND_LOG = build/seed_bound/lanes$(SEED_BOUND_LANES)$(if $(SEED_DRAW),_draw$(SEED_DRAW)).log
+
+.PHONY: seed-bound
+seed-bound:
+	@mkdir -p build/seed_bound
+	@$(call SIM_RUN,seed_bound_lanes$(SEED_BOUND_LANES),$(RTL_FILES) tb/road_finder_tb_pkg.sv tb/seed_bound_tb.sv) \
+	    +seeds=$(SEEDS) +events=$(EVENTS) +random $(if $(SEED_CAP),+cap=$(SEED_CAP)) +tracks +two_rows \
+	    $(if $(SEED_DRAW),+draw=$(SEED_DRAW)) 2>&1 | grep -v -E ' (Reading|Writing) ' > $(SEED_BOUND_LOG); \
+	grep '^SEED BOUND' $(SEED_BOUND_LOG); grep -q '^SEED BOUND PASS' $(SEED_BOUND_LOG)
+
 # Register and SRAM activity on the workload run, from the RTL's waveforms
 # and the synthesized netlist's flops
 ACTIVITY_DIR := build/activity
