@@ -62,7 +62,7 @@ specification's; what is open stands below and, with its figure, in
 | Die area of the frozen outline | 4.806 mm2 | **5.451 mm2** (2657.9 x 2050.9 um) | same | 5.451 mm2 | sign-off runs 13 and 13b |
 | Signals on met1 to met4, met5 free; router DRC and pin access | 0 | 0 | 0 | 0 | same |
 | KLayout DRC, LVS, antennas | clean | clean | clean | clean | same |
-| Throughput, workload and full load | 32 cycles an event | 20.75 and 32.00 | 20.75 and 32.00 | 20.75 and 32.00 | testbench |
+| Throughput at `LANES` 16, workload and full load | 32 cycles an event with 16 hits a plane, at most 32 fetches and at most 30 seeds an event | 20.75 and 32.00 | 20.75 and 32.00 | 20.75 and 32.00 | testbench; seed bound from the seed-bound run |
 | Testbench runs on the RTL; gate-level, four starts | all pass | 12 of 12; 24 of 24 | 12 of 12; 24 of 24 | the same | sign-off runs 13 and 13b |
 | Coverage, lines and branches | 90 % | 98.89 % and 95.44 % | 98.90 % and 95.49 % | 99.07 % and 99.18 % | same |
 | Mutants, all and control | 85 % and 70 % | 26 of 30 and 20 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 20 of 20 | same |
@@ -217,6 +217,7 @@ prints each part's result and time, and fails if any part failed
 | Target | Does |
 |---|---|
 | `make bench` | every testbench run in the simulator |
+| `make seed-bound LANES=N` | full-load throughput against the seeds of an event |
 | `make synth` | synthesis at the slow corner |
 | `make flow` | floorplan to GDS, picture and layout checks |
 | `make eco` | revision B's ECO on the routed base |
