@@ -164,9 +164,11 @@ both 1.
 The block can hold ``hit_ready`` low for a plane at any time: in reset, while
 the planes align after reset, while the event's map flops are not yet free,
 for an end-of-event word while the plane's previous event is still being
-written to its SRAM half, and for a hit while all 16 merge cache entries
-wait to be written. It makes no
-assumption about a word offered while ``hit_ready`` is 0. A hit word is 16
+written to its SRAM half, for a hit while all 16 merge cache entries wait
+to be written, and for a word with a tag error while a lower-numbered plane's
+tag error is handled, because the block takes one tag error a cycle, lowest
+plane first. It makes no assumption about a word offered while
+``hit_ready`` is 0. A hit word is 16
 bits: x in 5:0, y in 11:6, the event tag in 14:12 and the end-of-event flag
 in bit 15.
 
@@ -247,15 +249,19 @@ No port accepts a transfer while the logic behind it is in reset.
 An access in the first ``axi_clk`` cycle after a reset has ended waits for
 the ready signals, and then completes normally.
 
-In test mode each reset is taken straight from its port, so a domain leaves
-reset as soon as its port is released, and a ``rst_n`` pulse between two
-``clk`` edges resets the core just as a longer one does. After ``rst_n`` is
-released in test mode, ``hit_ready`` is 1 from the first ``clk`` edge for a
-plane with no word waiting. After ``axi_rst_n`` is released in test mode,
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 1 again from
-the third ``axi_clk`` edge (two synchronizer stages for the core state and
-the registered ready). In ``func`` the reset synchronizer of each domain adds
-two more edges.
+Test mode is ``test_mode`` at 1, with ``scan_en`` at 0 or 1. In test mode
+each reset is taken straight from its port, so with either value of
+``scan_en`` a domain leaves reset as soon as its port is released, and a
+``rst_n`` pulse between two ``clk`` edges resets the core just as a longer
+one does. After ``rst_n`` is released in test mode, ``hit_ready`` is 1 from
+the first ``clk`` edge for a plane with no word waiting. After ``axi_rst_n``
+is released in test mode, ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` are 1 again from the third ``axi_clk`` edge (two
+synchronizer stages for the core state and the registered ready). These
+port values hold with ``scan_en`` at 0. With ``scan_en`` at 1 every flop of
+the layout takes its scan input at each edge after the release, so the
+ports show the chains' data instead. In ``func`` the reset synchronizer of
+each domain adds two more edges.
 
 Registers
 ---------
@@ -382,10 +388,13 @@ AXI4-Lite behaviour
 One access at a time goes through the crossing to the core. AW and W can
 arrive in either order or together. AW, W and AR each have a slot of their
 own, and a channel's ready signal stays 0 from its handshake until the
-response of that access has been taken. The slave issues the write once it
-holds both AW and W. A register access is a four-phase
-request and acknowledge between the domains, so it takes a few cycles of each
-clock, and the AXI master must not assume a fixed latency.
+response of that access has been taken. The slave issues an access when
+none is in flight, the last response has been taken and the crossing's
+acknowledge of the last access has fallen: a write once it holds both AW and
+W, a read once it holds AR, and a held write before a held read. A register
+access is a four-phase request and acknowledge between the domains, so it
+takes a few cycles of each clock, and the AXI master must not assume a fixed
+latency.
 
 Where requests meet
 -------------------
