@@ -348,6 +348,56 @@ foreach register $new_registers {
   set chain_of([$flop getName]) $chain
 }
 
+# Core reset of each new register: a register given the root of the planned
+# core reset tree takes the nearest leaf of that tree instead. On the root it
+# drew the root's wire across the die (release 1.4's first ECO: 1,618 um for
+# 1,107, and 1.06 ns of slew at the first tap in sign-off).
+foreach register $new_registers {
+  set flop [lindex $register 0]
+  set iterm [$flop findITerm RESET_B]
+  if {$iterm eq "NULL"} {
+    continue
+  }
+  set root [$iterm getNet]
+  set is_root 0
+  foreach load [$root getITerms] {
+    if {[string match core_reset_tap_* [[$load getInst] getName]]} {
+      set is_root 1
+    }
+  }
+  if {!$is_root} {
+    continue
+  }
+  lassign [$flop getLocation] flop_x flop_y
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![string match core_reset_leaf_* [$inst getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $flop_x) + abs($y - $flop_y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no core reset leaf for [$flop getName]"
+  }
+  set leaf_net [[$best findITerm X] getNet]
+  set kept [$root isDoNotTouch]
+  $root setDoNotTouch 0
+  $iterm disconnect
+  $root setDoNotTouch $kept
+  join_net $iterm $leaf_net
+  touch_net $leaf_net
+  # the root is back to the base's pins, so its wires stay
+  dict unset touched [$root getName]
+  note "reset: [$flop getName] on core reset leaf [$best getName], net [$leaf_net getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um away"
+}
+
 # Repair of the new logic
 # Cells and nets that the change leaves alone are held, so that the repair
 # sizes and buffers only the new cells and the nets whose pins changed.
