@@ -277,7 +277,12 @@ off (``runs/closure.rst``).
 Rows are cut 6 um around every macro, and the power straps stop at the same
 halo. The four corridors beside the middle one get soft placement
 blockages, 20 um deep, at both ends of every column, where their wires turn
-into the vertical zones.
+into the vertical zones. In the queue column the middle corridor, which
+queue SRAMs 2 and 3 face with their port-0 edges, gets one at its west end,
+from 25 um into the spine to 40 um into the corridor and 40 um up and down
+the macros' west edges, where the pins of both macros meet the spine
+(``queue_mouth_keepout``; layout run 17, whose earlier attempts ended with
+the router's markers there).
 
 Pins
 ----
@@ -551,7 +556,7 @@ The flow lets global routing end with gcell edges that carry more wires
 than the tracks left after the reserve (``groute_allow_congestion`` 1), and
 starts detailed routing from there. The reserve is the detailed router's
 own room, and on this block it has used it: layout run 15 went on with 20
-such edges and layout run 16 with 1,097, most of them one track over in the
+such edges, layout run 16 with 1,097 and layout run 17 with 411, most of them one track over in the
 A-B channel beside plane 0 and plane 4 (release 1.3's trees of the test and
 reset nets leave more of them there than the tile repair's 253; see
 ``runs/fanout_trees.rst``), and both ended with 0 router violations. What the
@@ -561,11 +566,24 @@ stage writes the router's own check of its result
 marker, open or short. A trial at 5.394 mm2 with 2,860 such edges did not route clean
 (``runs/power_recovery.rst``, Outline).
 
-After detailed routing, timing is repaired on the extracted wires in
-rounds that are routed again, each kept only if it gains, and slew and load
-with a 10 % margin where a round breaks the library's limits. A last slew
-and load repair with a 20 % margin follows, and where its reroutes cost
-setup below 0, one more round of the timing repair. A separate
+After detailed routing, slew and load are repaired with a 20 % margin,
+since nets that the router took round crowded places can come to this
+stage far over their limits. Timing is then repaired on the extracted wires
+in rounds that are routed again, each kept only if it gains, and slew and
+load with a 10 % margin where a round breaks the library's limits. A last
+slew and load repair with a 20 % margin follows, and where its reroutes
+cost setup below 0, one more round of the timing repair. The router then
+mends the markers that the last routing left (layout run 17: none).
+
+The SRAM view asks 0.04 ns of slew on the address and mask pins, which no
+cell of the library drives. The flow's run-time copy of the view holds them
+to 0.5 ns, the view's limit on its other inputs, and sign-off reads the same
+copy. From floorplan to detailed routing the flow reads a second copy
+without that limit, so those pins work to the SDC's 1.0 ns there, and the
+timing ECO stage repairs them to 0.5 ns (``sram_pins_late``): held to
+0.5 ns from placement on, their buffers crowded the port-0 corners of the
+queue column, and detailed routing did not end clean (layout run 17,
+attempts 2 and 3). A separate
 slew repair with its own reroute was tried and dropped, because its detours
 cost 1.7 ns of slack (layout run 7).
 

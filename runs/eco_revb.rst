@@ -574,3 +574,32 @@ the layout keeps from repair; the ECO lifts that hold for the one
 connection. ``make eco-equiv`` passed (34 s) and ``make eco-scan-check``
 shifted every chain without error. Sign-off run 13b counts 26 cells added
 plus moved (``runs/make_signoff.rst``).
+
+ECO on layout run 17 (release 1.4)
+----------------------------------
+
+The patch applies unchanged to release 1.4's RTL. ``make eco`` on layout
+run 17 found a patch of 28 gates, 1 register and 2 rewired pins, with 19
+gates of the base removed, and closed it at +0.125 ns at ss after routing,
+sizing 21 cells of the base on the paths that the change made miss setup:
+
+.. code-block:: text
+
+    logic: 30 cells added, 19 removed, 3 pins rewired
+    routing: 100 nets with changed pins rerouted
+    routed limits: 1 cells resized, 1 buffers added
+    routed setup: round 1, worst slack -0.583 ns at ss
+    routed setup: round 2, worst slack 0.125 ns at ss
+    routed limits: 0 slew and load misses at ss, worst setup slack 0.125 ns
+    cells: 35 added, 19 removed, 6 moved, 21 resized (0 sized back to the base's master)
+
+The new flop joined ``clkbuf_leaf_21_clknet_stage_spine_3`` 85.2 um away, a
+leaf below a matched stage of the spine and so on a branch that no clock
+gate reaches, and scan chain 1, which grows to 899 flops. Its reset joins
+``core_reset_leaf_111``, the nearest leaf of the planned core reset tree,
+181.4 um away. The first ECO on this layout joined it to the tree's root
+instead, as on layout run 16: the root's wire grew from 1,107 to 1,618 um
+and its first tap's input reached 1.06 ns of slew in sign-off, over the
+1.0 ns limit, so ``flow/eco.tcl`` now takes the nearest leaf. ``make
+eco-equiv`` passed (16 s) and ``make eco-scan-check`` shifted every chain
+without error.

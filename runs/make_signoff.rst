@@ -12,6 +12,29 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.4: sign-off runs 15 and 15b
+-------------------------------------
+
+``signoff run -j 7 --record`` in the development checkout on layout run 17
+(commit 5b2f6ec) and on revision B's ECO on it (``flow/eco.tcl`` of commit
+338a95f), each with its own output folder; the base took 36 minutes and
+revision B, alone on the machine, 41:
+
+.. code-block:: text
+
+    SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    base:  setup_slack_ns=0.156 hold_slack_ns=0.0984 power_mw=182.54 cell_area_um2=952517 wire_length_um=5.788e+06
+    revb:  setup_slack_ns=0.041 hold_slack_ns=0.0984 power_mw=182.56 eco_cells=40
+
+Both wrote their figures to ``runs/signoff.csv``. Both counted the
+testbench runs ``short_reset`` and ``gates_open`` for coverage and mutants
+(``[[extra_bench]]``). The tightest SRAM address pin was ``addr1[6]`` of
+map SRAM 4 at 0.42 ns against its 0.5 ns limit in both. A first whole run
+of revision B, on the ECO that joined the new flop's reset to the core
+reset tree's root, failed only the electrical check, on 1.06 ns of slew at
+the tree's first tap (``runs/eco_revb.rst``).
+
 Release 1.3: release run 14
 ---------------------------
 

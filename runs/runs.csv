@@ -82,3 +82,9 @@ layout_16_frozen,global route,-0.29,-19.53,0.05,"92939 gcell edges short",,95593
 layout_16,global route,-2.87,-17.07,0.11,"1241 gcell edges short",,926813
 layout_16,detailed route,0.21,0,0.09,"1097 gcell edges short at global route",0,
 eco_revb_a89c6e9,ECO,0.139,,,,0,
+layout_17_flow_1_3,timing ECO,-0.60,,0.07,"151 gcell edges short at global route",20,
+layout_17_sram_pins_early,global route,-0.99,,,"2205 gcell edges short",,
+layout_17_sram_pins_early,detailed route,-0.30,,0.07,"2205 gcell edges short at global route",724,
+layout_17_sram_pins_early_keepout,global route,-2.09,,,"3245 gcell edges short",,
+layout_17,global route,-0.12,-0.20,0.12,"411 gcell edges short",,951217
+layout_17,detailed route,0.16,0,0.10,"411 gcell edges short at global route",0,

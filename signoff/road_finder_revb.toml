@@ -104,20 +104,21 @@ output_ns = [0.0, 4.0]
 start = "$base/final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 except = [
-  "u_csr_crossing._505_", "rebuffer9613",
-  "u_csr_crossing._504_", "rebuffer9383",
-  "u_csr_crossing._493_", "u_csr_crossing._426_",
-  "u_csr_crossing._425_", "u_csr_crossing._333_",
-  "u_csr_crossing._444_", "u_csr_crossing._427_",
-  "u_csr_crossing._497_", "u_csr_crossing._289_",
-  "rebuffer9235", "u_csr_crossing._496_",
-  "u_csr_crossing._457_", "u_csr_crossing._381_",
-  "u_csr_crossing._459_", "u_csr_crossing._287_",
-  "rebuffer7779", "u_csr_crossing._286_",
-  "u_csr_crossing._386_", "u_csr_crossing._288_",
-  "u_csr.status_level2_priority$_DFFE_PP0P_"
+  "u_csr_crossing._344_", "rebuffer9287",
+  "rebuffer22366", "u_csr_crossing._343_",
+  "u_csr_crossing._342_", "u_csr_crossing._341_",
+  "rebuffer22155", "u_csr_crossing._339_",
+  "u_csr_crossing._340_", "u_csr_crossing._367_",
+  "u_csr_crossing._366_", "u_csr_crossing._365_",
+  "u_csr_crossing._360_", "u_csr_crossing._359_",
+  "rebuffer9066", "u_csr_crossing._364_",
+  "u_csr_crossing._363_", "u_csr_crossing._362_",
+  "u_csr_crossing._361_", "u_csr.status_level2_priority$_DFFE_PP0P_",
+  "_5241_", "_5243_",
+  "_6430_", "_6431_",
+  "load_slew33887", "rebuffer10457"
 ]
-reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (none on layout run 16)"
+reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (six on layout run 17)"
 
 [[goal]]
 figure = "eco_cells"

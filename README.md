@@ -12,64 +12,75 @@ in which level 3 always wins the map read ports, and revision B, a
 functional ECO on the routed base in which level 2 wins while its queue
 holds more than 384 roads.
 
-![Routed layout of the base revision, layout run 16 (commit a89c6e9)](doc/layout.png)
+![Routed layout of the base revision, layout run 17 (commit 5b2f6ec)](doc/layout.png)
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 cuts the block's power, which the tagger board pays twelve
-times. We measured where release 1.2's 247.0 mW go on the workload
-(`runs/power_recovery.rst`): two thirds of what can be cut was the SRAMs'
-clock pins, whose Liberty charges every edge whether the port is used or
-not, the clock pins of flops that load in few cycles, and the clock tree.
-The RTL now gates each SRAM port's clock by its enable, with one trailing
-edge after each access, and puts 62 more clock gates in front of register
-groups that load in a minority of cycles (119 gates in all, reviewed
-before layout, `doc/design_review.rst` rows CG-1 to CG-13). The layout
-gets a designed clock distribution in place of the tree builder's whole
-tree (`flow/clock_tree.tcl`, `doc/floorplan.rst`) and planned buffer trees
-for the scan enable, test mode and core reset (`flow/fanout_trees.tcl`).
-Function, throughput and the order at the ports are unchanged, and the
-outline stays release 1.2's 5.451 mm2, since the search down from it did
-not route at 5.394 mm2.
+Release 1.4 mends two faults of release 1.3 and tightens one sign-off
+check. A `rst_n` pulse shorter than a few `clk` cycles could go unseen by
+the AXI side, so that a write answered SLVERR still took effect after the
+reset, accesses waiting in their slots were served after it, and a read
+could return another access's data; the core reset now reaches the AXI
+side through a third reset synchronizer, every access in flight, waiting
+or accepted before the readies fall ends with SLVERR without reaching the
+core, and the core serves no request raised before its reset. The seed
+serializer's survivor rows loaded on every edge of their gated clock, which
+was right only while the gate worked; they now load under their group's
+write, like every other gated register. Two testbench runs fail on release
+1.3's RTL and pass now: `short_reset` (490 reset cases) and `gates_open`
+(every clock gate held open by its test enable). The SRAMs' address and
+mask pins are held to 0.5 ns in sign-off again, through the run-time copy
+of the SRAM view that sign-off now reads, and the layout meets it
+(`doc/floorplan.rst`). Design review rows RC-1 and CG-14 give the faults.
 
-Its figures come from layout run 16 (`runs/layout_16.rst`, built from
-commit a89c6e9) and revision B's ECO on it, and from the whole sign-off runs
-13 (base) and 13b (revision B) on them in the development checkout, each
+Its figures come from layout run 17 (`runs/layout_17.rst`, built from
+commit 5b2f6ec) and revision B's ECO on it, and from the whole sign-off runs
+15 (base) and 15b (revision B) on them in the development checkout, each
 with `--record` (`runs/make_signoff.rst`). Both end SIGNOFF OPEN with only
-the die area open. The release run, `make signoff` in a fresh clone of the
-release commit f884436 (run 14), passed all 11 parts in 4,887 s with the
-same verdicts, its `record` items passing against `runs/signoff.csv`, and
-its layout and ECO equal to the development build byte for byte. **Neither revision is signed
-off** (SIGNOFF PASS), since the outline stays larger than the
-specification's; what is open stands below and, with its figure, in
-`signoff/pending`.
+the die area open. **Neither revision is signed off** (SIGNOFF PASS), since
+the outline stays larger than the specification's; what is open stands
+below and, with its figure, in `signoff/pending`.
 
-| Target (specification, work item) | Limit | Base | Revision B | Release 1.2 base | Run |
+| Target (specification, work item) | Limit | Base | Revision B | Release 1.3 base | Run |
 |---|---|---|---|---|---|
-| Power on the workload at tt (sign-off) | 210 mW (15 % under release 1.2) | **181.3 mW** (clock 24.5, sequential 21.1, combinational 17.0, macro 118.7) | 181.3 mW | 247.0 mW | sign-off runs 13 and 13b |
-| Clock latency at ss with derates (`make clock-report`) | latest 4.5 ns | 3.91 to **4.78 ns** | as the base (tree frozen) | 5.16 to 6.51 ns | layout run 16 |
-| Global clock skew at ss | 0.5 ns | **0.86 ns** (sign-off: 0.91 ns) | 0.91 ns in sign-off | 1.35 ns (sign-off: 0.77 ns) | same, sign-off runs 13 and 13b |
-| Clock tree levels, cells, wire at global route | under 15, 2,118, 0.33 m | 12, 1,892, **0.41 m** | as the base | 15, 2,118, 0.33 m | layout run 16 |
-| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.174 ns, TNS 0 | +0.174 ns, TNS 0 | +0.031 ns | sign-off runs 13 and 13b |
-| Setup at tt and ff, `func` | slack >= 0 | +2.29 ns, +3.01 ns | +2.30 ns, +3.01 ns | +2.18 ns, +2.92 ns | same |
-| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.090 ns (ff) | +0.090 ns (ff) | +0.106 ns | same |
-| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +0.883 ns, hold +0.090 ns | setup +0.614 ns, hold +0.090 ns | +1.79 ns, +0.106 ns | same |
-| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.25 ns (clk), 0.47 ns (axi_clk) | the same | port skew 0.16 ns | same |
-| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over (worst 0.73 ns) | 0 over | 0 over (0.77 ns) | same |
-| Clock pin slew at tt | 150 ps | 108 ps | 108 ps | 113 ps | same |
-| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.048 % | 0.048 % | 0.055 % | same |
-| Starting utilization | 58 % | **41.1 %** | same outline | 40.9 % | layout run 16 |
-| Die area of the frozen outline | 4.806 mm2 | **5.451 mm2** (2657.9 x 2050.9 um) | same | 5.451 mm2 | sign-off runs 13 and 13b |
+| Register crossing against short core resets (`short_reset`) | no miss | 490 cases, 0 misses | the same | 151 of 490 cases missed | testbench |
+| Gated registers with every gate open (`gates_open`) | same words as with the gates | 53 of 53 words | the same | road words lost | testbench |
+| SRAM address and mask pin slew at ss | 0.5 ns | 0 over (tightest pin 0.42 ns) | 0 over (0.42 ns) | held only to 1.0 ns | sign-off runs 15 and 15b |
+| Setup at ss, 1.60 V, 100 C, 5 % OCV, 0.3 ns uncertainty, `func` | 10 ns, slack >= 0 | +0.156 ns, TNS 0 | +0.041 ns, TNS 0 | +0.174 ns | same |
+| Setup at tt and ff, `func` | slack >= 0 | +2.34 ns, +3.07 ns | +2.34 ns, +3.07 ns | +2.29 ns, +3.01 ns | same |
+| Hold at every corner, 50 ps uncertainty | slack >= 0 | +0.098 ns (ff) | +0.098 ns (ff) | +0.090 ns | same |
+| Scan shift, both clocks at 25 MHz, 10 ns port budgets | slack >= 0 | setup +0.626 ns, hold +0.112 ns | setup +0.619 ns, hold +0.112 ns | +0.883 ns, +0.090 ns | same |
+| Hit ports 4.0 ns, road ports 4.5 ns, AXI4-Lite 10 ns | held in the SDC | sign-off `sdc`, `constrained` and `slack` pass; port register skew 0.46 ns at most | the same | 0.47 ns | same |
+| Slew 1.0 ns (SDC) and Liberty's load limits | 0 over | 0 over | 0 over | 0 over | same |
+| Power on the workload at tt (sign-off) | 210 mW | 182.5 mW (clock 24.5, sequential 21.1, combinational 18.3, macro 118.7) | 182.6 mW | 181.3 mW | same |
+| Clock latency at ss with derates (`make clock-report`) | latest 4.5 ns | 3.77 to **4.68 ns** | as the base (tree frozen) | 3.91 to 4.78 ns | layout run 17 |
+| Global clock skew at ss | 0.5 ns | **0.91 ns** (sign-off: 0.88 ns) | 0.88 ns in sign-off | 0.86 ns (sign-off 0.91 ns) | same, sign-off runs 15 and 15b |
+| Clock pin slew at tt | 150 ps | 110 ps | 110 ps | 108 ps | same |
+| Static IR drop per rail, 8 mW per SRAM | 3 % | 0.044 % | 0.044 % | 0.048 % | sign-off runs 15 and 15b |
+| Starting utilization | 58 % | **41.4 %** | same outline | 41.1 % | layout run 17 |
+| Die area of the frozen outline | 4.806 mm2 | **5.451 mm2** (2657.9 x 2050.9 um) | same | 5.451 mm2 | sign-off runs 15 and 15b |
 | Signals on met1 to met4, met5 free; router DRC and pin access | 0 | 0 | 0 | 0 | same |
 | KLayout DRC, LVS, antennas | clean | clean | clean | clean | same |
 | Throughput at `LANES` 16, workload and full load | 32 cycles an event with 16 hits a plane, at most 32 fetches and at most 30 seeds an event | 20.75 and 32.00 | 20.75 and 32.00 | 20.75 and 32.00 | testbench; seed bound from the seed-bound run |
-| Testbench runs on the RTL; gate-level, four starts | all pass | 12 of 12; 24 of 24 | 12 of 12; 24 of 24 | the same | sign-off runs 13 and 13b |
-| Coverage, lines and branches | 90 % | 98.89 % and 95.44 % | 98.90 % and 95.49 % | 99.07 % and 99.18 % | same |
+| Testbench runs on the RTL; gate-level, four starts | all pass | 14 of 14 (`make bench`); 24 of 24 | 14 of 14; 24 of 24 | 12 of 12; 24 of 24 | same |
+| Coverage, lines and branches | 90 % | 99.67 % and 99.25 % (98.9 % and 95.3 % without the two new runs) | 99.67 % and 99.26 % | 98.89 % and 95.44 % | same |
 | Mutants, all and control | 85 % and 70 % | 26 of 30 and 20 of 20 | 26 of 30 and 19 of 20 | 26 of 30 and 20 of 20 | same |
-| Cells, about 85,000 | ceiling 170,000 | 64,253 synthesized; 928,206 um2 of cells in the layout | as the base, plus the ECO | 64,496; 930,190 um2 | same |
-| ECO cells added plus moved | 250 | | 26 in sign-off's count (`make eco`: 29 added, 22 removed, 0 moved, 0 resized) | 48 | sign-off run 13b, `make eco` |
-| ECO netlist equal to revision B's RTL | proved | | proved: `make eco-equiv`, sign-off `equiv` and `rtl` (13,600 registers) | proved | same |
-| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 14 grows to 899 | pass | `make scan-check`, `make eco-scan-check` |
+| Cells, about 85,000 | ceiling 170,000 | 63,642 synthesized; 952,517 um2 of cells in the layout | as the base, plus the ECO | 64,253; 928,206 um2 | same |
+| ECO cells added plus moved | 250 | | 40 in sign-off's count (`make eco`: 35 added, 19 removed, 6 moved, 21 resized) | 26 | sign-off run 15b, `make eco` |
+| ECO netlist equal to revision B's RTL | proved | | proved: `make eco-equiv`, sign-off `equiv` and `rtl` (13,580 registers) | proved | same |
+| Scan shift through every chain | pass | 16 chains pass | 16 chains pass, chain 1 grows to 899 | pass | `make scan-check`, `make eco-scan-check` |
+
+### Release 1.3
+
+Release 1.3 cut the block's power on the workload from release 1.2's
+247.0 mW to 181.3 mW (`runs/power_recovery.rst`): the RTL gates each SRAM
+port's clock by its enable and puts 119 clock gates in front of register
+groups that load in a minority of cycles (`doc/design_review.rst` rows CG-1
+to CG-13), and the layout gets a designed clock distribution
+(`flow/clock_tree.tcl`, `runs/clock_tree.rst`) and planned buffer trees for
+the scan enable, test mode and core reset (`flow/fanout_trees.tcl`,
+`runs/fanout_trees.rst`). Layout run 16, sign-off runs 13 and 13b, release
+run 14 of commit f884436.
 
 ### Release 1.2
 
@@ -104,28 +115,32 @@ RTL.
 
 ## What is closed and what is open
 
-Closed in the base (sign-off run 13, SIGNOFF OPEN with only the die area
+Closed in the base (sign-off run 15, SIGNOFF OPEN with only the die area
 open): setup and hold at every corner in both modes with the
-specification's uncertainties and 5 % OCV, slew and load limits, clocks,
-port budgets, crossings, constraints, equivalence of the layout netlist with
-the RTL, routing, DRC, LVS, antennas, power and IR drop, the testbench on
-the RTL and on both netlists with the full-load run at 32.00 cycles an
-event, coverage and the mutant score. Power on the workload is 181.3 mW,
-26.6 % under release 1.2's, against the work item's 15 %. Setup at ss now
-closes at detailed routing within 0.36 ns, and the timing ECO stage
-(`flow/fix.tcl`) takes only the last misses. Our own checks pass: the
-floorplan and scan check (but for utilization), the scan shift simulation
-through all 16 chains, the four-state reset check and the equivalence of
-the layout netlist with the RTL.
+specification's uncertainties and 5 % OCV, slew and load limits (the SRAMs'
+address and mask pins at 0.5 ns), clocks, port budgets, crossings (the
+third reset synchronizer included), constraints, equivalence of the layout
+netlist with the RTL, routing, DRC, LVS, antennas, power and IR drop, the
+testbench on the RTL and on both netlists with the full-load run at 32.00
+cycles an event, coverage and the mutant score. The two runs of this
+release, `short_reset` and `gates_open`, pass on the RTL; sign-off counts
+them for coverage and mutants only (`gates_open` holds `scan_en` at 1,
+which would shift a netlist's chains). Our own checks pass: the floorplan
+and scan check (but for utilization), the scan shift simulation through
+all 16 chains, the four-state reset check and the equivalence of the
+layout netlist with the RTL.
 
-Closed in revision B (sign-off run 13b): the same items as the base, and
-the ECO's own: 26 cells added plus moved against 250, macros, clock tree,
-pins, outline and base placement frozen but for the 23 listed exceptions
-(22 gates that the patch left unused and the new flop on its clock leaf),
-the new flop `STATUS.level2_priority` on an ungated clock leaf and on scan
-chain 14 (899 flops), gate-level simulation of every run on the ECO
-netlist, and the ECO netlist proved equal to revision B's RTL (sign-off
-`equiv` and `rtl`, and `make eco-equiv`).
+Closed in revision B (sign-off run 15b): the same items as the base, and
+the ECO's own: 40 cells added plus moved against 250, macros,
+clock tree, pins, outline and base placement frozen but for the listed
+exceptions (the gates that the patch left unused, the base cells that
+legalization of the new cells pushed, and the new flop), the new flop
+`STATUS.level2_priority` on an ungated clock leaf, on the nearest leaf of
+the core reset tree and on scan chain 1 (899 flops), gate-level simulation
+of every run on the ECO netlist, and the ECO netlist proved equal to
+revision B's RTL (sign-off `equiv` and `rtl`, and `make eco-equiv`). Setup
+at ss closes with +0.041 ns, less than the base's +0.156 ns: the ECO sized
+21 base cells on the paths that its patch made miss.
 
 Open (the outline's rows stand with their figures in `signoff/pending`; the
 other items are open work that no sign-off item fails):
@@ -135,46 +150,51 @@ other items are open work that no sign-off item fails):
   and 15), and release 1.3's netlist with all its cuts asks for more tracks
   there still (94,838 gcell edges over at global route). The search down
   from 5.451 mm2 failed at 5.394 mm2 with 1,194 router violations, so the
-  outline stays at 5.451 mm2, filled to 41.1 % (`runs/power_recovery.rst`).
-- **Clock tree targets.** The designed distribution meets the levels (12),
-  the cells (1,892), the clock slew (108 ps) and the clock power (24.5 mW),
-  but misses the latest arrival (4.78 ns routed against 4.5), the skew
-  (0.86 ns against 0.5; sign-off reads 0.91 ns, release 1.2 0.77 ns) and
-  the clock wire (0.41 m against 0.33) in all three designed attempts
-  (`runs/clock_tree.rst`). `axi_clk`'s two gated branches are not balanced
-  (0.76 to 1.80 ns at ss).
-- **High-fanout nets.** The planned trees use 467 buffers on the scan
-  enable against the repair's 1,184, with 7 % less wire, and 229 on the core
-  reset against 584, but the placement with them leaves about 1,100 gcell
-  edges over the free tracks at global route against about 250 with the
-  repair's trees (detailed routing cleared them). The maps' clears, selects
-  and level-0 bits were not replicated per zone (`runs/fanout_trees.rst`).
-- **Global route.** The flow goes to detailed routing with gcell edges over
-  the tracks left after the reserve (1,097 in layout run 16) and requires a
-  clean detailed route; `doc/floorplan.rst` says why.
-- **Pins.** The north-edge AXI4-Lite pins and `rst_n`, `scan_en` and
-  `test_mode` move 0.92 um along their edges against release 1.2
-  (`doc/integration.rst`).
-- **Clock gates.** No proof compares the old RTL with the new: function
-  rests on each gate's enable being its registers' update condition, on
-  the assertions of the two gates on next-value registers, and on the
-  twelve testbench runs (review row CG-13). No run carries a counter into
-  its third byte or saturates the level-3 road count (CG-11). The SRAM
-  power saving is the Liberty's, which charges every edge alike.
+  outline stays at 5.451 mm2, filled to 41.4 % (`runs/power_recovery.rst`).
+- **Clock tree targets.** The designed distribution meets the levels, the
+  clock slew (110 ps) and the clock power (24.5 mW), but misses the latest
+  arrival (4.68 ns routed against 4.5), the skew (0.91 ns against 0.5;
+  sign-off reads 0.88 ns) and the clock wire (`runs/clock_tree.rst`).
+  `axi_clk`'s two gated branches are not balanced (0.80 to 1.80 ns at ss).
+- **High-fanout nets.** The planned trees of the scan enable and core reset
+  use fewer buffers and less wire than the repair's, but leave more gcell
+  edges over the tracks at global route; the maps' clears, selects and
+  level-0 bits were not replicated per zone (`runs/fanout_trees.rst`).
+- **Global route and the keep-out.** The flow goes to detailed routing
+  with gcell edges short of tracks (411 in layout run 17) and requires a
+  clean detailed route; `doc/floorplan.rst` says why. The soft blockage at
+  the queue column's middle corridor came with this release's third
+  attempt, in which it did not help; no build of the closing setting
+  without it was made, so what it adds there is not known
+  (`runs/layout_17.rst`).
+- **Clock gates.** No proof compares release 1.2's RTL with the gated one:
+  function rests on each gate's enable being its registers' update
+  condition (now the `if` of every gated register, review row CG-14), on
+  the assertions of the gates on next-value registers, on the testbench
+  runs and on `gates_open`. No run carries a counter into its third byte or
+  saturates the level-3 road count (CG-11). The SRAM power saving is the
+  Liberty's, which charges every edge alike.
+- **Throughput.** The 32-cycle target holds for events of at most 30 seeds
+  at `LANES` 16, and the committed full-load case reads 32.00 with 28 of its
+  64 events above that bound; other draws by its rule read up to 32.54
+  (`runs/seed_bound.rst`). At `LANES` 8, 4 and 2 the full-load run does not
+  meet 32.
 
 Weaknesses that no check catches: the four mutant survivors of each
-revision's draw over all modules (the serializer's `byte_token` without
-reset, the stuck read enables of plane 2's read slice that the plane mask
-hides, and one stuck term of plane 2's drain pick, none of them in the new
-gates' enable logic) and revision B's survivor in the control draw (the
-level-2 queue's push-only term held at 0); the testbench is held at its locked copy, so
-no test was added; the level-2 gate on an unwritten SRAM half that only an
-RTL assertion covers (review row RV-5), a full-load margin of nil, and SRAM
-figures that rest on a typical-only view.
+base's draw over all modules (the serializer's `byte_token` without
+reset, two stuck read enables of plane 2's read slice that the plane mask
+hides, and a stuck term of plane 2's drain pick), the same four in revision B's, and its survivor in the control draw (the level-2 queue's push-only term held at 0);
+`short_reset` moves a reset edge that falls within 0.2 ns of a clock edge
+by 0.3 ns, checks only `THRESHOLDS` and `BIN_ENABLE` after the swept resets
+(every register after the 50 long ones), and takes a ready held low by a
+full slot as a dropped ready; `gates_open` uses one draw of traffic; the
+level-2 gate on an unwritten SRAM half that only an RTL assertion covers
+(review row RV-5), a full-load margin of nil, and SRAM figures that rest on
+a typical-only view.
 
 ## Building each revision
 
-The base: `make synth` gives the release 1.3 netlist (64,253 cells in
+The base: `make synth` gives the release 1.4 netlist (63,630 cells in
 sign-off's count), and `make flow` lays it out from the
 floorplan to GDS, picture and layout checks in `build/flow`. `make
 activity` counts register and SRAM port activity on the workload run, and
