@@ -58,7 +58,7 @@ rtl: lint
 # Testbench, every run of design.json in the simulator, then the runs of the RTL alone.
 # Those stay out of design.json, which holds the sign-off maximum of twelve, and
 # gates_open holds scan_en at 1, which would shift a netlist with scan chains.
-BENCH_RTL_RUNS := +test=short_reset +test=gates_open
+BENCH_RTL_RUNS := +test=short_reset +test=gates_open +test=clock_stop_reset
 
 bench:
 	@mkdir -p build/bench

@@ -20,10 +20,34 @@ module road_finder_tb;
   end
 
   // The AXI clock starts 7.3 ns late, so its edges never line up with the core clock.
+  // A run can stop it low at the fall after a rising edge, and start it again with its
+  // first rising edge a chosen time after the restart.
+  bit      axi_clock_hold = 1'b0;
+  bit      axi_clock_stopped = 1'b0;
+  realtime axi_first_rise = 0.0;
+
   initial begin
     #7.3;
-    forever #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
+    forever begin
+      #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
+      if (axi_clock_hold && !axi_clk) begin
+        axi_clock_stopped = 1'b1;
+        wait (!axi_clock_hold);
+        axi_clock_stopped = 1'b0;
+        #(axi_first_rise) axi_clk = 1'b1;
+      end
+    end
   end
+
+  task automatic stop_axi_clock();
+    axi_clock_hold = 1'b1;
+    wait (axi_clock_stopped);
+  endtask
+
+  task automatic start_axi_clock(realtime first_rise);
+    axi_first_rise = first_rise;
+    axi_clock_hold = 1'b0;
+  endtask
 
   longint cycle = 0;
   longint axi_cycle = 0;
@@ -102,6 +126,7 @@ module road_finder_tb;
 
   // error reporting
   int errors = 0;
+  int error_limit = 20;
   string test_name = "";
 
   // Revision from VERSION[7:4], read at the start of every run. Revision B sets
@@ -114,7 +139,7 @@ module road_finder_tb;
   function automatic void error(string message);
     errors++;
     $display("ERROR %0t ps, cycle %0d: %s", $realtime, cycle, message);
-    if (errors >= 20) begin
+    if (errors >= error_limit) begin
       $display("BENCH FAIL: %s, stopped after %0d errors", test_name, errors);
       $finish;
     end
@@ -259,7 +284,8 @@ module road_finder_tb;
   bit [1:0]   rresp_seen = '0;
   int         core_reset_axi_cycles = 0;
 
-  always @(negedge axi_clk) begin
+  // One step of the master and its port checks, at every falling edge of axi_clk
+  function automatic void axi_master_step();
     bit aw_fire;
     bit w_fire;
     bit b_fire;
@@ -466,12 +492,16 @@ module road_finder_tb;
     rready_seen = s_axi_rready;
     rdata_seen = s_axi_rdata;
     rresp_seen = s_axi_rresp;
-  end
+  endfunction
+
+  always @(negedge axi_clk)
+    axi_master_step();
 
   // Requests are handed to the master only while axi_clk is high, so that the master,
-  // which acts on the falling edge, never races with the caller.
+  // which acts on the falling edge, never races with the caller. While the clock is
+  // stopped the caller runs the master's step itself.
   task automatic axi_align();
-    if (axi_clk !== 1'b1)
+    if (axi_clk !== 1'b1 && !axi_clock_stopped)
       @(posedge axi_clk);
   endtask
 
@@ -2645,6 +2675,161 @@ module road_finder_tb;
     gates_open_pass(1'b0);
   endtask
 
+  // Core resets while axi_clk is stopped between accesses. The slave is idle, the clock
+  // stops low, rst_n pulses, the planes align and two events run. An access is then offered
+  // before the first edge of the restarted clock. The slave has not seen the core come up
+  // again at that edge, so the ready signals must be 0 there, and the access waits for them
+  // and ends normally.
+  localparam realtime STOP_TO_RESET = 144.8;
+  localparam realtime RISE_TO_OFFER = 1231.4;
+  localparam bit [31:0] STOPPED_WRITE_DATA = 32'h0000_1234;
+
+  int clock_stop_cases = 0;
+  int clock_stop_cases_missed = 0;
+  int ready_in_reset_missed = 0;
+  int ready_at_restart_missed = 0;
+  int response_missed = 0;
+  int registers_missed = 0;
+  int stopped_ready_checks = 0;
+
+  function automatic bit stopped_ready_low(string label, string when);
+    stopped_ready_checks++;
+    if ({s_axi_awready, s_axi_wready, s_axi_arready} === 3'b000)
+      return 1'b1;
+    error($sformatf("%s: AXI ready signals (aw w ar) %0d%0d%0d %s", label, s_axi_awready,
+                    s_axi_wready, s_axi_arready, when));
+    return 1'b0;
+  endfunction
+
+  task automatic clock_stop_case(realtime width, realtime first_rise, bit write);
+    realtime stopped_at;
+    realtime fall;
+    realtime rise;
+    realtime offer;
+    realtime drained;
+    longint  restart_cycle;
+    longint  taken_edge;
+    string   label;
+    int      errors_before;
+    int      errors_in_check;
+    errors_before = errors;
+    label = $sformatf("%s of %03h, rst_n low for %0.1f ns with axi_clk stopped, first edge %0.1f ns after the offer",
+                      access_name(write), write ? ADDR_BIN_ENABLE : ADDR_THRESHOLDS, width,
+                      first_rise);
+
+    // idle slave, clock stopped ten cycles after the last response
+    idle_bench();
+    write_register(ADDR_THRESHOLDS, THRESHOLDS_RESET);
+    repeat (10) @(posedge axi_clk);
+    stop_axi_clock();
+    stopped_at = $realtime;
+
+    // core reset
+    fall = stopped_at + STOP_TO_RESET;
+    while (near_clock_edge(fall) || near_clock_edge(fall + width))
+      fall += 0.3;
+    #(fall - $realtime);
+    rst_n = 1'b0;
+    #((width < 2.0) ? width / 2.0 : 1.0);
+    if (!stopped_ready_low(label, "with rst_n low"))
+      ready_in_reset_missed++;
+    #(fall + width - $realtime);
+    rst_n = 1'b1;
+    rise = $realtime;
+
+    // alignment and two events, done long before the restart
+    add_sacrificial_event();
+    add_template_event(3'd0, 4);
+    add_template_event(3'd1, 0);
+    run_model_all(THRESHOLDS_RESET, BIN_ENABLE_RESET);
+    expected_words = model.words;
+    feeding = 1'b1;
+    wait_drain(0, expected_words.size(), 20);
+    compare_words(label, 0, got_words.size(), expected_words, 1'b0);
+    drained = $realtime;
+    offer = rise + RISE_TO_OFFER;
+    if (offer < $realtime + 50.0 * period_ns) begin
+      error($sformatf("%s: events done only %0.1f ns after rst_n rose", label, $realtime - rise));
+      offer = $realtime + 50.0 * period_ns;
+    end
+
+    // Offer the access with the clock stopped, doing the step of the falling edge that
+    // a running clock would give the master before its first rising edge.
+    #(offer - $realtime);
+    if (write)
+      axi_write_start(ADDR_BIN_ENABLE, STOPPED_WRITE_DATA, 4'hF);
+    else
+      axi_read_start(ADDR_THRESHOLDS);
+    axi_master_step();
+    restart_cycle = axi_cycle;
+    start_axi_clock(first_rise);
+    #(first_rise - 0.1);
+    if (!stopped_ready_low(label, "at the first axi_clk edge after the restart"))
+      ready_at_restart_missed++;
+
+    // response
+    errors_in_check = errors;
+    if (write) begin
+      axi_write_finish();
+      if (write_lost)
+        error($sformatf("%s: write lost", label));
+      else if (write_resp != RESP_OKAY)
+        error($sformatf("%s: write answered %0d, expected OKAY", label, write_resp));
+    end
+    else begin
+      axi_read_finish();
+      if (read_lost)
+        error($sformatf("%s: read lost", label));
+      else if (read_resp != RESP_OKAY || read_data !== THRESHOLDS_RESET)
+        error($sformatf("%s: read answered %0d with %08h, expected OKAY with %08h", label,
+                        read_resp, read_data, THRESHOLDS_RESET));
+    end
+    if (errors > errors_in_check)
+      response_missed++;
+    taken_edge = (write ? write_handshake_cycle : read_handshake_cycle) - restart_cycle;
+    if (verbose)
+      $display("%s: events done %0.1f ns after rst_n rose, access taken at axi_clk edge %0d after the restart",
+               label, drained - rise, taken_edge);
+
+    // every register, with the write in BIN_ENABLE and the counts of the two events
+    errors_in_check = errors;
+    shadow_from_model();
+    shadow_thresholds = THRESHOLDS_RESET;
+    shadow_bin_enable = write ? STOPPED_WRITE_DATA : BIN_ENABLE_RESET;
+    check_all_registers({label, ": register after the access"});
+    if (errors > errors_in_check)
+      registers_missed++;
+
+    clock_stop_cases++;
+    if (errors > errors_before)
+      clock_stop_cases_missed++;
+  endtask
+
+  task automatic test_clock_stop_reset();
+    realtime widths[7] = '{331.5, 0.5, 3.0, 20.0, 50.0, 200.0, 450.0};
+    realtime first_rises[2] = '{3.5, 10.0};
+    // every case is counted, so the run goes on past the usual error limit
+    error_limit = 200;
+    watchdog_cycles = cycle + 100000;
+    read_register(ADDR_CONFIG, shadow_config);
+
+    foreach (widths[w])
+      clock_stop_case(widths[w], first_rises[w % 2], 1'b1);
+    foreach (widths[w])
+      clock_stop_case(widths[w], first_rises[(w + 1) % 2], 1'b0);
+
+    // ordinary accesses afterwards
+    write_register(ADDR_BIN_ENABLE, 32'h0000_A5C3);
+    expect_register(ADDR_BIN_ENABLE, 32'h0000_A5C3, "BIN_ENABLE written after the run");
+    write_register(ADDR_THRESHOLDS, 32'h0504_0302);
+    expect_register(ADDR_THRESHOLDS, 32'h0504_0302, "THRESHOLDS written after the run");
+    expect_register(ADDR_VERSION, version_value, "VERSION after the run");
+
+    $display("clock_stop_reset: %0d cases, %0d with a miss (ready with rst_n low %0d, ready at the restart %0d, response %0d, registers %0d), %0d ready checks",
+             clock_stop_cases, clock_stop_cases_missed, ready_in_reset_missed,
+             ready_at_restart_missed, response_missed, registers_missed, stopped_ready_checks);
+  endtask
+
   // Two watchdogs: one on the length of the run, and one on any hit taken, road word
   // given or register access answered.
   longint watchdog_cycles = 200000;
@@ -2716,6 +2901,7 @@ module road_finder_tb;
       "test_mode_reset":     test_test_mode_reset();
       "short_reset":         test_short_reset();
       "gates_open":          test_gates_open();
+      "clock_stop_reset":    test_clock_stop_reset();
       default:               error({"unknown run ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
