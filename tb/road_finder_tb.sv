@@ -21,7 +21,10 @@ module road_finder_tb;
 
   // The AXI clock starts 7.3 ns late, so its edges never line up with the core clock.
   // A run can stop it low at the fall after a rising edge, and start it again with its
-  // first rising edge a chosen time after the restart.
+  // first rising edge a chosen time after the restart. The ready signals are sampled for
+  // the master in the time step of each rising edge, before the edge, so a ready that
+  // falls with rst_n after the falling edge is not taken, and no flop of the edge can race
+  // the sample.
   bit      axi_clock_hold = 1'b0;
   bit      axi_clock_stopped = 1'b0;
   realtime axi_first_rise = 0.0;
@@ -29,12 +32,17 @@ module road_finder_tb;
   initial begin
     #7.3;
     forever begin
-      #(axi_period_ns / 2.0) axi_clk = ~axi_clk;
+      #(axi_period_ns / 2.0);
+      if (!axi_clk)
+        sample_readies();
+      axi_clk = ~axi_clk;
       if (axi_clock_hold && !axi_clk) begin
         axi_clock_stopped = 1'b1;
         wait (!axi_clock_hold);
         axi_clock_stopped = 1'b0;
-        #(axi_first_rise) axi_clk = 1'b1;
+        #(axi_first_rise);
+        sample_readies();
+        axi_clk = 1'b1;
       end
     end
   end
@@ -270,32 +278,45 @@ module road_finder_tb;
   longint     read_latency;
 
   bit         awvalid_seen = 1'b0;
-  bit         awready_seen = 1'b0;
   bit         wvalid_seen = 1'b0;
-  bit         wready_seen = 1'b0;
   bit         bvalid_seen = 1'b0;
   bit         bready_seen = 1'b0;
   bit [1:0]   bresp_seen = '0;
   bit         arvalid_seen = 1'b0;
-  bit         arready_seen = 1'b0;
   bit         rvalid_seen = 1'b0;
   bit         rready_seen = 1'b0;
   bit [31:0]  rdata_seen = '0;
   bit [1:0]   rresp_seen = '0;
   int         core_reset_axi_cycles = 0;
 
-  // One step of the master and its port checks, at every falling edge of axi_clk
+  // ready signals just before the last rising edge of axi_clk
+  bit         awready_at_rise = 1'b0;
+  bit         wready_at_rise = 1'b0;
+  bit         arready_at_rise = 1'b0;
+
+  function automatic void sample_readies();
+    awready_at_rise = s_axi_awready;
+    wready_at_rise = s_axi_wready;
+    arready_at_rise = s_axi_arready;
+  endfunction
+
+  // One step of the master and its port checks, at every falling edge of axi_clk. The
+  // samples of the ready signals are cleared once used, so a step with no rising edge
+  // before it (a run with axi_clk stopped calls the step itself) takes no address or data.
   function automatic void axi_master_step();
     bit aw_fire;
     bit w_fire;
     bit b_fire;
     bit ar_fire;
     bit r_fire;
-    aw_fire = awvalid_seen && awready_seen;
-    w_fire = wvalid_seen && wready_seen;
+    aw_fire = awvalid_seen && awready_at_rise;
+    w_fire = wvalid_seen && wready_at_rise;
     b_fire = bvalid_seen && bready_seen;
-    ar_fire = arvalid_seen && arready_seen;
+    ar_fire = arvalid_seen && arready_at_rise;
     r_fire = rvalid_seen && rready_seen;
+    awready_at_rise = 1'b0;
+    wready_at_rise = 1'b0;
+    arready_at_rise = 1'b0;
     if (b_fire || r_fire)
       last_progress = cycle;
 
@@ -314,6 +335,9 @@ module road_finder_tb;
         error("read response dropped or changed before rready");
     end
 
+    if (!rst_n && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
+      error($sformatf("AXI ready high with rst_n low (aw %0d w %0d ar %0d)", s_axi_awready,
+                      s_axi_wready, s_axi_arready));
     if (!rst_n)
       core_reset_axi_cycles++;
     else
@@ -480,14 +504,11 @@ module road_finder_tb;
     end
 
     awvalid_seen = s_axi_awvalid;
-    awready_seen = s_axi_awready;
     wvalid_seen = s_axi_wvalid;
-    wready_seen = s_axi_wready;
     bvalid_seen = s_axi_bvalid;
     bready_seen = s_axi_bready;
     bresp_seen = s_axi_bresp;
     arvalid_seen = s_axi_arvalid;
-    arready_seen = s_axi_arready;
     rvalid_seen = s_axi_rvalid;
     rready_seen = s_axi_rready;
     rdata_seen = s_axi_rdata;
