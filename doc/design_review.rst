@@ -406,3 +406,32 @@ fails on release 1.3's RTL.
        their assertions).
      - gates_open
      - pass
+
+Faults found after release 1.4
+------------------------------
+
+One fault in release 1.4's RTL, shown by directed traffic at the ports, is
+mended in release 1.5. Its testbench run fails on release 1.4's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 16 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - RC-2
+     - A core reset while ``axi_clk`` is stopped between accesses: the AXI
+       ready signals kept the value of the last edge before the stop, so
+       the first edge after the restart took an access while the slave's
+       view of the core was still in reset, and that access ended with
+       SLVERR and had no effect, however long after the reset.
+     - high
+     - Each ready is its register ANDed with the view of the core, which
+       the core reset clears at once, so the readies are 0 from the fall of
+       ``rst_n`` until the core is up again, with or without the clock.
+     - clock_stop_reset, short_reset
+     - pass

@@ -231,12 +231,11 @@ No port accepts a transfer while the logic behind it is in reset.
      - ``hit_ready`` and ``road_valid`` are 0 from assertion until the core
        synchronizer releases. A ``rst_n`` pulse of any width resets the
        core and is seen by the AXI side at once: ``s_axi_awready``,
-       ``s_axi_wready`` and ``s_axi_arready`` are 0 from the second
-       ``axi_clk`` edge after ``rst_n`` falls at the latest (the registered
-       ready), until the core is up again. An access accepted before that,
-       one held in its slot and one in flight end with SLVERR
-       (``s_axi_rdata`` 0 on a read) and have no effect, and the core serves
-       no request raised before its reset. After release every register
+       ``s_axi_wready`` and ``s_axi_arready`` are 0 from the fall of
+       ``rst_n`` until the core is up again, whether ``axi_clk`` runs or is
+       stopped. An access held in its slot and one in flight end with
+       SLVERR (``s_axi_rdata`` 0 on a read) and have no effect, and the core
+       serves no request raised before its reset. After release every register
        holds its reset value, and the first event offered is dropped by
        alignment.
    * - ``axi_rst_n``
@@ -440,9 +439,9 @@ Where requests meet
    * - Write to ``THRESHOLDS`` or ``BIN_ENABLE`` during a search
      - Order free. Each test uses the value of its own cycle.
    * - Core reset during an AXI access
-     - SLVERR on the response, ``s_axi_rdata`` 0 on a read, for the access
-       in flight and every one held or accepted before the readies fall.
-       None of them reaches the core, and every register leaves reset with
-       its reset value.
+     - The readies fall with ``rst_n``. SLVERR on the response,
+       ``s_axi_rdata`` 0 on a read, for the access in flight and every one
+       held in its slot. None of them reaches the core, and every register
+       leaves reset with its reset value.
    * - AXI reset during an access the core has seen
      - The access completes in the core, and its response is lost.

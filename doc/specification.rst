@@ -760,9 +760,10 @@ straight from its port, so that shifting a chain never resets the block.
        values (to their defaults), counters (0), sticky bits (0). The block
        aligns again after release.
      - ``hit_ready`` and ``road_valid`` are 0 from assertion until the
-       synchronizer releases. The AXI side sees the reset at once and holds
-       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low until
-       the core is up again. The access in flight and those held in the
+       synchronizer releases. The AXI side sees the reset at once, and
+       ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are 0 from
+       the fall of ``rst_n`` until the core is up again, whether ``axi_clk``
+       runs or is stopped. The access in flight and those held in the
        slave's slots end with SLVERR without reaching the core, and the core
        serves no request raised before its reset.
    * - ``axi_rst_n`` alone
@@ -1351,3 +1352,7 @@ reset now reaches the AXI side through a third synchronizer (section
 Resets). And the seed serializer's survivor rows loaded on every edge of
 their gated clock, which was right only while the gate worked; they now load
 under their group's write, like every other gated register.
+
+Release 1.5 drives each AXI ready signal as its register ANDed with the AXI
+side's view of the core, so that the readies fall with ``rst_n`` while
+``axi_clk`` is stopped too (section Resets).

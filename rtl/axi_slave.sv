@@ -2,8 +2,10 @@
 // AW, W and AR each wait in a slot of their own, and a whole access goes to
 // the core as a four-phase request whose fields stay still until it is done.
 // A core reset clears the synchronizers of the core's state at once, so the
-// slave sees every core reset, however short. The access in flight and those
-// held in their slots then end with SLVERR and never reach the core.
+// slave sees every core reset, however short, and the ready signals are 0
+// until the core is up again, whether axi_clk runs or not. The access in
+// flight and those held in their slots then end with SLVERR and never reach
+// the core.
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
@@ -67,6 +69,9 @@ module axi_slave (
   logic        held_failed;
   logic        fail_held;
   logic        issue;
+  logic        awready_q;
+  logic        wready_q;
+  logic        arready_q;
 
   // core state into axi_clk, cleared by a core or an AXI reset
   sync_2ff #(.WIDTH(2)) u_sync (
@@ -75,6 +80,11 @@ module axi_slave (
     .d     ({core_ready, acknowledge}),
     .q     ({core_up, acknowledge_sync})
   );
+
+  // ready only while the core is seen up
+  assign s_axi_awready = awready_q & core_up;
+  assign s_axi_wready = wready_q & core_up;
+  assign s_axi_arready = arready_q & core_up;
 
   // slots
   assign aw_take = s_axi_awvalid & s_axi_awready;
@@ -92,16 +102,16 @@ module axi_slave (
       aw_full <= 1'b0;
       w_full <= 1'b0;
       ar_full <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready <= 1'b0;
-      s_axi_arready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
+      arready_q <= 1'b0;
     end else begin
       aw_full <= aw_full_next;
       w_full <= w_full_next;
       ar_full <= ar_full_next;
-      s_axi_awready <= core_up & ~aw_full_next;
-      s_axi_wready <= core_up & ~w_full_next;
-      s_axi_arready <= core_up & ~ar_full_next;
+      awready_q <= core_up & ~aw_full_next;
+      wready_q <= core_up & ~w_full_next;
+      arready_q <= core_up & ~ar_full_next;
     end
   end
 
