@@ -125,6 +125,78 @@ if {[sta::worst_slack -max] < 0.0} {
   source [file join $hooks routed_repair.tcl]
 }
 
+# Rings of wire
+# The router can close a ring through a cell's pin, and its own check passes
+# it: in release 1.5's first build, two mcons 0.18 um apart on one li1 pin of
+# a set flop failed sign-off's DRC (ct.1_b). A net with a ring is routed
+# again, and where the ring stays, the cell under it is mirrored in its row,
+# on the same sites, so that the router reaches the pin from the other side.
+proc reroute_nets {nets} {
+  global build_dir route_args
+  global_route -start_incremental
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/reports/fix_drc.rpt {*}$route_args
+}
+
+proc ring_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach ring $::wiring_rings {
+    lappend nets [$block findNet [lindex $ring 0]]
+  }
+  return [lsort -unique $nets]
+}
+
+source [file join $hooks wiring_check.tcl]
+if {[llength $::wiring_rings] > 0} {
+  reroute_nets [ring_nets]
+  source [file join $hooks wiring_check.tcl]
+}
+if {[llength $::wiring_rings] > 0} {
+  set block [ord::get_db_block]
+  set units [$block getDefUnits]
+  set mirrored {}
+  foreach ring $::wiring_rings {
+    lassign $ring net_name layer x y
+    set px [expr {round($x * $units)}]
+    set py [expr {round($y * $units)}]
+    foreach iterm [[$block findNet $net_name] getITerms] {
+      set inst [$iterm getInst]
+      set box [$inst getBBox]
+      if {$px < [$box xMin] || $px > [$box xMax] || $py < [$box yMin] || $py > [$box yMax]} {
+        continue
+      }
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+      set box [$inst getBBox]
+      lassign [$inst getLocation] lx ly
+      $inst setLocation [expr {$lx + $x0 - [$box xMin]}] [expr {$ly + $y0 - [$box yMin]}]
+      puts "ring on $net_name: [$inst getName] mirrored to [$inst getOrient]"
+      lappend mirrored $inst
+    }
+  }
+  check_placement
+  set nets {}
+  foreach inst [lsort -unique $mirrored] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets $net
+      }
+    }
+  }
+  reroute_nets [lsort -unique [concat $nets [ring_nets]]]
+  source [file join $hooks wiring_check.tcl]
+}
+puts "wire rings left: [llength $::wiring_rings]"
+
 # Markers that the last routing left, mended in place
 source [file join $hooks route_mend.tcl]
 
