@@ -91,11 +91,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 # Testbench runs outside design.json's list: short core resets against the
-# register crossing, and every clock gate held open by its test enable.
-# gates_open holds scan_en at 1, which would shift a netlist's chains, so
-# both count for coverage and mutants on the RTL only.
+# register crossing, core resets while axi_clk is stopped, and every clock
+# gate held open by its test enable. gates_open holds scan_en at 1, which
+# would shift a netlist's chains, so all three count for coverage and
+# mutants on the RTL only.
 [[extra_bench]]
 top = "road_finder_tb"
 files = ["tb/road_finder_tb_pkg.sv", "tb/road_finder_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_reset", "+test=gates_open"]
+plusargs = ["+test=short_reset", "+test=clock_stop_reset", "+test=gates_open"]

@@ -104,19 +104,17 @@ output_ns = [0.0, 4.0]
 start = "$base/final.def"
 keep = ["placement", "clock_tree", "pins", "outline"]
 except = [
-  "u_csr_crossing._344_", "rebuffer9287",
-  "rebuffer22366", "u_csr_crossing._343_",
-  "u_csr_crossing._342_", "u_csr_crossing._341_",
-  "rebuffer22155", "u_csr_crossing._339_",
-  "u_csr_crossing._340_", "u_csr_crossing._367_",
-  "u_csr_crossing._366_", "u_csr_crossing._365_",
-  "u_csr_crossing._360_", "u_csr_crossing._359_",
-  "rebuffer9066", "u_csr_crossing._364_",
-  "u_csr_crossing._363_", "u_csr_crossing._362_",
-  "u_csr_crossing._361_", "u_csr.status_level2_priority$_DFFE_PP0P_",
-  "_5241_", "_5243_",
-  "_6430_", "_6431_",
-  "load_slew33887", "rebuffer10457"
+  "u_csr_crossing._375_", "rebuffer9102",
+  "u_csr_crossing._374_", "u_csr_crossing._373_",
+  "u_csr_crossing._372_", "rebuffer8916",
+  "u_csr_crossing._293_", "rebuffer8487",
+  "u_csr_crossing._294_", "u_csr_crossing._387_",
+  "rebuffer9356", "u_csr_crossing._386_",
+  "u_csr_crossing._301_", "u_csr_crossing._385_",
+  "u_csr_crossing._384_", "u_csr_crossing._286_",
+  "u_csr_crossing._285_", "u_csr_crossing._284_",
+  "u_csr.status_level2_priority$_DFFE_PP0P_", "_5707_",
+  "_5811_"
 ]
 reason = "Gates that revision B's logic no longer uses are removed from the base, the STATUS.level2_priority flop is a new sink of a clock leaf, and the base cells that legalization of the new cells pushed by a site or a few are listed too (six on layout run 17)"
 
@@ -126,11 +124,12 @@ value = "cells_added + cells_moved"
 max = 250
 
 # Testbench runs outside design.json's list: short core resets against the
-# register crossing, and every clock gate held open by its test enable.
-# gates_open holds scan_en at 1, which would shift a netlist's chains, so
-# both count for coverage and mutants on the RTL only.
+# register crossing, core resets while axi_clk is stopped, and every clock
+# gate held open by its test enable. gates_open holds scan_en at 1, which
+# would shift a netlist's chains, so all three count for coverage and
+# mutants on the RTL only.
 [[extra_bench]]
 top = "road_finder_tb"
 files = ["tb/road_finder_tb_pkg.sv", "tb/road_finder_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=short_reset", "+test=gates_open"]
+plusargs = ["+test=short_reset", "+test=clock_stop_reset", "+test=gates_open"]
