@@ -556,10 +556,10 @@ The flow lets global routing end with gcell edges that carry more wires
 than the tracks left after the reserve (``groute_allow_congestion`` 1), and
 starts detailed routing from there. The reserve is the detailed router's
 own room, and on this block it has used it: layout run 15 went on with 20
-such edges, layout run 16 with 1,097 and layout run 17 with 411, most of them one track over in the
+such edges, layout run 16 with 1,097, layout run 17 with 411 and layout run 18 with 118, most of them one track over in the
 A-B channel beside plane 0 and plane 4 (release 1.3's trees of the test and
 reset nets leave more of them there than the tile repair's 253; see
-``runs/fanout_trees.rst``), and both ended with 0 router violations. What the
+``runs/fanout_trees.rst``), and each ended with 0 router violations. What the
 flow does not take is a routed layout with a violation: the timing ECO
 stage writes the router's own check of its result
 (``reports/route_drc_final.rpt``), and sign-off's routing check fails on any
@@ -572,8 +572,12 @@ stage far over their limits. Timing is then repaired on the extracted wires
 in rounds that are routed again, each kept only if it gains, and slew and
 load with a 10 % margin where a round breaks the library's limits. A last
 slew and load repair with a 20 % margin follows, and where its reroutes
-cost setup below 0, one more round of the timing repair. The router then
-mends the markers that the last routing left (layout run 17: none).
+cost setup below 0, one more round of the timing repair. Nets with a ring
+of wire, which the router counts as no violation but which can break DRC
+where it closes through a cell's pin, are then routed again, and a cell
+under a ring that stays is mirrored on its own sites (layout run 18: six
+rings, one mirrored flop). The router then mends the markers that the last
+routing left (layout runs 17 and 18: none).
 
 The SRAM view asks 0.04 ns of slew on the address and mask pins, which no
 cell of the library drives. The flow's run-time copy of the view holds them

@@ -965,8 +965,8 @@ write ports from the spine, up to about 1.5 mm away, in one cycle. Captured
 bits are counted, and the first passing child reaches the next queue's write
 port in the following cycle, in about 6 ns at the slow corner. The clock
 distribution balances each port's gate with the other registers' stages,
-so the macro clocks arrive within the registers' spread (3.86 to 4.47 ns
-at ss against 3.77 to 4.68 ns in layout run 17) and the read figures above
+so the macro clocks arrive within the registers' spread (3.82 to 4.56 ns
+at ss against 3.78 to 4.63 ns in layout run 18) and the read figures above
 hold. The gate's delay falls on the enables instead, which must settle at
 the gate, ahead of the macro's own clock pin. No cell meets
 the macro's 0.04 ns transition limit on its address and mask pins, so the

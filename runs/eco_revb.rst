@@ -603,3 +603,29 @@ and its first tap's input reached 1.06 ns of slew in sign-off, over the
 1.0 ns limit, so ``flow/eco.tcl`` now takes the nearest leaf. ``make
 eco-equiv`` passed (16 s) and ``make eco-scan-check`` shifted every chain
 without error.
+
+ECO on layout run 18 (release 1.5)
+----------------------------------
+
+The patch applies unchanged to release 1.5's RTL. ``make eco`` on layout
+run 18 found a patch of 31 gates, 1 register and 2 rewired pins, with 18
+gates of the base removed, and closed it at +0.163 ns at ss after routing,
+sizing 7 cells of the base on the paths that the change made miss setup:
+
+.. code-block:: text
+
+    logic: 33 cells added, 18 removed, 3 pins rewired
+    routing: 95 nets with changed pins rerouted
+    routed limits: 1 cells resized, 0 buffers added
+    routed setup: round 1, worst slack -0.344 ns at ss
+    routed setup: round 2, worst slack 0.163 ns at ss
+    routed limits: 0 slew and load misses at ss, worst setup slack 0.163 ns
+    cells: 38 added, 18 removed, 2 moved, 7 resized (0 sized back to the base's master)
+
+The new flop joined ``clkbuf_leaf_12_clknet_stage_spine_3`` 59.1 um away, a
+leaf below a matched stage of the spine, and scan chain 14, which grows to
+899 flops. Its reset joins ``core_reset_leaf_89``, the nearest leaf of the
+planned core reset tree, 112.2 um away. ``make eco-equiv`` passed (16 s)
+and ``make eco-scan-check`` shifted every chain without error.
+Sign-off run 18b counts 38 cells added plus moved and ends SIGNOFF OPEN
+with only the die area open, setup at ss +0.103 ns (``runs/make_signoff.rst``).

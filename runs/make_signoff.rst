@@ -12,6 +12,35 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.5: sign-off runs 17, 18 and 18b
+-----------------------------------------
+
+``signoff run -j 7 --record`` in the development checkout. Run 17, on the
+first build of layout run 18 (commit 73ea2b1), failed one part, DRC, on a
+ring of wire that closed through a flop's pin (``runs/layout_18.rst``):
+
+.. code-block:: text
+
+    FAIL  drc          3 of 4 items passed, 1391 s
+    SIGNOFF FAIL road_finder-base (not signed off): 27 passed; failed: drc; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+
+Runs 18 and 18b, on layout run 18 as rebuilt with the ring repair (commit
+199c08d) and on revision B's ECO on it, each with its own output folder;
+the base took 30 minutes and revision B, alone on the machine, 32:
+
+.. code-block:: text
+
+    SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: rebuilt, levels, faults, record
+    base:  setup_slack_ns=0.11614 hold_slack_ns=0.07142 power_mw=183.13 cell_area_um2=9.6054e+05 wire_length_um=5.8492e+06
+    revb:  setup_slack_ns=0.10336 hold_slack_ns=0.071431 power_mw=183.16 eco_cells=38
+
+Both wrote their figures to ``runs/signoff.csv``, over those of run 17.
+Both counted the testbench runs ``short_reset``, ``clock_stop_reset`` and
+``gates_open`` for coverage and mutants (``[[extra_bench]]``). The worst
+hold figure of both is the removal check at ff from the AXI side's core
+reset synchronizer to the slave's synchronizer of the core state.
+
 Release 1.4: release run 16
 ---------------------------
 

@@ -88,3 +88,6 @@ layout_17_sram_pins_early,detailed route,-0.30,,0.07,"2205 gcell edges short at 
 layout_17_sram_pins_early_keepout,global route,-2.09,,,"3245 gcell edges short",,
 layout_17,global route,-0.12,-0.20,0.12,"411 gcell edges short",,951217
 layout_17,detailed route,0.16,0,0.10,"411 gcell edges short at global route",0,
+layout_18,global route,-1.23,-6.30,0.08,"118 gcell edges short",,958781
+layout_18,detailed route,0.19,0,0.09,"118 gcell edges short at global route",0,
+eco_revb_199c08d,ECO,0.163,,,,0,
