@@ -12,6 +12,41 @@ any part failed. It writes ``build/signoff_parts.txt`` and the two sign-off
 logs. It does not record figures: ``runs/signoff.csv`` is written only by
 ``signoff run --record``.
 
+Release 1.5: release run 19
+---------------------------
+
+``make signoff SIGNOFF_JOBS=8`` in a clone of commit 31eb249, the release
+commit, in a folder of its own with its own empty build folder, started at
+21:31 UTC on 2026-12-23 and not moved between commits, while a dry run of
+``.ci/run`` shared the machine for its first 37 minutes. It synthesized the
+netlist, laid out the base (its timing ECO and final DEFs equal to the
+development build's byte for byte), ran the base's sign-off and our checks,
+made revision B's ECO (its final DEF equal to the development build's too)
+and ran revision B's sign-off and checks, all 11 parts in 4,852 s:
+
+.. code-block:: text
+
+    base sign-off: pass, 2039 s
+    base xcheck: pass, 0 s
+    base scan-check: pass, 3 s
+    base equiv-final: pass, 13 s
+    base check-floorplan: pass, 18 s
+    base check-route: pass, 29 s
+    base clock-report: pass, 191 s
+    revision B ECO: pass, 239 s
+    revision B sign-off: pass, 2302 s
+    revision B eco-equiv: pass, 14 s
+    revision B eco-scan-check: pass, 4 s
+    build/signoff_full.log:SIGNOFF OPEN road_finder-base (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, faults
+    build/signoff_revb.log:SIGNOFF OPEN road_finder-revb (not signed off): 29 passed; open: goals; not applicable: lock, rebuilt, levels, faults
+
+Both ``record`` items passed against ``runs/signoff.csv`` (22 of 22 and
+23 of 23), so the release run agrees with the README's table, and the
+clone's files were unchanged at the end (``make eco`` wrote the same frozen
+exceptions). The ``lock`` item was not applicable in the clone, which has
+no locked copy beside it; runs 18 and 18b passed it in the development
+checkout.
+
 Release 1.5: sign-off runs 17, 18 and 18b
 -----------------------------------------
 

@@ -37,7 +37,10 @@ Its figures come from layout run 18 (`runs/layout_18.rst`, built from
 commit 199c08d) and revision B's ECO on it, and from the whole sign-off runs
 18 (base) and 18b (revision B) on them in the development checkout, each
 with `--record` (`runs/make_signoff.rst`). Both end SIGNOFF OPEN with only
-the die area open. **Neither revision is signed off** (SIGNOFF PASS), since
+the die area open. The release run, `make signoff` in a fresh clone of the
+release commit 31eb249 (run 19), passed all 11 parts in 4,852 s with the
+same verdicts, its `record` items passing against `runs/signoff.csv`, and
+its layout and ECO equal to the development build byte for byte. **Neither revision is signed off** (SIGNOFF PASS), since
 the outline stays larger than the specification's; what is open stands
 below and, with its figure, in `signoff/pending`.
 
@@ -284,13 +287,13 @@ routed, and the equivalence check and the scan shift check follow. Each
 step writes its log to `build/ci/`, and a step that fails prints the end of
 its log. A step whose input failed is reported as failed without being run.
 The run ends with the list of steps and the count of those passed and
-failed, and fails if any step did. For release 1.4, a dry run of `.ci/run`
-in a fresh clone of the release commit 31b55d7 with an empty HOME passed
-all 8 steps in 2,015 s (34 minutes), sharing the machine with the release
-run: testbench with coverage and mutants 2,011 s (the two runs of this
-release count for coverage and mutants), synthesis 14 s, layout 424 s and
-its sign-off checks 492 s, early check 58 s, equivalence 17 s, scan shift
-3 s, four-state reset check 1 s.
+failed, and fails if any step did. For release 1.5, a dry run of `.ci/run`
+in a fresh clone of the release commit 31eb249 with an empty HOME passed
+all 8 steps in 2,224 s (37 minutes), sharing the machine with the release
+run: testbench with coverage and mutants 2,224 s (the three runs outside
+design.json count for coverage and mutants), synthesis 18 s, layout 769 s
+and its sign-off checks 328 s, early check 36 s, equivalence 14 s, scan
+shift 3 s, four-state reset check 1 s.
 
 ## Tools
 
